@@ -1,0 +1,380 @@
+Belfry-CPD interface
+====================
+
+This document gives what you see at the ports and registers of
+``belfry_cpd``: every port, each handshake, the register map, and the outcome
+wherever two requests meet on one address or resource. The data formats are
+in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.1 GHz
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - ``pg_tvalid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - page beat valid
+   * - ``pg_tready``
+     - out
+     - 1
+     - core_clk
+     - west
+     - page beat accepted
+   * - ``pg_tdata``
+     - in
+     - 256
+     - core_clk
+     - west
+     - two lane words
+   * - ``pg_tdest``
+     - in
+     - 3
+     - core_clk
+     - west
+     - column number
+   * - ``pg_tlast``
+     - in
+     - 1
+     - core_clk
+     - west
+     - last beat of a page
+   * - ``row_tvalid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - row valid
+   * - ``row_tready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - row accepted
+   * - ``row_tdata``
+     - out
+     - 256
+     - core_clk
+     - east
+     - column c in bits 32c+31:32c
+   * - ``row_tuser``
+     - out
+     - 8
+     - core_clk
+     - east
+     - bit c is 1 when column c is null or disabled
+   * - ``row_tlast``
+     - out
+     - 1
+     - core_clk
+     - east
+     - last row of the row group
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - south
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - hclk
+     - south
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - south
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - south
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - south
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - south
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - south
+     - bus ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - south
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - south
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - south
+     - 1 for ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - core_clk
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - core_clk
+     - south
+     - scan chain outputs, tied low in the RTL
+
+Every port enters or leaves through a register at its edge. The port budgets
+are the specification's: 360 ps on ``pg_``, 410 ps on ``row_`` and 1.25 ns on
+``ahb_``, counted from the mean clock arrival at the registers. In functional
+mode ``scan_en`` and ``test_mode`` are held at 0.
+
+Page ingress
+------------
+
+A beat transfers at a rising edge of ``core_clk`` where ``pg_tvalid`` and
+``pg_tready`` are both high. ``pg_tready`` is a registered room flag of a
+two-entry slice and never depends on ``pg_tdest`` or on the other inputs in
+the same cycle. The sender must hold a beat, with its ``pg_tdest`` and
+``pg_tlast``, until it is accepted, and must follow the ordering rules of the
+specification.
+
+What happens to an accepted beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - schema shadow invalid, or column disabled
+     - discarded, BEATS_DISCARDED + 1
+   * - ERROR state set
+     - discarded, BEATS_DISCARDED + 1
+   * - first beat of a page whose header gives L > 128 or rows = 0
+     - page malformed: discarded to its ``pg_tlast``, PAGES_DROPPED + 1,
+       ERROR set
+   * - ``pg_tlast`` before beat ceil(L/2), or missing on it
+     - page malformed as above; the beats already written are freed
+   * - ``pg_tlast`` on beat ceil(L/2)
+     - page committed to its lane, PAGES_ACCEPTED + 1
+
+Beats of a malformed page after the fault is found count in
+BEATS_DISCARDED. When several beats are discarded and one of them is a page's
+fault, the counts are those of the table applied beat by beat in arrival
+order.
+
+Two beats for one lane meet on its single SRAM port with the lane's decode
+reads. Decode reads always win, and the beat waits in the lane's holding
+register. The ingress serves beats strictly in arrival order, so a beat for
+a full lane holds back the beats behind it.
+
+Row output
+----------
+
+A row transfers at a rising edge where ``row_tvalid`` and ``row_tready`` are
+both high. Once ``row_tvalid`` is high it stays high, with the row unchanged,
+until the row is accepted, except that a core reset takes it low (edge 2 of
+the core reset table in the specification). ``row_tready`` may stay low for
+any time; the block then keeps every lane's data and loses nothing.
+
+Rows leave in row order. Within a row group the rows of a padded pair and of
+full pairs follow each other without a gap in numbering.
+
+AHB-Lite slave
+--------------
+
+The slave answers 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
+addresses with zero wait states and OKAY, except in the cases of the
+register table and after a fabric reset. IDLE and BUSY transfers get OKAY
+with zero wait states. A transfer of another size gets ERROR. An ERROR
+response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` high,
+then both high. A transfer that gets ERROR changes nothing.
+
+Reads return the value that the register holds once every earlier write has
+completed, including a write in the directly preceding transfer. Unmapped
+addresses read as 0 and ignore writes, with OKAY.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version 0x01
+   * - 0x004
+     - APPLY
+     - RW
+     - write any value: start an apply. Bit 0 reads 1 while an apply is
+       pending.
+   * - 0x008
+     - STATUS
+     - RO
+     - bit 0 CORE_IN_RESET, bit 1 CORE_IDLE, bit 2 SCHEMA_VALID, bit 3 ERROR
+   * - 0x00C
+     - SNAPSHOT
+     - RW
+     - write any value: copy the core counters into the holding registers.
+       Bit 0 reads 1 while a snapshot is pending.
+   * - 0x010
+     - PAGES_ACCEPTED
+     - RO
+     - pages committed to lanes, from the last snapshot
+   * - 0x014
+     - PAGES_DROPPED
+     - RO
+     - malformed pages, from the last snapshot
+   * - 0x018
+     - BEATS_DISCARDED
+     - RO
+     - beats accepted and discarded, from the last snapshot
+   * - 0x01C
+     - ROWS_OUT
+     - RO
+     - rows transferred on the row port, from the last snapshot
+   * - 0x100 + 4c
+     - COLUMN c (c = 0 to 7)
+     - RW
+     - bit 0 ENABLE, bits 5:1 WIDTH (width - 1), bit 6 ENCODING (0 plain
+       bit-packed, 1 hybrid), bit 7 NULLABLE, bits 10:8 LANE
+
+The core counters are 32 bits, wrap, and are cleared by a core reset. The
+holding registers are not reset; they are undefined until the first
+snapshot. The STATUS bits 1 to 3 come from the core through two-flop
+synchronizers, so they lag the core by up to three ``hclk`` cycles.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - while
+     - response
+   * - write APPLY
+     - core in reset (STATUS bit 0)
+     - ERROR
+   * - write APPLY
+     - an apply pending
+     - ERROR
+   * - write APPLY
+     - the table is invalid: two enabled columns on one lane, or an enabled
+       column on a lane of LANES or above
+     - ERROR. The check includes a COLUMN write that completes in the
+       cycle before.
+   * - write COLUMN c
+     - an apply pending
+     - ERROR, so the table cannot change while the core copies it
+   * - write SNAPSHOT
+     - core in reset, or a snapshot pending
+     - ERROR
+   * - read PAGES_ACCEPTED to ROWS_OUT
+     - core in reset, or a snapshot pending
+     - ERROR
+   * - apply
+     - traffic in the core
+     - The apply waits until the core is idle (no page in the ingress or any
+       lane, and no row in the merge or output). It does not stop the
+       ingress: you must stop the DMA engine for the apply to complete.
+       Rows already decoded keep the old schema.
+   * - apply
+     - core reset
+     - A pending apply completes after the reset ends (the core is then
+       idle). An apply that was loading when the reset came leaves the
+       shadow invalid until the request is seen again.
+   * - apply
+     - fabric reset
+     - The request falls with the reset. A load in progress is abandoned and
+       the shadow stays invalid. The core drops its acknowledge, and no new
+       request can start until it has.
+
+Reset and first access
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in reset
+     - first transfer after the reset ends
+   * - ``pg_tready``
+     - low from edge 2 after ``core_rst_n`` falls
+     - high after edge 3 after ``core_rst_n`` rises; a beat offered then is
+       accepted at edge 4
+   * - ``row_tvalid``
+     - low from edge 2 after ``core_rst_n`` falls
+     - rises once a row is released after the next apply
+   * - ``ahb_hreadyout``
+     - high with no transfer
+     - a transfer whose address phase ends up to edge 3 after ``hresetn``
+       rises waits with ``ahb_hreadyout`` low, then completes with OKAY

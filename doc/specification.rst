@@ -1,0 +1,413 @@
+Belfry-CPD specification
+========================
+
+Belfry-CPD is the columnar page decoder and row assembler of the database
+offload NIC. It takes encoded column pages on a 256-bit AXI4-Stream port,
+stages each column in the SRAM of its own unpack lane, decodes one value per
+cycle in every lane, and releases whole rows, in row order, on a 256-bit
+AXI4-Stream port with a null bitmap in TUSER. Software sets up the columns
+through an AHB-Lite slave on the fabric clock. The chip carries four copies
+of the block, one for each query pipe.
+
+The block is one flat level, ``belfry_cpd``, on ASAP7 at 1.1 GHz. It holds
+``LANES`` unpack lanes (8, set after the first synthesis), eight lane SRAMs
+(``fakeram_256x128``) and four row banks (``fakeregfile_128x64``). The ports,
+registers and handshakes are in :doc:`interface`, which is written to be
+verified from. This document describes how the block works and derives its
+sizes and budgets.
+
+Normal operation
+----------------
+
+You first write the schema table over AHB: for each of the eight columns its
+enable, value width (1 to 32 bits), encoding, nullable flag and lane. An
+apply then copies the table into the core's shadow while the core is idle.
+From then on the DMA engine sends pages, one column per page, with the column
+number in ``pg_tdest``. The ingress looks up the column's lane and writes
+the page into that lane's buffer. Once the page has arrived whole and its
+length agrees with its header, the lane decodes it, expands its nulls and
+writes pairs of consecutive rows into the row banks. The ordered merge
+releases row *r* once every enabled lane holds it, and the row output sends
+it to the filter engine.
+
+A row group is a run of rows that every enabled column carries in the same
+number. Each column's last page of the group carries the group-last flag, and
+the row output raises ``row_tlast`` on the group's last row.
+
+Page format
+-----------
+
+A page is a run of beats with one ``pg_tdest``, ended by ``pg_tlast``. A
+beat holds two 128-bit lane words: word 0 in ``pg_tdata[127:0]`` and word 1
+in ``pg_tdata[255:128]``. A page is at most 2 KB, which is 128 lane words or
+64 beats, so that a lane buffer of 256 words holds two pages.
+
+.. list-table:: Page layout in lane words
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0
+     - header
+   * - 1 to B
+     - definition bitmap, B = ceil(rows / 128), only when the column is nullable
+   * - B+1 to B+V
+     - value stream, V = ceil(value_bytes / 16)
+   * - last beat, word 1
+     - padding when the page has an odd number of words (ignored)
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - rows
+     - rows in this page, 1 to 65535
+   * - 31:16
+     - value_bytes
+     - bytes of the value stream
+   * - 32
+     - group_last
+     - this page ends the row group
+   * - 127:33
+     - reserved
+     - written as 0, ignored
+
+The page's length in lane words is L = 1 + B + V, and it must end with
+``pg_tlast`` on beat ceil(L / 2). A page is malformed when L exceeds 128,
+when ``rows`` is 0, when ``pg_tlast`` comes before that beat, or when it is
+missing on that beat. The ingress then drops the page up to its ``pg_tlast``,
+counts it in PAGES_DROPPED and sets the sticky ERROR state (see Errors).
+
+The definition bitmap holds one bit a row, least significant bit first: bit
+*r* of the page is bit r mod 128 of word 1 + r / 128. A set bit means that
+the row has a value, and a clear bit that the row is null. The value stream
+holds only the values of rows that are not null (the dense values), in row
+order. Its bytes are little-endian across words: byte *k* is bits
+8(k mod 16)+7 to 8(k mod 16) of word B+1+k/16. Values fill bytes least
+significant bit first.
+
+Encodings
+~~~~~~~~~
+
+Encoding 0, plain bit-packed: the dense values follow each other at width
+*w*, with no header.
+
+Encoding 1, the RLE and bit-packed hybrid (as in the Parquet format): the
+stream is a sequence of runs. Each run starts with a header *h*, an unsigned
+LEB128 number of at most 3 bytes. When h is odd, h >> 1 groups of eight
+values follow, bit-packed at width *w* in (h >> 1) * w bytes. When h is
+even, the run repeats one value h >> 1 times (h >> 1 at least 1), and the
+value follows in ceil(w / 8) bytes, little-endian. Runs start on byte
+boundaries. Values in the last bit-packed group beyond the page's dense count
+are padding and are ignored. The decoder stops at the page's dense count,
+which is ``rows`` for a column that is not nullable and the number of set
+bitmap bits for one that is.
+
+Row groups and pairs
+~~~~~~~~~~~~~~~~~~~~
+
+Within a row group, rows are numbered from 0 and paired as (0, 1), (2, 3)
+and so on. Each pair of one column is a 64-bit word with the even row in bits
+31:0 and the odd row in bits 63:32. When a group has an odd number of rows,
+its last row closes its pair with a padding half, and the pair is flagged as
+padded. The merge releases a padded pair as one row. The next group starts a
+new pair. Every enabled column must carry the same number of rows in a group;
+the block does not check this, and a mismatch gives undefined rows but no
+hang of the ports' handshakes beyond what the missing rows imply.
+
+Ordering rules for the DMA engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beats of pages of different columns may interleave. Pages must enter in order
+of their first row, and a column's page may start only after ``pg_tlast`` of
+every page, of any column, whose first row precedes the first row of that
+column's previous page. The second rule is needed because a lane holds two
+pages: a third page of one column waits at the head of the shared ingress
+until the lane's older page is decoded, and that decoding needs the rows of
+every other column up to the first row of the lane's newer page. The rule
+guarantees that all those rows are already in the block. A sender that
+breaks it can stall the ingress until a core reset.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - function
+   * - ``page_ingress``
+     - 1
+     - two-entry input slice at the west edge, column lookup, page length
+       check and the shared, registered write bus to the lanes
+   * - ``unpack_lane``
+     - LANES
+     - one column: ``lane_buffer``, ``hybrid_decoder`` and ``null_expander``
+   * - ``lane_buffer``
+     - LANES
+     - the 256x128 SRAM as two page halves, a one-beat write holding
+       register, and a prefetch FIFO for decode reads
+   * - ``hybrid_decoder``
+     - LANES
+     - bit window and value extraction, one value a cycle
+   * - ``null_expander``
+     - LANES
+     - definition bitmap walk, nulls, pairing and the padded last pair
+   * - ``row_crossbar``
+     - 1
+     - bus registers, per-lane skid buffers, and the arbiter of the two lanes
+       of each bank write port
+   * - ``row_bank``
+     - 4
+     - the 128x64 register file of two columns
+   * - ``ordered_merge``
+     - 1
+     - pair counts, release, bank reads, null flags and the pop to each lane
+   * - ``row_output``
+     - 1
+     - row assembly and the two-entry output slice at the east edge
+   * - ``ahb_control``
+     - 1
+     - AHB-Lite slave, schema table, apply and snapshot handshakes
+   * - wrappers
+     -
+     - ``lane_ram``, ``bank_ram``, ``clock_gate``, ``sync_bit``,
+       ``reset_sync``
+
+Ingress
+~~~~~~~
+
+``pg_tready`` is the registered room flag of the two-entry input slice, so it
+never depends on ``pg_tdest``. The head beat is looked up in the schema
+shadow, checked against its column's page state (in a page or not, beat
+count, expected length from the header) and placed on the write bus to its
+lane. The bus carries one beat a cycle, with a lane strobe, and each lane
+returns a registered ready. A lane accepts at most one beat every two
+cycles, because a beat is two SRAM writes, so the ingress carries 256 bits a
+cycle only when beats rotate among lanes.
+
+A beat for a disabled column, a beat that arrives while the schema shadow is
+invalid, and every beat while the ERROR state is set, are accepted,
+discarded and counted in BEATS_DISCARDED.
+
+Lane buffer
+~~~~~~~~~~~
+
+The lane SRAM is single-ported. Decode reads have priority, and writes from
+the holding register take the other cycles. The decoder needs at most 40
+bits a cycle (an RLE run of one 32-bit value with a one-byte header) plus one
+bitmap word every 128 rows, which is under a third of the port, so writes
+get at least 68 % of the cycles. A page becomes visible to the decoder only
+after its last beat is written and the ingress has confirmed its length. A
+dropped page's half is freed without being decoded.
+
+Decoder and null expander
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder keeps a 256-bit window of two lane words and a bit pointer. In
+plain mode it extracts *w* bits a cycle. In hybrid mode it parses the next
+run's header one run ahead, so that runs follow each other without a bubble
+when each run has at least two values; an RLE run of one value may cost one
+cycle. The next page's header and first bitmap word are fetched ahead while
+the current page ends.
+
+The null expander walks the rows of the page. For a set bitmap bit it takes
+the next dense value, and for a clear bit it emits value 0 with the null flag.
+It forms pairs and writes them to the crossbar. It closes the group's last
+pair with a padding half when the group's row count is odd.
+
+Lane latency
+~~~~~~~~~~~~
+
+A lane-buffer read reaches the crossbar input in at most 7 cycles, counting
+every register on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 1
+     - SRAM read (address registered in the macro)
+   * - 2
+     - read word
+   * - 3
+     - bit window
+   * - 4
+     - decode
+   * - 5
+     - null expansion
+   * - 6
+     - pair register
+   * - 7
+     - crossbar bus register
+
+The skid buffers of the crossbar are sized from this list and the one-cycle
+return of the pop, rounded up to whole pairs.
+
+Row banks and the window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Column *c* lives in bank c / 2, slot c mod 2. Pair *p* of a column is stored
+at address slot * 64 + p mod 64, so a bank holds a window of 64 pairs (128
+rows) of each of its two columns. Each lane holds 64 window credits. It
+spends one for each pair it sends and gets one back with each pop. A
+location is therefore never written before its previous pair has been read,
+and never read and written in one cycle.
+
+Ordered merge
+~~~~~~~~~~~~~
+
+The merge counts the pairs that each lane holds ahead of the release
+pointer. It releases the next pair when every enabled lane holds it, reads
+slot 0 of all four banks in one cycle and slot 1 in the next, and keeps the
+pairs' null and padding flags in flops. It returns each lane's pop once both
+slots and the flags of the released pair are registered. The pop register is
+duplicated for each lane and drives the lane directly, so the row-complete
+decision and the pop close in one cycle. The padding and group-last flags of
+a pair are taken from the lowest-numbered enabled lane.
+
+Row output
+~~~~~~~~~~
+
+A released pair gives two rows, or one when it is padded. Column *c* of a row
+is in ``row_tdata[32c+31:32c]``, zero-extended from the column's width, and
+``row_tuser[c]`` is 1 when the value is null or the column is disabled (the
+data is then 0). ``row_tlast`` marks the group's last row. The output is a
+two-entry register slice, and the merge releases only while the output has
+room for the rows in flight.
+
+Throughput
+----------
+
+Each lane emits one row a cycle, and one pair every two cycles. Two lanes
+fill one bank write port. Each bank read port alternates its two slots, so
+the merge releases one pair every two cycles, which is one row a cycle. The
+block therefore delivers one row a cycle while every enabled lane holds data
+and ``row_tready`` is high. A padded pair costs one cycle, since it still
+takes two bank reads.
+
+The workload run of the testbench streams interleaved pages in first-row
+order, with a column mix whose encoded bits per row the ingress can carry,
+and prints ``FIGURE rows_per_kcycle N``: the rows accepted on the row port
+times 1000, over a window that starts once every lane holds a staged page and
+in which ``row_tready`` is high. The goal is 1000.
+
+Errors
+------
+
+A malformed page (see Page format) sets the sticky ERROR state. From then on
+the ingress accepts and discards every beat, and no lane takes a new page.
+The lane that lost the page stops after its last good row, so the merge
+releases no row for which that column has no value. Rows that every lane
+holds are still released. Only a core reset clears the ERROR state. This
+keeps a lost page from shifting its column against the others.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (1.1 GHz, period 909 ps) clocks everything but the AHB slave
+and the schema table, which run on ``hclk`` (400 MHz). The two clocks are
+asynchronous. In scan shift both run at 100 MHz in phase from the tester.
+
+Each domain has its own active-low reset. Its ``reset_sync`` is a plain
+two-flop synchronizer, so both assertion and release of the reset take
+effect on a clock edge, and the port handshakes change only after an edge.
+``test_mode`` bypasses it. Each unit takes a registered copy of the
+synchronized reset. Only control state is reset (valid bits, pointers,
+counters, credits and state machines), synchronously. Datapath registers
+have no reset. Every clock gate's enable is ORed with its domain's reset so
+that gated flops see edges during reset.
+
+.. list-table:: Core reset, counted in rising edges of core_clk after core_rst_n changes
+   :header-rows: 1
+
+   * - edge
+     - assertion
+     - release
+   * - 2
+     - synchronizer output low; ``pg_tready`` and ``row_tvalid`` fall after
+       this edge
+     - synchronizer output high
+   * - 3
+     - unit reset copies low
+     - unit reset copies high; ``pg_tready`` rises after this edge
+   * - 4
+     - control state cleared
+     - first edge at which a beat can be accepted
+
+A core reset alone clears the lanes, the merge, the output, the core counters,
+the ERROR state and the schema shadow, which stays invalid until the next
+apply. It leaves the AHB side, the schema table and the counter holding
+registers as they are. A fabric reset alone clears the AHB slave and the
+schema table while the core keeps decoding with its shadow.
+
+After ``hresetn`` rises, a transfer whose address phase ends before the
+fabric reset has released is held in its data phase with ``ahb_hreadyout``
+low, and then completes normally, so that it is never lost.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - schema table to core shadow
+     - four-phase level handshake (request held until acknowledged,
+       acknowledge held until the request falls). The table is quasi-static:
+       writes to it get an ERROR response while an apply is pending. The core
+       loads when idle, and marks the shadow valid and acknowledges only if
+       the synchronized request is still high three cycles after the load.
+       A reset on either side returns both ends to idle without making an
+       edge.
+   * - counters to hclk
+     - four-phase request; the core copies its counters into holding
+       registers, which the AHB side reads only while no snapshot is pending
+   * - core in reset, idle, schema valid, error to hclk
+     - ``sync_bit``; the in-reset flag comes from the core's reset
+       synchronizer
+
+Design for test
+---------------
+
+Full scan on 8 chains, balanced to within one flop, with ports on the south
+edge. The RTL declares ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` (tied low); flops become SDFH scan flops by a script after
+the floorplan, and chains are stitched by location after the first global
+placement. A chain that passes from one clock domain to the other does so
+once, through a DLLx1 lockup latch. The reset synchronizers are not scan
+flops, and no chain ends on a synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+There is one level of clock gating, by the ``clock_gate`` wrappers in the
+RTL. Synthesis infers no other gates, so no two gates stand in series. Port
+registers are not gated. The wrapper's test enable is ``scan_en``.
+
+Floorplan and clock tree
+------------------------
+
+The outline, pin plan, macro placement, power grid and clock tree are
+derived in :doc:`floorplan`.
+
+Timing budget
+-------------
+
+At SS the late cell derate is 1.09 (5 % OCV and 4 % aging) and the net
+derate 1.05. At FF the early cell derate is 0.92 (5 % OCV and 3 % aging)
+and the net derate 0.95. The macros have only a typical view and take 10 %
+more in both directions. Maximum transition is 70 ps on data and 45 ps on
+clocks at every corner.
+
+Of the 909 ps core cycle, the 27 ps setup uncertainty, a flop's derated
+clock-to-output and setup (about 60 ps together) and the derate on the
+unshared part of the clock tree (about 30 ps) leave about 690 ps of raw
+delay a cycle. The pipeline is planned on that figure. The known long paths
+each get a register at both ends or a copy for each lane: the lane SRAM read
+(249 ps clock-to-output after derates), the crossbar buses of up to 200 um,
+the row-complete decision with its pop, and the reset and ``scan_en``
+fan-out.
