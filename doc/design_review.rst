@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan of Belfry-CPD was reviewed twice against its requirements before
+design work, by working concrete cases through it. Each row below is a fault
+that a case showed, with the fix that the specification now carries and the
+test or run that covers it. None of the fixes eases a requirement. Whether each covering
+test or run has passed on the design as it stands is in the README's
+results and in the run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A 32-bit page streams into one lane at one write a cycle while the
+       lane needs a decode read every fourth cycle. A forward-only write bus
+       either loses a write or starves the decoder for most of a page.
+     - Decode reads win the lane port. Each lane has a one-beat write
+       holding register and a ready back to the ingress.
+     - bench run ``test=workload`` (ingress streaming, rows per 1000 cycles)
+   * - R2
+     - serious
+     - A lane whose window is full gets its pop in the cycle after release
+       and overwrites the slot-1 word of the released pair before it is
+       read, or in the same cycle, which the register file does not define.
+     - The pop returns only after both slots and the flags of the released
+       pair are registered. A location is never read and written in one
+       cycle. ``bank_ram`` has a project model with the macro's ports.
+     - assertion in ``row_bank``; bench runs ``test=stall`` and
+       ``test=interleave`` (a lane 128 rows ahead)
+   * - R3
+     - serious
+     - A group of 1,001 rows: row 1,000 waits for row 1,001 in every lane's
+       pair register and is never released.
+     - The group's last row closes its pair with a flagged padding half,
+       released as one row with ``row_tlast``.
+     - bench run ``test=groups`` (groups of 1, 127, 128, 129 and an odd
+       final group)
+   * - R4
+     - serious
+     - The group's row count was a register loaded only when idle, so the
+       count of the final group cannot be set while the next pages stream.
+     - The page header carries the group-last flag.
+     - bench run ``test=groups``
+   * - R5
+     - minor
+     - A 4 KB page fills the lane buffer and the next page waits about 262
+       cycles at every page boundary.
+     - Pages are at most 2 KB and the lane buffer holds two.
+     - bench run ``test=workload``
+   * - R6
+     - serious
+     - A 1-bit column of very long pages and a 32-bit column of short pages
+       sent round robin: one lane's next page blocks the shared ingress
+       while the other lane waits behind it. An overlong page without
+       ``pg_tlast`` locks the buffer the same way.
+     - Pages enter in first-row order and may interleave. An overlong or
+       malformed page is dropped to its ``pg_tlast`` and counted.
+     - bench runs ``test=interleave`` and ``test=errors``
+   * - R7
+     - serious
+     - A toggle-based apply: a fabric reset alone clears the toggle, which
+       the core takes as a new apply of a cleared table. A counter read
+       during a core reset holds ``ahb_hreadyout`` low for the whole reset.
+     - Four-phase level handshakes that a reset on either side returns to
+       idle without an edge. An AHB access to core state during a core
+       reset ends with ERROR. A core reset leaves the shadow invalid until
+       the next apply.
+     - bench runs ``test=apply``, ``test=reset_core`` and
+       ``test=reset_fabric``
+   * - R8
+     - serious
+     - The first NONSEQ right after ``hresetn`` rises completes with OKAY
+       while the slave is still held in reset, and is lost.
+     - The address phase is captured in flops without reset, and
+       ``ahb_hreadyout`` is held low in that data phase until the fabric
+       reset has released.
+     - bench run ``test=reset_fabric``
+   * - R9
+     - serious
+     - A lane's clock gate is enabled by state that resets to 0, so from a
+       random start its flops see no edge during reset and keep random
+       valid bits.
+     - Every clock gate's enable is ORed with its domain's reset.
+     - gate-level simulation from random starts (sign-off ``gatesim``)
+   * - R10
+     - serious
+     - ``core_rst_n`` falls between edges, and a synchronously reset
+       ``pg_tready`` behind a registered reset copy accepts beats for up to
+       three edges that the cleared ingress drops.
+     - ``pg_tready`` and ``row_tvalid`` are ANDed with the reset
+       synchronizer's output, and ``pg_tready`` rises only after every reset
+       copy has released.
+     - bench run ``test=reset_core`` (edge counts of the reset table)
+   * - R11
+     - serious
+     - With the north midpoint required to fall in an SRAM channel, the SRAM
+       row ends 4.4 um from the east edge, too little for the banks.
+     - The rule is dropped; the clocks cross the SRAMs on M5 to M7. The row
+       starts near the west edge and leaves an east strip.
+     - first floorplan, east strip width in the floorplan document
+   * - R12
+     - minor
+     - The pop had two registers, and the crossbar register and prefetch
+       FIFO were left out of the 7-cycle latency.
+     - One pop register, copied for each lane. Every register counts in the
+       latency.
+     - lane latency table in the specification; bench run ``test=workload``
+   * - R13
+     - minor
+     - A 60 ps early macro clock tap at SS shrinks to about 35 ps at FF,
+       leaving 11 ps of hold at the macro inputs.
+     - The tap is at least 40 ps at FF, and registers beside the macro pins
+       drive every input.
+     - clock tree run (hold at the FF corner)
+   * - R14
+     - serious
+     - A port register behind two gates, a buffer and a leaf reaches 360 ps
+       of insertion with derate, over the 350 ps limit.
+     - One level of clock gating, gates sized for 45 ps, and a stage budget
+       checked at the first tree.
+     - clock tree run (insertion delay script)
+   * - R15
+     - serious
+     - Gated branches under an own trunk are not balanced, so port
+       registers 236 um apart miss the port-register window.
+     - Port registers are not gated, every gated net is listed for the tree
+       builder, and port skew is checked at the first tree.
+     - clock tree run (sign-off ``clocks``)
+   * - R16
+     - serious
+     - A synchronous reset on every flop adds a gate to each datapath flop
+       and a huge reset net, about 57,000 instances before tree and repair.
+     - Only control state is reset. Instances are counted at the first
+       synthesis with scan and reset in.
+     - first synthesis (instance count in the run table)
+   * - R17
+     - minor
+     - The 740 ps cycle budget left out the derate on the unshared tree and
+       the derated clock-to-output.
+     - About 690 ps of raw delay a cycle, and the pipeline is planned on it.
+     - placed timing at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - A 1-bit column's first page covers thousands of rows. The DMA sends
+       its first beat, two whole pages of a 32-bit column, the first beat of
+       that column's third page, and only then the rest of the long page.
+       The third page waits at the head of the ingress for a free half, the
+       32-bit lane waits for the 1-bit column's rows, and the block hangs,
+       though first rows are in order.
+     - A second ordering rule for the sender: a column's page may start only
+       after the last beat of every page whose first row precedes the first
+       row of that column's previous page.
+     - bench run ``test=interleave`` (the sequence at the rule's limit);
+       the model's ordering checker
+   * - S2
+     - serious
+     - A column's second page is dropped as malformed. The merge counts
+       pairs only, so it pairs that column's third page with the other
+       columns' second, and every later row is wrong but looks valid.
+     - A malformed page sets a sticky ERROR state: every later beat is
+       discarded, the lane stops after its last good row, and no later row
+       is released. Only a core reset clears it.
+     - bench run ``test=errors``
+   * - S3
+     - serious
+     - Software changes a column's width while an apply waits for the core
+       to go idle. The core copies the table in the cycle of the update and
+       captures a mix of old and new bits, which reads back correctly. A
+       fabric reset during the copy does the same.
+     - COLUMN writes get ERROR while an apply is pending. The core marks the
+       loaded shadow valid only if the synchronized request is still high
+       three cycles after the load.
+     - bench runs ``test=apply`` and ``test=reset_fabric``
+   * - S4
+     - serious
+     - An asynchronous assertion of ``core_rst_n`` took ``pg_tready`` and
+       ``row_tvalid`` low between edges, inside the neighbours' setup and
+       hold window.
+     - The reset synchronizer synchronizes assertion as well as release, and
+       the port gating uses its output, so the ports change only after a
+       clock edge.
+     - bench run ``test=reset_core`` (asynchronous reset timing, edge
+       counts); port timing at sign-off
