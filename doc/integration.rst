@@ -1,0 +1,89 @@
+Integration notes
+=================
+
+Belfry-CPD is delivered as a hard block for the query pipes of the NIC. The
+chip carries four copies. This page gives what you need to place, connect,
+clock and time a copy. Figures that come from a run name it; figures that
+are still open are marked so.
+
+Views
+-----
+
+``make`` builds the hand-off views from the repository: the GDS, the LEF
+abstract, Liberty views at the SS, TT and FF corners, the routed netlist, the
+SPEF and the SDC of each mode. They are not kept in the repository. The
+routed database is rebuilt by ``make`` from the committed scripts.
+
+Placement and pins
+------------------
+
+The outline is a 1.5:1 rectangle, fixed at RTL freeze (see the floorplan
+document for its size). Page ingress pins are on the west edge, row output
+pins on the east edge, AHB, scan, ``test_mode`` and the resets on the south
+edge, and both clocks at the midpoint of the north edge, facing the chip's
+clock spine. Signals use M1 to M7. M8 and M9 carry the block's power mesh,
+which you join from the chip grid at the block's M9 straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - note
+   * - ``core_clk``
+     - 1.1 GHz
+     - insertion delay at most 350 ps at every corner; the measured value
+       is published here after the first clock tree (open)
+   * - ``hclk``
+     - 400 MHz
+     - asynchronous to ``core_clk``
+
+Balance the DMA engine's and the filter engine's clock arrival to the
+published insertion delay of ``core_clk``, because the ``pg_`` and ``row_``
+budgets count from the mean clock arrival at the block's port registers.
+
+Port budgets
+------------
+
+The block uses at most these parts of the cycle for its own logic at the
+ports, counted from the mean clock arrival at its registers. The rest of the
+cycle belongs to the neighbour and the wire between the blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay allowed outside
+     - output delay allowed outside
+   * - ``pg_``
+     - 360 ps
+     - 360 ps
+   * - ``row_``
+     - 410 ps
+     - 410 ps
+   * - ``ahb_``
+     - 1.25 ns
+     - 1.25 ns
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load at each
+port.
+
+Resets
+------
+
+Each domain has its own active-low reset, which you may assert at any time
+and independently of the other. Assertion and release are synchronized
+inside the block, so the ``pg_`` and ``row_`` handshake outputs change only
+after a clock edge. The interface document gives the edge counts. Hold
+``test_mode`` and ``scan_en`` low in functional mode.
+
+Power
+-----
+
+The static IR drop limit of 2 % per rail applies to the block alone. In the
+chip the drops of the block and of the chip grid add, so the chip's own
+budget must leave room for the block's figure. The block expects feed
+points on its M9 straps, under 16 um bumps 50 um apart for each rail.
