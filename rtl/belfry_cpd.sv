@@ -45,7 +45,6 @@ module belfry_cpd #(
   assign scan_out = '0;
 
   // Reset synchronizers
-  logic core_rst_early_n;
   logic core_rst_sync_n;
   logic fabric_rst_early_n;
   logic fabric_rst_sync_n;
@@ -54,7 +53,7 @@ module belfry_cpd #(
     .clk         (core_clk),
     .rst_in_n    (core_rst_n),
     .test_mode   (test_mode),
-    .rst_early_n (core_rst_early_n),
+    .rst_early_n (),
     .rst_out_n   (core_rst_sync_n)
   );
 

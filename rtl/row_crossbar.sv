@@ -1,0 +1,207 @@
+// Row crossbar from lanes to banks
+
+module row_crossbar #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   cfg_load,
+
+  // Schema shadow
+  input  logic [7:0]             col_active,
+  input  logic [7:0][2:0]        col_lane,
+  input  logic [LANES-1:0]       lane_active,
+  input  logic [LANES-1:0][2:0]  lane_column,
+
+  // Lane pairs
+  input  logic [LANES-1:0]       pair_valid,
+  output logic [LANES-1:0]       pair_ready,
+  input  logic [LANES-1:0][63:0] pair_data,
+  input  logic [LANES-1:0][1:0]  pair_null,
+  input  logic [LANES-1:0]       pair_pad,
+  input  logic [LANES-1:0]       pair_last,
+
+  // Bank write ports
+  output logic [3:0]             bank_write_enable,
+  output logic [3:0][6:0]        bank_write_address,
+  output logic [3:0][63:0]       bank_write_data,
+
+  // Pair notices to the merge: flags are null[1:0], pad, last
+  output logic [7:0]             note_valid,
+  output logic [7:0][5:0]        note_address,
+  output logic [7:0][3:0]        note_flags,
+
+  output logic                   idle
+);
+
+  localparam int DEPTH = 4;
+
+  //--------------------------------------------------------------------------
+  // Bus registers at the lane side
+  //--------------------------------------------------------------------------
+
+  logic [LANES-1:0]       ready_q;
+  logic [LANES-1:0]       bus_valid_q;
+  logic [LANES-1:0][67:0] bus_q;
+  logic [LANES-1:0]       take;
+
+  assign pair_ready = ready_q;
+  assign take = pair_valid & ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_valid_q <= '0;
+    end else begin
+      bus_valid_q <= take;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_bus
+    always_ff @(posedge clk) begin
+      if (take[l]) begin
+        bus_q[l] <= {pair_last[l], pair_pad[l], pair_null[l], pair_data[l]};
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Column queues
+  //--------------------------------------------------------------------------
+
+  logic [7:0]                  push;
+  logic [7:0][67:0]            push_data;
+  logic [7:0]                  grant;
+  logic [7:0][DEPTH-1:0][67:0] queue_q;
+  logic [7:0][1:0]             write_pointer_q;
+  logic [7:0][1:0]             read_pointer_q;
+  logic [7:0][2:0]             count_q;
+  logic [7:0][2:0]             count_next;
+  logic [7:0][67:0]            head;
+  logic [7:0][5:0]             pair_index_q;
+
+  for (genvar c = 0; c < 8; c++) begin : g_queue
+    // Route the lane of this column
+    assign push[c] = col_active[c] & bus_valid_q[col_lane[c]];
+    assign push_data[c] = bus_q[col_lane[c]];
+    assign head[c] = queue_q[c][read_pointer_q[c]];
+    assign count_next[c] = count_q[c] + 3'(push[c]) - 3'(grant[c]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer_q[c] <= '0;
+        read_pointer_q[c] <= '0;
+        count_q[c] <= '0;
+      end else begin
+        count_q[c] <= count_next[c];
+        if (push[c]) begin
+          write_pointer_q[c] <= write_pointer_q[c] + 2'd1;
+        end
+        if (grant[c]) begin
+          read_pointer_q[c] <= read_pointer_q[c] + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[c]) begin
+        queue_q[c][write_pointer_q[c]] <= push_data[c];
+      end
+    end
+
+    // Pair index in the bank window
+    always_ff @(posedge clk) begin
+      if (!rst_n || cfg_load) begin
+        pair_index_q[c] <= '0;
+      end else if (grant[c]) begin
+        pair_index_q[c] <= pair_index_q[c] + 6'd1;
+      end
+    end
+  end
+
+  // Lane ready: room for a pair on the way, one in the bus register and those queued
+  for (genvar l = 0; l < LANES; l++) begin : g_ready
+    logic [3:0] load;
+
+    assign load = 4'(count_next[lane_column[l]]) + 4'(take[l]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q[l] <= 1'b0;
+      end else begin
+        ready_q[l] <= lane_active[l] & (load < 4'(DEPTH));
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Bank write arbiters
+  //--------------------------------------------------------------------------
+
+  logic [3:0] prefer_odd_q;
+
+  for (genvar b = 0; b < 4; b++) begin : g_arbiter
+    logic even_waiting;
+    logic odd_waiting;
+
+    assign even_waiting = count_q[2 * b] != 3'd0;
+    assign odd_waiting = count_q[2 * b + 1] != 3'd0;
+
+    // Alternate when both columns wait
+    assign grant[2 * b] = even_waiting & (~odd_waiting | ~prefer_odd_q[b]);
+    assign grant[2 * b + 1] = odd_waiting & (~even_waiting | prefer_odd_q[b]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        prefer_odd_q[b] <= 1'b0;
+      end else if (even_waiting && odd_waiting) begin
+        prefer_odd_q[b] <= grant[2 * b];
+      end
+    end
+
+    assign bank_write_enable[b] = grant[2 * b] | grant[2 * b + 1];
+    assign bank_write_address[b] = grant[2 * b + 1] ? {1'b1, pair_index_q[2 * b + 1]} : {1'b0, pair_index_q[2 * b]};
+    assign bank_write_data[b] = grant[2 * b + 1] ? head[2 * b + 1][63:0] : head[2 * b][63:0];
+  end
+
+  // Notices leave with the bank write registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      note_valid <= '0;
+    end else begin
+      note_valid <= grant;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_note
+    always_ff @(posedge clk) begin
+      if (grant[c]) begin
+        note_address[c] <= pair_index_q[c];
+        note_flags[c] <= head[c][67:64];
+      end
+    end
+  end
+
+  // Idle when nothing is held or on its way to the merge
+  logic idle_q;
+  logic queues_empty;
+
+  always_comb begin
+    queues_empty = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      if (count_q[c] != 3'd0) begin
+        queues_empty = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= queues_empty & ~(|bus_valid_q) & ~(|note_valid) & ~(|take);
+    end
+  end
+
+  assign idle = idle_q;
+
+endmodule
