@@ -2,8 +2,8 @@
 
 from dataclasses import dataclass, field
 
-from page_codec import (ColumnConfig, MAX_PAGE_WORDS, WORD_BITS, WORD_MASK,
-                        ceil_div, decode_page, page_length, parse_header)
+from page_codec import (MAX_PAGE_WORDS, WORD_BITS, WORD_MASK, ceil_div, decode_page,
+                        page_length, parse_header)
 
 COLUMNS = 8
 LANES = 8

@@ -114,6 +114,7 @@ class Scheduler:
         self.next_page = {c: 0 for c in self.pages}
         self.open = {}
         self.beats = []
+        self.owners = []
         self.last_dest = None
 
     def done(self):
@@ -152,6 +153,7 @@ class Scheduler:
             beats = page.beats
             last = sent == len(beats) - 1
             self.beats.append(Beat(column, last, beats[sent]))
+            self.owners.append((column, index))
             self.last_dest = column
             if last:
                 del self.open[column]
@@ -165,6 +167,17 @@ class Scheduler:
         index = self.open[column][0] if column in self.open else self.next_page[column]
         self.send(column, len(self.pages[column][index].beats))
 
+    def ready_row(self, column, lookahead):
+        """Row from which the column's next page is worth sending.
+
+        That is once its lane has freed a half (the first row of the page
+        before), and no sooner than lookahead rows before the page is due.
+        """
+        index = self.open[column][0] if column in self.open else self.next_page[column]
+        page = self.pages[column][index]
+        free = self.pages[column][index - 1].first_row if index >= 2 else 0
+        return max(free, page.first_row - lookahead)
+
     def progress(self, column):
         """Row up to which the column's sent beats reach, as a fraction of its page."""
         if column in self.open:
@@ -176,17 +189,24 @@ class Scheduler:
         page = self.pages[column][index]
         return page.first_row + page.row_count * sent / len(page.beats)
 
-    def run(self, rng, policy="random", until=None):
+    def run(self, rng, policy="random", below=None, lookahead=600):
+        """Send beats until every page is sent, or every page below a row."""
         while not self.done():
-            if until is not None and until(self):
-                return
             choices = self.candidates()
+            if below is not None:
+                choices = [c for c in choices if c in self.open
+                           or self.pages[c][self.next_page[c]].first_row < below]
+                if not choices:
+                    return
             if not choices:
                 raise OrderError("no column can send")
             if policy == "sequential":
                 column = min(self.open) if self.open else choices[0]
             elif policy == "random":
                 column = rng.choice(choices)
+            elif policy == "ready":
+                column = min(choices, key=lambda c: (self.ready_row(c, lookahead),
+                                                     c == self.last_dest, rng.random()))
             elif policy == "feed":
                 others = [c for c in choices if c != self.last_dest] or choices
                 column = min(others, key=lambda c: (self.progress(c), rng.random()))

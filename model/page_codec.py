@@ -135,10 +135,12 @@ def plan_hybrid(dense, width, rng, short_rle=0.25, min_rle=8, max_groups=6,
         if run >= min_rle:
             segments.append(Segment("rle", value=dense[i], count=run))
             i += run
+        elif run >= 2 and rng.random() < 2 * short_rle:
+            segments.append(Segment("rle", value=dense[i], count=2))
+            i += 2
         elif rng.random() < short_rle:
-            count = min(run, rng.choice((1, 2)))
-            segments.append(Segment("rle", value=dense[i], count=count))
-            i += count
+            segments.append(Segment("rle", value=dense[i], count=1))
+            i += 1
         else:
             take = 8 * rng.randint(1, max_groups)
             if i + take >= n:
@@ -154,7 +156,7 @@ def plan_hybrid(dense, width, rng, short_rle=0.25, min_rle=8, max_groups=6,
 
 
 def encode_page(column_index, config, rows, first_row, group_last, rng,
-                segments=None, plan_options=None, odd_fill=True):
+                segments=None, plan_options=None, odd_fill=True, slack=b""):
     """Build the lane words of one page from its rows (None for null)."""
     width = config.width
     if not rows:
@@ -172,6 +174,7 @@ def encode_page(column_index, config, rows, first_row, group_last, rng,
     else:
         segments = None
         stream = pack_bits(dense, width)
+    stream += slack
 
     # header word
     header = len(rows) | len(stream) << 16 | int(group_last) << 32

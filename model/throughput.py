@@ -1,0 +1,124 @@
+# Ingress and lane cycle model
+
+from dataclasses import dataclass
+
+from block import COLUMNS
+from page_codec import ceil_div, page_length, parse_header
+
+WINDOW_ROWS = 128
+
+
+class Stall(Exception):
+    pass
+
+
+@dataclass
+class LanePage:
+    rows: int
+    committed: bool = False
+    decoded: int = 0
+
+
+@dataclass
+class Estimate:
+    cycles: int
+    rows: int
+    window_start_row: int
+    window_start_cycle: int
+    rows_per_kcycle: float
+    lead: dict
+
+
+def simulate(schema, beats, stall_limit=5000, beat_interval=2):
+    """Run the beat order through a cycle model of the ingress and lanes.
+
+    The model keeps the rules that bound throughput and can hang the block:
+    an in-order ingress of one beat a cycle, one beat every two cycles into
+    a lane, two page halves a lane, one decoded row a cycle within a window
+    of 128 rows past the release point, and one released row a cycle once
+    every enabled lane holds it. Pipeline latency is left out. Raises Stall
+    when no beat or row moves for stall_limit cycles.
+    """
+    enabled = [c for c in range(COLUMNS) if schema[c].enable]
+    pages_left = {c: 0 for c in enabled}
+    rows_total = {c: 0 for c in enabled}
+    open_rows = {}
+    for beat in beats:
+        if beat.dest not in pages_left:
+            continue
+        if beat.dest not in open_rows:
+            open_rows[beat.dest] = True
+            pages_left[beat.dest] += 1
+            rows_total[beat.dest] += parse_header(beat.words[0])[0]
+        if beat.last:
+            del open_rows[beat.dest]
+    total = min(rows_total.values()) if enabled else 0
+
+    buffers = {c: [] for c in enabled}
+    filling = {c: None for c in enabled}
+    last_write = {c: -2 for c in enabled}
+    decoded = {c: 0 for c in enabled}
+    lead = {c: 0 for c in enabled}
+    released = 0
+    head = 0
+    cycle = 0
+    idle = 0
+    start_row = start_cycle = 0
+    while released < total:
+        moved = False
+
+        # release one row when every lane holds it
+        if all(decoded[c] > released for c in enabled):
+            released += 1
+            moved = True
+
+        # decode one row a lane
+        for c in enabled:
+            buffer = buffers[c]
+            if buffer and buffer[0].committed and decoded[c] - released < WINDOW_ROWS:
+                buffer[0].decoded += 1
+                decoded[c] += 1
+                lead[c] = max(lead[c], decoded[c] - released)
+                moved = True
+                if buffer[0].decoded == buffer[0].rows:
+                    buffer.pop(0)
+                    pages_left[c] -= 1
+
+        # note the last cycle at which a lane waits for its next page
+        if any(pages_left[c] and not (buffers[c] and buffers[c][0].committed)
+               for c in enabled):
+            start_row, start_cycle = released, cycle + 1
+
+        # move the head beat into its lane
+        if head < len(beats):
+            beat = beats[head]
+            c = beat.dest
+            if c not in buffers:
+                head += 1
+                moved = True
+            elif cycle - last_write[c] >= beat_interval:
+                page = filling[c]
+                if page is None and len(buffers[c]) < 2:
+                    rows = parse_header(beat.words[0])[0]
+                    page = LanePage(rows)
+                    page.beats = ceil_div(page_length(beat.words[0], schema[c].nullable), 2)
+                    page.written = 0
+                    buffers[c].append(page)
+                    filling[c] = page
+                if page is not None:
+                    page.written += 1
+                    last_write[c] = cycle
+                    head += 1
+                    moved = True
+                    if beat.last:
+                        page.committed = True
+                        filling[c] = None
+
+        cycle += 1
+        idle = 0 if moved else idle + 1
+        if idle > stall_limit:
+            raise Stall(f"no progress after cycle {cycle - idle}, "
+                        f"beat {head} of {len(beats)}, row {released} of {total}")
+    window = cycle - start_cycle
+    rate = 1000.0 * (released - start_row) / window if window else 0.0
+    return Estimate(cycle, released, start_row, start_cycle, rate, lead)
