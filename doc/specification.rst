@@ -92,6 +92,10 @@ significant bit first.
 Encodings
 ~~~~~~~~~
 
+Bitmap bits past the page's rows are written as 0. The padding word of an
+odd-length last beat may hold any data. ``value_bytes`` may be larger than the
+dense values need, and the bytes after the last dense value are ignored.
+
 Encoding 0, plain bit-packed: the dense values follow each other at width
 *w*, with no header.
 
@@ -101,7 +105,8 @@ LEB128 number of at most 3 bytes. When h is odd, h >> 1 groups of eight
 values follow, bit-packed at width *w* in (h >> 1) * w bytes. When h is
 even, the run repeats one value h >> 1 times (h >> 1 at least 1), and the
 value follows in ceil(w / 8) bytes, little-endian. Runs start on byte
-boundaries. Values in the last bit-packed group beyond the page's dense count
+boundaries. A header may use a longer LEB128 form than it needs, up to three
+bytes, and its value is that of the bytes read. Values in the last bit-packed group beyond the page's dense count
 are padding and are ignored. The decoder stops at the page's dense count,
 which is ``rows`` for a column that is not nullable and the number of set
 bitmap bits for one that is.
@@ -306,6 +311,17 @@ The lane that lost the page stops after its last good row, so the merge
 releases no row for which that column has no value. Rows that every lane
 holds are still released. Only a core reset clears the ERROR state. This
 keeps a lost page from shifting its column against the others.
+
+The beat on which a page's fault is found counts only in PAGES_DROPPED, and
+every later beat counts in BEATS_DISCARDED. Pages of other columns that were
+still arriving when the fault was found are neither accepted nor dropped. A
+lane whose last good page ends in the middle of a pair holds that row back,
+so the released rows end at the last pair that every enabled lane holds in
+full.
+
+The ordering rules apply to enabled columns only. Beats for a disabled
+column may come at any point, and a disabled column's page is never checked
+for its length, so it cannot raise ERROR.
 
 Clocks, resets and crossings
 ----------------------------
