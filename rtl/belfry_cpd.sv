@@ -89,13 +89,14 @@ module belfry_cpd #(
     rst_fabric_n <= fabric_rst_sync_n;
   end
 
-  // Open the stream ports only once the synchronizer and every copy have released
-  logic copies_released;
-  logic port_enable;
+  // Open the stream ports only once the synchronizer and the copies have released.
+  // Every copy loads from the synchronizer at the same edge, so the port unit's own copy
+  // stands for all of them and the far copies stay off the port paths.
+  logic ingress_port_enable;
+  logic output_port_enable;
 
-  assign copies_released = rst_ingress_n & rst_crossbar_n & rst_merge_n & rst_output_n
-                         & rst_control_n & (&rst_bank_n) & (&rst_lane_n);
-  assign port_enable = core_rst_sync_n & copies_released;
+  assign ingress_port_enable = core_rst_sync_n & rst_ingress_n;
+  assign output_port_enable = core_rst_sync_n & rst_output_n;
 
   // Schema shadow and lane configuration
   logic                  cfg_load;
@@ -164,7 +165,8 @@ module belfry_cpd #(
   ) u_ingress (
     .clk             (core_clk),
     .rst_n           (rst_ingress_n),
-    .port_enable     (port_enable),
+    .scan_en         (scan_en),
+    .port_enable     (ingress_port_enable),
     .pg_tvalid       (pg_tvalid),
     .pg_tready       (pg_tready),
     .pg_tdata        (pg_tdata),
@@ -219,6 +221,7 @@ module belfry_cpd #(
   ) u_crossbar (
     .clk                (core_clk),
     .rst_n              (rst_crossbar_n),
+    .scan_en            (scan_en),
     .cfg_load           (cfg_load),
     .col_active         (col_active),
     .col_lane           (col_lane),
@@ -281,7 +284,7 @@ module belfry_cpd #(
     .clk            (core_clk),
     .rst_n          (rst_output_n),
     .scan_en        (scan_en),
-    .port_enable    (port_enable),
+    .port_enable    (output_port_enable),
     .col_active     (col_active),
     .bank_read_data (bank_read_data),
     .fill_slot0     (fill_slot0),

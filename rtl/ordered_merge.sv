@@ -34,7 +34,7 @@ module ordered_merge #(
   output logic                  idle
 );
 
-  localparam logic [2:0] ENTRIES = 3'd4;
+  localparam logic [2:0] ENTRIES = 3'd3;
 
   //--------------------------------------------------------------------------
   // Pair counts and release
@@ -103,13 +103,15 @@ module ordered_merge #(
   end
 
   //--------------------------------------------------------------------------
-  // Flag array
+  // Flag arrays
   //--------------------------------------------------------------------------
 
-  logic [7:0][63:0][3:0] flags_q;
+  // Null flags of every column
+  logic [7:0][63:0][1:0] null_flags;
 
   for (genvar c = 0; c < 8; c++) begin : g_flags
-    logic flag_clk;
+    logic             flag_clk;
+    logic [63:0][1:0] column_null_q;
 
     clock_gate u_flag_gate (
       .clk         (clk),
@@ -118,31 +120,53 @@ module ordered_merge #(
       .gated_clk   (flag_clk)
     );
 
-    logic [63:0][3:0] column_flags_q;
-
     always_ff @(posedge flag_clk) begin
       if (note_valid[c]) begin
-        column_flags_q[note_address[c]] <= note_flags[c];
+        column_null_q[note_address[c]] <= note_flags[c][1:0];
       end
     end
 
-    assign flags_q[c] = column_flags_q;
+    assign null_flags[c] = column_null_q;
+  end
+
+  // Padding and group end come from the reference column alone
+  logic             end_clk;
+  logic             end_write;
+  logic [63:0][1:0] end_flags_q;
+
+  assign end_write = note_valid[ref_column];
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    if (end_write) begin
+      end_flags_q[note_address[ref_column]] <= note_flags[ref_column][3:2];
+    end
   end
 
   // Read the released pair's flags, then hold them for the slot 1 fill
-  logic [7:0][3:0] released_flags_q;
-  logic [7:0][3:0] fill_flags_q;
-  logic            fill_slot0_q;
-  logic            fill_slot1_q;
+  logic [15:0] released_null_q;
+  logic [1:0]  released_end_q;
+  logic [15:0] fill_null_q;
+  logic [1:0]  fill_end_q;
+  logic        fill_slot0_q;
+  logic        fill_slot1_q;
 
   always_ff @(posedge clk) begin
     if (release_pair) begin
       for (int c = 0; c < 8; c++) begin
-        released_flags_q[c] <= flags_q[c][release_pointer_q];
+        released_null_q[2 * c +: 2] <= null_flags[c][release_pointer_q];
       end
+      released_end_q <= end_flags_q[release_pointer_q];
     end
     if (fill_slot0_q) begin
-      fill_flags_q <= released_flags_q;
+      fill_null_q <= released_null_q;
+      fill_end_q <= released_end_q;
     end
   end
 
@@ -169,12 +193,9 @@ module ordered_merge #(
   assign fill_slot0 = fill_slot0_q;
   assign fill_slot1 = fill_slot1_q;
 
-  for (genvar c = 0; c < 8; c++) begin : g_fill_null
-    assign fill_null[2 * c +: 2] = fill_flags_q[c][1:0];
-  end
-
-  assign fill_pad = fill_flags_q[ref_column][2];
-  assign fill_last = fill_flags_q[ref_column][3];
+  assign fill_null = fill_null_q;
+  assign fill_pad = fill_end_q[0];
+  assign fill_last = fill_end_q[1];
 
   // Idle
   logic counts_zero;

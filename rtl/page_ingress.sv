@@ -5,6 +5,7 @@ module page_ingress #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               port_enable,
 
   // Page port
@@ -128,15 +129,22 @@ module page_ingress #(
   end
 
   // Beats of the page less one are (L - 1) / 2
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      parse_data_q <= head_data_q;
-      parse_dest_q <= head_dest_q;
-      parse_last_q <= head_last_q;
-      parse_bad_q <= (body_words > 14'd127) | (header_rows == 16'd0);
-      parse_beats_m1_q <= body_words[6:1];
-      parse_single_q <= body_words[13:1] == 13'd0;
-    end
+  logic parse_clk;
+
+  clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (head_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (parse_clk)
+  );
+
+  always_ff @(posedge parse_clk) begin
+    parse_data_q <= head_data_q;
+    parse_dest_q <= head_dest_q;
+    parse_last_q <= head_last_q;
+    parse_bad_q <= (body_words > 14'd127) | (header_rows == 16'd0);
+    parse_beats_m1_q <= body_words[6:1];
+    parse_single_q <= body_words[13:1] == 13'd0;
   end
 
   //--------------------------------------------------------------------------
@@ -228,13 +236,20 @@ module page_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (parse_advance && to_bus) begin
-      bus_abort_q <= fault;
-      bus_first_q <= first;
-      bus_last_q <= parse_last_q;
-      bus_data_q <= parse_data_q;
-    end
+  logic bus_clk;
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      ((parse_advance & to_bus) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_abort_q <= fault;
+    bus_first_q <= first;
+    bus_last_q <= parse_last_q;
+    bus_data_q <= parse_data_q;
   end
 
   assign wr_valid = bus_strobe_q & wr_ready & {LANES{~bus_abort_q}};

@@ -5,6 +5,7 @@ module row_crossbar #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   cfg_load,
 
   // Schema shadow
@@ -34,7 +35,7 @@ module row_crossbar #(
   output logic                   idle
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   //--------------------------------------------------------------------------
   // Bus registers at the lane side
@@ -57,11 +58,21 @@ module row_crossbar #(
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_bus
-    always_ff @(posedge clk) begin
-      if (take[l]) begin
-        bus_q[l] <= {pair_last[l], pair_pad[l], pair_null[l], pair_data[l]};
-      end
+    logic        bus_clk;
+    logic [67:0] lane_bus_q;
+
+    clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (take[l] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      lane_bus_q <= {pair_last[l], pair_pad[l], pair_null[l], pair_data[l]};
     end
+
+    assign bus_q[l] = lane_bus_q;
   end
 
   //--------------------------------------------------------------------------
@@ -72,10 +83,10 @@ module row_crossbar #(
   logic [7:0][67:0]            push_data;
   logic [7:0]                  grant;
   logic [7:0][DEPTH-1:0][67:0] queue_q;
-  logic [7:0][1:0]             write_pointer_q;
-  logic [7:0][1:0]             read_pointer_q;
-  logic [7:0][2:0]             count_q;
-  logic [7:0][2:0]             count_next;
+  logic [7:0]                  write_pointer_q;
+  logic [7:0]                  read_pointer_q;
+  logic [7:0][1:0]             count_q;
+  logic [7:0][1:0]             count_next;
   logic [7:0][67:0]            head;
   logic [7:0][5:0]             pair_index_q;
 
@@ -84,7 +95,7 @@ module row_crossbar #(
     assign push[c] = col_active[c] & bus_valid_q[col_lane[c]];
     assign push_data[c] = bus_q[col_lane[c]];
     assign head[c] = queue_q[c][read_pointer_q[c]];
-    assign count_next[c] = count_q[c] + 3'(push[c]) - 3'(grant[c]);
+    assign count_next[c] = count_q[c] + 2'(push[c]) - 2'(grant[c]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -94,18 +105,31 @@ module row_crossbar #(
       end else begin
         count_q[c] <= count_next[c];
         if (push[c]) begin
-          write_pointer_q[c] <= write_pointer_q[c] + 2'd1;
+          write_pointer_q[c] <= ~write_pointer_q[c];
         end
         if (grant[c]) begin
-          read_pointer_q[c] <= read_pointer_q[c] + 2'd1;
+          read_pointer_q[c] <= ~read_pointer_q[c];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[c]) begin
-        queue_q[c][write_pointer_q[c]] <= push_data[c];
+    // One gated group an entry
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [67:0] entry_q;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      ((push[c] & (write_pointer_q[c] == 1'(e))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= push_data[c];
       end
+
+      assign queue_q[c][e] = entry_q;
     end
 
     // Pair index in the bank window
@@ -120,15 +144,15 @@ module row_crossbar #(
 
   // Lane ready: room for a pair on the way, one in the bus register and those queued
   for (genvar l = 0; l < LANES; l++) begin : g_ready
-    logic [3:0] load;
+    logic [2:0] load;
 
-    assign load = 4'(count_next[lane_column[l]]) + 4'(take[l]);
+    assign load = 3'(count_next[lane_column[l]]) + 3'(take[l]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q[l] <= 1'b0;
       end else begin
-        ready_q[l] <= lane_active[l] & (load < 4'(DEPTH));
+        ready_q[l] <= lane_active[l] & (load < 3'(DEPTH));
       end
     end
   end
@@ -143,8 +167,8 @@ module row_crossbar #(
     logic even_waiting;
     logic odd_waiting;
 
-    assign even_waiting = count_q[2 * b] != 3'd0;
-    assign odd_waiting = count_q[2 * b + 1] != 3'd0;
+    assign even_waiting = count_q[2 * b] != 2'd0;
+    assign odd_waiting = count_q[2 * b + 1] != 2'd0;
 
     // Alternate when both columns wait
     assign grant[2 * b] = even_waiting & (~odd_waiting | ~prefer_odd_q[b]);
@@ -188,7 +212,7 @@ module row_crossbar #(
   always_comb begin
     queues_empty = 1'b1;
     for (int c = 0; c < 8; c++) begin
-      if (count_q[c] != 3'd0) begin
+      if (count_q[c] != 2'd0) begin
         queues_empty = 1'b0;
       end
     end

@@ -27,7 +27,7 @@ module row_output (
   output logic             idle
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 3;
 
   //--------------------------------------------------------------------------
   // Pair entries, filled one slot a cycle straight from the banks
@@ -41,6 +41,8 @@ module row_output (
   logic [ENTRIES-1:0]        valid_q;
   logic [1:0]                fill_pointer_q;
   logic [1:0]                head_pointer_q;
+  logic [1:0]                fill_pointer_next;
+  logic [1:0]                head_pointer_next;
   logic                      odd_row_q;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -115,26 +117,30 @@ module row_output (
   assign row_last = row_end & last_q[head_pointer_q];
   assign push = valid_q[head_pointer_q] & slice_room_q;
 
+  // Free the entry to the merge in the cycle of its last row, to keep the credit loop at three entries
+  assign entry_free = push & row_end;
+
+  assign fill_pointer_next = (fill_pointer_q == 2'(ENTRIES - 1)) ? 2'd0 : fill_pointer_q + 2'd1;
+  assign head_pointer_next = (head_pointer_q == 2'(ENTRIES - 1)) ? 2'd0 : head_pointer_q + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       fill_pointer_q <= '0;
       head_pointer_q <= '0;
       odd_row_q <= 1'b0;
-      entry_free <= 1'b0;
     end else begin
       if (fill_slot1) begin
         valid_q[fill_pointer_q] <= 1'b1;
-        fill_pointer_q <= fill_pointer_q + 2'd1;
+        fill_pointer_q <= fill_pointer_next;
       end
       if (push && row_end) begin
         valid_q[head_pointer_q] <= 1'b0;
-        head_pointer_q <= head_pointer_q + 2'd1;
+        head_pointer_q <= head_pointer_next;
         odd_row_q <= 1'b0;
       end else if (push) begin
         odd_row_q <= 1'b1;
       end
-      entry_free <= push & row_end;
     end
   end
 
