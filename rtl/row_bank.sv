@@ -46,7 +46,7 @@ module row_bank (
 
   // The macro does not define a read and a write of one location in one cycle
   one_port_per_location: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_enable_q && write_enable_q && (read_address_q == write_address_q))
   );
 
