@@ -1,0 +1,25 @@
+# Belfry-CPD tool commands
+
+# Versions
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck --version 2>&1)
+
+# Synthesis
+# gatesyn runs the team's script; its inputs come in the environment.
+RUN_SYNTH = gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/log.txt 2>&1
+
+# Place and route
+# laypnr takes OpenROAD's Tcl; the thread count is pinned, so runs repeat exactly.
+RUN_PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1)/log.txt $(2) > /dev/null
+
+# Equivalence reference
+# The scan outputs are not in the placed netlist that the check reads, so the reference drops them too.
+RUN_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(2)) --remove-port scan_out \
+	--findings $(1)/reference.findings -o $(1)/reference.v $(3) > $(1)/reference.log 2>&1
+
+# Equivalence check
+# eqcheck refuses inputs in its working folder and paths through a link, so it runs in the
+# real folder with its inputs one folder below.
+RUN_EQUIV = cd $(realpath $(1)) && eqcheck --config job.yaml > log.txt 2>&1
+
+# Simulation
+RUN_SIM = poppy sim
