@@ -1,0 +1,338 @@
+// Lane value decoder
+
+module hybrid_decoder (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [4:0]   cfg_width_m1,
+  input  logic         cfg_encoding,
+
+  output logic [1:0]   page,
+  input  logic         page_ready,
+  input  logic [15:0]  dense,
+  input  logic         dense_final,
+  input  logic [6:0]   value_base,
+
+  output logic         value_request,
+  output logic [7:0]   value_address,
+  output logic [7:0]   value_tag,
+  input  logic         value_return,
+  input  logic [7:0]   return_tag,
+  input  logic [127:0] read_data,
+
+  output logic         out_valid,
+  output logic [31:0]  out_value,
+  input  logic         out_pop,
+  output logic         idle
+);
+
+  logic        hybrid;
+  logic [5:0]  width;
+  logic [31:0] value_mask;
+
+  assign hybrid = cfg_encoding;
+  assign width  = {1'b0, cfg_width_m1} + 6'd1;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      value_mask[i] = (5'(i) <= cfg_width_m1);
+    end
+  end
+
+  logic        active;
+  logic [15:0] produced;
+
+  // window of two words, slot chosen by word parity
+  logic [1:0][127:0] slot_data;
+  logic [1:0][6:0]   slot_word;
+  logic [1:0]        slot_requested;
+  logic [1:0]        slot_loaded;
+  logic [13:0]       bit_pos;
+  logic [6:0]        base_word;
+  logic [6:0]        next_word;
+  logic              low_slot;
+  logic              low_ok;
+  logic              high_ok;
+  logic              straddle;
+  logic              data_ok;
+  logic [255:0]      window;
+  logic [31:0]       extracted;
+
+  assign base_word = bit_pos[13:7];
+  assign next_word = base_word + 7'd1;
+  assign low_slot  = bit_pos[7];
+  assign low_ok    = slot_loaded[low_slot] & (slot_word[low_slot] == base_word);
+  assign high_ok   = slot_loaded[~low_slot] & (slot_word[~low_slot] == next_word);
+  assign straddle  = ({1'b0, bit_pos[6:0]} + {3'd0, cfg_width_m1}) >= 8'd128;
+  assign data_ok   = low_ok & (~straddle | high_ok);
+  assign window    = {slot_data[1], slot_data[0]};
+
+  // value select
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      extracted[i] = window[8'(bit_pos[7:0] + 8'(i))] & value_mask[i];
+    end
+  end
+
+  // current run, next run and header pointer
+  logic        cur_packed;
+  logic [16:0] cur_left;
+  logic        cur_has;
+  logic        cur_last;
+  logic        next_valid;
+  logic        next_packed;
+  logic [16:0] next_count;
+  logic        next_nonzero;
+  logic        next_one;
+  logic [10:0] next_pos;
+  logic [10:0] head_pos;
+  logic        head_ready;
+  logic [10:0] groups_left;
+
+  // header bytes at the header pointer
+  logic [23:0] head_bytes;
+  logic [6:0]  head_word;
+  logic [3:0]  head_byte;
+  logic        head_ok_first;
+  logic        head_ok_next;
+  logic [2:0]  head_avail;
+  logic        head_complete;
+  logic [1:0]  head_length;
+  logic [20:0] head_value;
+  logic [19:0] head_count;
+  logic [10:0] head_data_pos;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        head_bytes[8 * j + i] = window[{5'(head_pos[4:0] + 5'(j)), 3'(i)}];
+      end
+    end
+  end
+
+  logic unused_continuation;
+  assign unused_continuation = head_bytes[23];
+
+  assign head_word     = head_pos[10:4];
+  assign head_byte     = head_pos[3:0];
+  assign head_ok_first = (head_word == base_word & low_ok) | (head_word == next_word & high_ok);
+  assign head_ok_next  = (head_word + 7'd1 == next_word & high_ok);
+  assign head_avail[0] = head_ok_first;
+  assign head_avail[1] = (head_byte <= 4'd14) ? head_ok_first : head_ok_next;
+  assign head_avail[2] = (head_byte <= 4'd13) ? head_ok_first : head_ok_next;
+  assign head_complete = head_avail[0] & (~head_bytes[7] | (head_avail[1] & (~head_bytes[15] | head_avail[2])));
+
+  always_comb begin
+    if (!head_bytes[7]) begin
+      head_length = 2'd1;
+      head_value  = {14'd0, head_bytes[6:0]};
+    end else if (!head_bytes[15]) begin
+      head_length = 2'd2;
+      head_value  = {7'd0, head_bytes[14:8], head_bytes[6:0]};
+    end else begin
+      head_length = 2'd3;
+      head_value  = {head_bytes[22:16], head_bytes[14:8], head_bytes[6:0]};
+    end
+  end
+
+  assign head_count    = head_value[20:1];
+
+  // header pointer sums, formed before the header length is known
+  logic [2:0]  value_bytes;
+  logic [10:0] head_plus [1:3];
+  logic [10:0] head_skip [1:3];
+  logic [10:0] head_next_pos;
+
+  assign value_bytes = {1'b0, cfg_width_m1[4:3]} + 3'd1;
+
+  always_comb begin
+    for (int k = 1; k <= 3; k++) begin
+      head_plus[k] = head_pos + 11'(k);
+      head_skip[k] = head_pos + 11'(k) + {8'd0, value_bytes};
+    end
+  end
+
+  assign head_data_pos = head_plus[head_length];
+  assign head_next_pos = head_skip[head_length];
+
+  // output queue
+  logic [1:0][31:0] queue;
+  logic [1:0]       queue_count;
+  logic             queue_write;
+  logic             queue_read;
+
+  // issue control
+  logic more;
+  logic last_value;
+  logic emit;
+  logic page_done;
+  logic activate;
+  logic parse;
+  logic promote;
+
+  assign more       = produced < dense;
+  assign last_value = dense_final & (produced + 16'd1 == dense);
+  assign emit       = active & cur_has & more & data_ok & ~queue_count[1];
+  assign page_done  = active & dense_final & ((produced == dense) | (emit & last_value));
+  assign activate   = ~active & page_ready;
+  assign parse      = active & hybrid & head_ready & ~next_valid & head_complete;
+  assign promote    = active & hybrid & next_valid & ((emit & cur_last) | (~cur_has & ~emit));
+
+  // word fetch
+  logic need_low;
+  logic need_high;
+  logic [6:0] fetch_word;
+
+  assign need_low   = ~slot_requested[low_slot] | (slot_word[low_slot] != base_word);
+  assign need_high  = ~slot_requested[~low_slot] | (slot_word[~low_slot] != next_word);
+  assign fetch_word = (activate | need_low) ? (activate ? 7'd0 : base_word) : next_word;
+
+  assign value_request = activate | (active & ~page_done & (need_low | need_high));
+  assign value_address = {page[0], value_base + fetch_word};
+  assign value_tag     = {page[0], fetch_word};
+
+  logic accept;
+  assign accept = value_return & active & (return_tag[7] == page[0]) &
+                  slot_requested[return_tag[0]] & (slot_word[return_tag[0]] == return_tag[6:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active         <= 1'b0;
+      page           <= 2'd0;
+      slot_requested <= 2'b00;
+      slot_loaded    <= 2'b00;
+      cur_has        <= 1'b0;
+      next_valid     <= 1'b0;
+      head_ready     <= 1'b0;
+    end else if (activate) begin
+      active         <= 1'b1;
+      slot_requested <= 2'b01;
+      slot_loaded    <= 2'b00;
+      cur_has        <= ~hybrid;
+      next_valid     <= 1'b0;
+      head_ready     <= 1'b1;
+    end else if (page_done) begin
+      active <= 1'b0;
+      page   <= page + 2'd1;
+    end else begin
+      // window slots
+      if (accept) begin
+        slot_loaded[return_tag[0]] <= 1'b1;
+      end
+      if (value_request) begin
+        slot_requested[fetch_word[0]] <= 1'b1;
+        slot_loaded[fetch_word[0]]    <= 1'b0;
+      end
+
+      // runs
+      if (emit && hybrid && cur_last) begin
+        cur_has <= 1'b0;
+      end
+      if (promote) begin
+        cur_has    <= next_nonzero;
+        next_valid <= 1'b0;
+      end
+
+      // headers
+      // A bit-packed run moves the header pointer by one group a cycle, which always ends
+      // before the run's eight values a group are out.
+      if (parse) begin
+        next_valid <= 1'b1;
+        if (head_value[0] && head_count != 20'd0) begin
+          head_ready <= 1'b0;
+        end
+      end else if (!head_ready && groups_left == 11'd1) begin
+        head_ready <= 1'b1;
+      end
+    end
+  end
+
+  // datapath
+  always_ff @(posedge clk) begin
+    if (activate) begin
+      bit_pos    <= 14'd0;
+      produced   <= 16'd0;
+      head_pos   <= 11'd0;
+      cur_packed <= 1'b1;
+      slot_word[0] <= 7'd0;
+    end else begin
+      if (value_request) begin
+        slot_word[fetch_word[0]] <= fetch_word;
+      end
+      if (accept) begin
+        slot_data[return_tag[0]] <= read_data;
+      end
+
+      if (emit) begin
+        produced <= produced + 16'd1;
+        if (cur_packed) begin
+          bit_pos <= bit_pos + {8'd0, width};
+        end
+        cur_left <= cur_left - 17'd1;
+        cur_last <= (cur_left == 17'd2);
+      end else if (hybrid && !cur_has && head_ready) begin
+        bit_pos <= {head_pos, 3'b000};
+      end
+      if (promote) begin
+        cur_packed <= next_packed;
+        cur_left   <= next_count;
+        cur_last   <= next_one;
+        bit_pos    <= {next_pos, 3'b000};
+      end
+
+      if (parse) begin
+        next_packed <= head_value[0];
+        next_pos    <= head_data_pos;
+        if (head_value[0]) begin
+          next_count   <= (head_count[19:14] != 6'd0) ? 17'h1ffff : {head_count[13:0], 3'b000};
+          next_nonzero <= (head_count != 20'd0);
+          next_one     <= 1'b0;
+          head_pos     <= head_data_pos;
+          groups_left  <= (head_count[19:11] != 9'd0) ? 11'h7ff : head_count[10:0];
+        end else begin
+          next_count   <= (head_count[19:17] != 3'd0) ? 17'h1ffff : head_count[16:0];
+          next_nonzero <= (head_count != 20'd0);
+          next_one     <= (head_count == 20'd1);
+          head_pos     <= head_next_pos;
+        end
+      end
+      if (!parse && !head_ready) begin
+        head_pos    <= head_pos + {5'd0, width};
+        groups_left <= groups_left - 11'd1;
+      end
+    end
+  end
+
+  // output queue
+  logic queue_head;
+  logic queue_tail;
+
+  assign queue_write = emit;
+  assign queue_read  = out_pop & out_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+      if (queue_write) begin
+        queue_tail <= ~queue_tail;
+      end
+      if (queue_read) begin
+        queue_head <= ~queue_head;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write) begin
+      queue[queue_tail] <= extracted;
+    end
+  end
+
+  assign out_valid = (queue_count != 2'd0);
+  assign out_value = queue[queue_head];
+  assign idle      = ~active & (queue_count == 2'd0);
+
+endmodule

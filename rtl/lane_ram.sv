@@ -1,0 +1,48 @@
+// Lane SRAM wrapper
+
+module lane_ram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         read,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic         data_load,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic         enable_q;
+  logic         write_q;
+  logic [7:0]   address_q;
+  logic [127:0] data_q;
+
+  // macro pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+    end else begin
+      enable_q <= read | write;
+      write_q  <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read | write) begin
+      address_q <= address;
+    end
+    if (data_load) begin
+      data_q <= write_data;
+    end
+  end
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (data_q),
+    .rd_out  (read_data)
+  );
+
+endmodule

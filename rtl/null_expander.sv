@@ -1,0 +1,245 @@
+// Lane null expansion and pairing
+
+module null_expander (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             cfg_nullable,
+
+  input  logic [1:0]       committed,
+  input  logic [1:0]       epoch,
+  input  logic [1:0]       info_valid,
+  input  logic [1:0][15:0] rows,
+  input  logic [1:0]       group_last,
+  input  logic [1:0]       decoder_page,
+  output logic             release_valid,
+  output logic             release_half,
+
+  output logic             chunk_request,
+  output logic [7:0]       chunk_address,
+  output logic [7:0]       chunk_tag,
+  input  logic             chunk_grant,
+  input  logic             chunk_return,
+  input  logic [2:0]       return_tag,
+  input  logic [127:0]     read_data,
+
+  input  logic             value_valid,
+  input  logic [31:0]      value,
+  output logic             value_pop,
+
+  output logic             pair_valid,
+  input  logic             pair_ready,
+  output logic [63:0]      pair_data,
+  output logic [1:0]       pair_null,
+  output logic             pair_pad,
+  output logic             pair_last,
+  input  logic             pop,
+  output logic             idle
+);
+
+  logic [1:0]  page;
+  logic        half;
+  logic        active;
+  logic [15:0] rows_left;
+  logic        last_row;
+  logic        group_end_page;
+  logic [3:0]  row_in_chunk;
+  logic        odd;
+  logic [31:0] even_value;
+  logic        even_null;
+  logic        pair_full;
+  logic [6:0]  credit;
+  logic        credit_ok;
+
+  logic        page_ready;
+  logic        next_ready;
+  logic [1:0]  next_page;
+
+  assign half       = page[0];
+  assign next_page  = page + 2'd1;
+  assign page_ready = committed[half] & (epoch[half] != page[1]) & info_valid[half];
+  assign next_ready = committed[~half] & (epoch[~half] != next_page[1]) & info_valid[~half];
+
+  // bitmap chunks
+  logic [15:0] chunk_bits;
+  logic        chunk_valid;
+  logic [15:0] chunk_next;
+  logic        chunk_next_valid;
+  logic [1:0]  chunk_flight;
+  logic        chunk_pop;
+  logic        chunk_take;
+  logic [15:0] chunk_slice;
+
+  // row step
+  logic bit_set;
+  logic group_end;
+  logic makes_pair;
+  logic transfer;
+  logic step;
+  logic [31:0] row_value;
+
+  assign bit_set    = ~cfg_nullable | chunk_bits[0];
+  assign group_end  = last_row & group_end_page;
+  assign makes_pair = odd | group_end;
+  assign transfer   = pair_valid & pair_ready;
+  // A pair waits one cycle for the pair register rather than use pair_ready, which keeps the
+  // crossbar's ready out of the row step.
+  assign step       = active & (~cfg_nullable | chunk_valid) & (~bit_set | value_valid) &
+                      (~makes_pair | ~pair_full) & (~last_row | (decoder_page != page));
+  assign row_value  = bit_set ? value : 32'd0;
+  assign value_pop  = step & bit_set;
+  assign chunk_pop  = step & cfg_nullable & ((row_in_chunk == 4'd15) | last_row);
+
+  assign release_valid = step & last_row;
+  assign release_half  = half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page      <= 2'd0;
+      active    <= 1'b0;
+      odd       <= 1'b0;
+      pair_full <= 1'b0;
+      credit    <= 7'd64;
+      credit_ok <= 1'b1;
+    end else begin
+      if (!active) begin
+        active <= page_ready;
+      end else if (step && last_row) begin
+        page   <= next_page;
+        active <= next_ready;
+      end
+      if (step) begin
+        odd <= ~makes_pair;
+      end
+      if (step && makes_pair) begin
+        pair_full <= 1'b1;
+      end else if (transfer) begin
+        pair_full <= 1'b0;
+      end
+      credit    <= credit - {6'd0, transfer} + {6'd0, pop};
+      credit_ok <= pop | (credit > 7'd1) | ((credit != 7'd0) & ~transfer);
+    end
+  end
+
+  // page rows
+  always_ff @(posedge clk) begin
+    if (!active || (step && last_row)) begin
+      rows_left      <= rows[active ? ~half : half];
+      last_row       <= rows[active ? ~half : half] == 16'd1;
+      group_end_page <= group_last[active ? ~half : half];
+      row_in_chunk   <= 4'd0;
+    end else if (step) begin
+      rows_left    <= rows_left - 16'd1;
+      last_row     <= (rows_left == 16'd2);
+      row_in_chunk <= row_in_chunk + 4'd1;
+    end
+  end
+
+  // rows and pairs
+  always_ff @(posedge clk) begin
+    if (step && !makes_pair) begin
+      even_value <= row_value;
+      even_null  <= ~bit_set;
+    end
+    if (step && makes_pair) begin
+      if (odd) begin
+        pair_data <= {row_value, even_value};
+        pair_null <= {~bit_set, even_null};
+        pair_pad  <= 1'b0;
+      end else begin
+        pair_data <= {32'd0, row_value};
+        pair_null <= {1'b0, ~bit_set};
+        pair_pad  <= 1'b1;
+      end
+      pair_last <= group_end;
+    end
+  end
+
+  assign pair_valid = pair_full & credit_ok;
+
+  // chunk requests, one page after another
+  logic [1:0]  request_page;
+  logic        request_half;
+  logic        request_active;
+  logic [11:0] request_chunk;
+  logic [15:0] request_rows;
+  logic [11:0] request_chunks;
+  logic        request_last;
+  logic        request_ready;
+  logic [1:0]  queued;
+
+  assign request_half   = request_page[0];
+  assign request_rows   = rows[request_half];
+  assign request_chunks = request_rows[15:4] + {11'd0, |request_rows[3:0]};
+  assign request_last   = (request_chunk + 12'd1 == request_chunks);
+  assign request_ready  = committed[request_half] & (epoch[request_half] != request_page[1]) &
+                          info_valid[request_half];
+  assign queued         = {1'b0, chunk_valid} + {1'b0, chunk_next_valid} + chunk_flight;
+
+  assign chunk_request = request_active & (queued < 2'd2);
+  assign chunk_address = {request_half, 7'd1 + request_chunk[9:3]};
+  assign chunk_tag     = {5'd0, request_chunk[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_page   <= 2'd0;
+      request_active <= 1'b0;
+      request_chunk  <= 12'd0;
+    end else if (!cfg_nullable) begin
+      request_page   <= page;
+      request_active <= 1'b0;
+    end else if (!request_active) begin
+      request_active <= request_ready;
+      request_chunk  <= 12'd0;
+    end else if (chunk_grant) begin
+      request_chunk <= request_chunk + 12'd1;
+      if (request_last) begin
+        request_page   <= request_page + 2'd1;
+        request_active <= 1'b0;
+      end
+    end
+  end
+
+  // chunk queue
+  assign chunk_take  = chunk_return;
+  assign chunk_slice = read_data[16 * return_tag[2:0] +: 16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_valid      <= 1'b0;
+      chunk_next_valid <= 1'b0;
+      chunk_flight     <= 2'd0;
+    end else begin
+      chunk_flight <= chunk_flight + {1'b0, chunk_grant} - {1'b0, chunk_take};
+      if (chunk_pop) begin
+        if (chunk_take && !chunk_next_valid) begin
+          chunk_valid <= 1'b1;
+        end else begin
+          chunk_valid <= chunk_next_valid;
+        end
+        chunk_next_valid <= chunk_next_valid & chunk_take;
+      end else if (chunk_take) begin
+        if (chunk_valid) begin
+          chunk_next_valid <= 1'b1;
+        end else begin
+          chunk_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_take) begin
+      chunk_next <= chunk_slice;
+    end
+    if (chunk_pop) begin
+      chunk_bits <= chunk_next_valid ? chunk_next : chunk_slice;
+    end else if (step) begin
+      chunk_bits <= {1'b0, chunk_bits[15:1]};
+    end else if (chunk_take && !chunk_valid) begin
+      chunk_bits <= chunk_slice;
+    end
+  end
+
+  assign idle = ~active & ~odd & ~pair_full & (credit == 7'd64);
+
+endmodule

@@ -1,0 +1,201 @@
+// Unpack lane
+
+module unpack_lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         cfg_enable,
+  input  logic [4:0]   cfg_width_m1,
+  input  logic         cfg_encoding,
+  input  logic         cfg_nullable,
+
+  input  logic         wr_valid,
+  input  logic [255:0] wr_data,
+  input  logic         wr_first,
+  input  logic         wr_last,
+  input  logic         wr_abort,
+  output logic         wr_ready,
+
+  output logic         pair_valid,
+  input  logic         pair_ready,
+  output logic [63:0]  pair_data,
+  output logic [1:0]   pair_null,
+  output logic         pair_pad,
+  output logic         pair_last,
+
+  input  logic         pop,
+  output logic         idle
+);
+
+  logic             unused_inputs;
+
+  logic [1:0]       committed;
+  logic [1:0]       epoch;
+  logic             release_valid;
+  logic             release_half;
+  logic             buffer_empty;
+
+  logic             value_request;
+  logic [7:0]       value_address;
+  logic [7:0]       value_tag;
+  logic             chunk_request;
+  logic [7:0]       chunk_address;
+  logic [7:0]       chunk_tag;
+  logic             chunk_grant;
+  logic             pager_request;
+  logic [7:0]       pager_address;
+  logic [7:0]       pager_tag;
+  logic             pager_grant;
+  logic             value_return;
+  logic             chunk_return;
+  logic             pager_return;
+  logic [7:0]       return_tag;
+  logic [127:0]     read_data;
+
+  logic [1:0]       info_valid;
+  logic [1:0]       dense_final;
+  logic [1:0][15:0] rows;
+  logic [1:0][15:0] dense;
+  logic [1:0][6:0]  value_base;
+  logic [1:0]       group_last;
+  logic             pager_idle;
+
+  logic [1:0]       decoder_page;
+  logic             decoder_half;
+  logic             decoder_ready;
+  logic             decoder_idle;
+  logic             value_valid;
+  logic [31:0]      value;
+  logic             value_pop;
+  logic             expander_idle;
+
+  assign unused_inputs = scan_en ^ cfg_enable;
+
+  lane_buffer u_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_valid      (wr_valid),
+    .wr_data       (wr_data),
+    .wr_first      (wr_first),
+    .wr_last       (wr_last),
+    .wr_abort      (wr_abort),
+    .wr_ready      (wr_ready),
+    .committed     (committed),
+    .epoch         (epoch),
+    .release_valid (release_valid),
+    .release_half  (release_half),
+    .empty         (buffer_empty),
+    .value_request (value_request),
+    .value_address (value_address),
+    .value_tag     (value_tag),
+    .chunk_request (chunk_request),
+    .chunk_address (chunk_address),
+    .chunk_tag     (chunk_tag),
+    .chunk_grant   (chunk_grant),
+    .pager_request (pager_request),
+    .pager_address (pager_address),
+    .pager_tag     (pager_tag),
+    .pager_grant   (pager_grant),
+    .value_return  (value_return),
+    .chunk_return  (chunk_return),
+    .pager_return  (pager_return),
+    .return_tag    (return_tag),
+    .read_data     (read_data)
+  );
+
+  lane_pager u_pager (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_nullable  (cfg_nullable),
+    .committed     (committed),
+    .epoch         (epoch),
+    .release_valid (release_valid),
+    .release_half  (release_half),
+    .pager_request (pager_request),
+    .pager_address (pager_address),
+    .pager_tag     (pager_tag),
+    .pager_grant   (pager_grant),
+    .pager_return  (pager_return),
+    .return_tag    (return_tag[1:0]),
+    .read_data     (read_data),
+    .info_valid    (info_valid),
+    .dense_final   (dense_final),
+    .rows          (rows),
+    .dense         (dense),
+    .value_base    (value_base),
+    .group_last    (group_last),
+    .idle          (pager_idle)
+  );
+
+  // page of the decoder
+  assign decoder_half  = decoder_page[0];
+  assign decoder_ready = committed[decoder_half] & (epoch[decoder_half] != decoder_page[1]) &
+                         info_valid[decoder_half];
+
+  hybrid_decoder u_decoder (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_width_m1  (cfg_width_m1),
+    .cfg_encoding  (cfg_encoding),
+    .page          (decoder_page),
+    .page_ready    (decoder_ready),
+    .dense         (dense[decoder_half]),
+    .dense_final   (dense_final[decoder_half]),
+    .value_base    (value_base[decoder_half]),
+    .value_request (value_request),
+    .value_address (value_address),
+    .value_tag     (value_tag),
+    .value_return  (value_return),
+    .return_tag    (return_tag),
+    .read_data     (read_data),
+    .out_valid     (value_valid),
+    .out_value     (value),
+    .out_pop       (value_pop),
+    .idle          (decoder_idle)
+  );
+
+  null_expander u_expander (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_nullable  (cfg_nullable),
+    .committed     (committed),
+    .epoch         (epoch),
+    .info_valid    (info_valid),
+    .rows          (rows),
+    .group_last    (group_last),
+    .decoder_page  (decoder_page),
+    .release_valid (release_valid),
+    .release_half  (release_half),
+    .chunk_request (chunk_request),
+    .chunk_address (chunk_address),
+    .chunk_tag     (chunk_tag),
+    .chunk_grant   (chunk_grant),
+    .chunk_return  (chunk_return),
+    .return_tag    (return_tag[2:0]),
+    .read_data     (read_data),
+    .value_valid   (value_valid),
+    .value         (value),
+    .value_pop     (value_pop),
+    .pair_valid    (pair_valid),
+    .pair_ready    (pair_ready),
+    .pair_data     (pair_data),
+    .pair_null     (pair_null),
+    .pair_pad      (pair_pad),
+    .pair_last     (pair_last),
+    .pop           (pop),
+    .idle          (expander_idle)
+  );
+
+  // lane idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= buffer_empty & pager_idle & decoder_idle & expander_idle & ~wr_valid & ~wr_abort & ~pop;
+    end
+  end
+
+endmodule
