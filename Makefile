@@ -1,0 +1,112 @@
+# Belfry-CPD build
+
+DESIGN := belfry_cpd
+FLOW := build/flow
+THREADS := 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+export DESIGN THREADS PLATFORM_DIR
+
+include tools/tools.mk
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
+LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: all synth floorplan place ci-flow ci checks eqcheck early picture cts route final \
+	check-scripts clean-flow FORCE
+
+all: place
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
+# stage reruns when the content of its inputs changes and never for a date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(PLATFORM_DIR)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+$(FLOW)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+$(FLOW)/synth/$(DESIGN).synth.v: $(FLOW)/synth/inputs.sha256
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	rm -rf $(@D)/stages
+	STAGE_DIR=$(@D) RTL_FILES="$(RTL_FILES)" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
+	@grep -h "FLOW-040" $(@D)/log.txt || true
+synth: $(FLOW)/synth/$(DESIGN).synth.v
+
+# Floorplan, power grid and scan swap
+FLOORPLAN_INPUTS := $(FLOW)/synth/$(DESIGN).synth.v $(CONSTRAINTS) $(FLOW_COMMON) \
+	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+$(FLOW)/floorplan/$(DESIGN).odb: $(FLOW)/floorplan/inputs.sha256
+	$(call RUN_PNR,$(@D),flow/floorplan.tcl)
+	@cat $(@D)/floorplan.txt
+floorplan: $(FLOW)/floorplan/$(DESIGN).odb
+
+# Global placement, scan stitching and the placement checks
+PLACE_INPUTS := $(FLOW)/floorplan/$(DESIGN).odb $(CONSTRAINTS) $(FLOW_COMMON) \
+	flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/checks.tcl
+$(FLOW)/place/inputs.sha256: $(FLOW)/floorplan/$(DESIGN).odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+$(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256
+	$(call RUN_PNR,$(@D),flow/place.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/timing.txt
+place: $(FLOW)/place/$(DESIGN).def
+
+# Equivalence of the placed netlist with the RTL
+EQUIV := $(FLOW)/eqcheck
+$(EQUIV)/inputs.sha256: $(FLOW)/place/$(DESIGN).def FORCE
+	$(call content_stamp,$(FLOW)/place/$(DESIGN).v $(RTL_FILES) tools/eqcheck.yaml.in tools/tools.mk flow/functional_netlist.tcl)
+$(EQUIV)/passed: $(EQUIV)/inputs.sha256
+	rm -rf $(EQUIV)/inputs $(EQUIV)/report.json $(EQUIV)/passed
+	mkdir -p $(EQUIV)/inputs
+	$(call RUN_REFERENCE,$(EQUIV)/inputs,$(LIBERTY),$(RTL_FILES))
+	cp -r $(FLOW)/synth/stages $(EQUIV)/inputs/stages
+	NETLIST_OUT=$(EQUIV)/inputs/netlist.v $(call RUN_PNR,$(EQUIV)/inputs,flow/functional_netlist.tcl)
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY),'$(lib)',)|" -e 's|,]|]|' \
+		tools/eqcheck.yaml.in > $(EQUIV)/job.yaml
+	$(call RUN_EQUIV,$(EQUIV)) || { tail -20 $(EQUIV)/log.txt; exit 1; }
+	@tail -3 $(EQUIV)/log.txt
+	touch $@
+eqcheck: $(EQUIV)/passed
+
+# Early sign-off of the placed layout
+early: $(FLOW)/place/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/$(DESIGN).def
+
+# Floorplan and scan targets
+checks: $(FLOW)/place/$(DESIGN).def
+	python3 scripts/check_floorplan.py $(FLOW)/place/$(DESIGN).def $(FLOW)/place/scan_chains.txt
+	python3 scripts/check_vt.py $(FLOW)/place/$(DESIGN).def
+	python3 scripts/check_utilization.py $(FLOW)/place/$(DESIGN).def
+
+# Self-tests of the check scripts on bad inputs
+check-scripts:
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_vt.py --self-test
+	python3 scripts/check_utilization.py --self-test
+
+# Continuous integration part of the flow
+ci-flow: place eqcheck early checks
+
+ci: check-scripts ci-flow
+
+# Layout picture
+picture: $(FLOW)/place/$(DESIGN).def
+	PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(FLOW)/place/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(EQUIV)
+
+.DELETE_ON_ERROR:
+
+FORCE:

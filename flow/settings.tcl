@@ -1,0 +1,79 @@
+# Belfry-CPD flow settings
+
+# Design
+set design_top belfry_cpd
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+
+# Kit views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef]
+set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib]
+set corner_tags {slow SS typical TT fast FF}
+set vt_flavors {LVT SLVT}
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 2.16
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Outline
+# Fixed from the first synthesis of the full RTL at 53 %; empty values size it from the netlist.
+set core_width 268.596
+set core_height 179.280
+
+# Macros
+set lane_ram_cell fakeram_256x128
+set bank_ram_cell fakeregfile_128x64
+set lane_row_west 8.0
+set lane_row_north 1.0
+set lane_channel 13.0
+set lane_pair_gap 2.0
+set bank_column_east 9.0
+set bank_gap 4.0
+set macro_halo 1.0
+set channel_mouth_depth 6.0
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set clock_pin_layer M5
+set clock_pin_spacing 2.0
+
+# Routing layers
+set signal_layers M2-M7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m8_width 1.6
+set m8_pitch 20.0
+set m9_width 1.6
+set m9_pitch 25.0
+set sram_strap_width 0.12
+set sram_strap_pitch 4.0
+
+# Scan
+set scan_chain_count 8
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_plain_instances {*u_core_reset_sync.* *u_fabric_reset_sync.*}
+set sync_first_stages {*_sync.first_stage*}
+
+# Placement
+set place_density 0.62
+set repair_slew_margin 10
+set repair_setup_margin 0
