@@ -21,5 +21,8 @@ RUN_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(2)) --remove-po
 # real folder with its inputs one folder below.
 RUN_EQUIV = cd $(realpath $(1)) && eqcheck --config job.yaml > log.txt 2>&1
 
+# Pictures
+RUN_PICTURE = openroad -no_init -exit
+
 # Simulation
 RUN_SIM = poppy sim
