@@ -101,8 +101,9 @@ ci: check-scripts ci-flow
 
 # Layout picture
 picture: $(FLOW)/place/$(DESIGN).def
-	PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/picture.tcl > $(FLOW)/place/picture.log 2>&1
+	PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=$(FLOW)/place/layout.png QT_QPA_PLATFORM=offscreen \
+		$(RUN_PICTURE) flow/picture.tcl > $(FLOW)/place/picture.log 2>&1
+	convert $(FLOW)/place/layout.png -resize 800x -colors 32 doc/layout.png
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(EQUIV)

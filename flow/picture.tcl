@@ -6,13 +6,9 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins over the upper grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/M2" visible false
-gui::set_display_controls "Layers/M3" visible false
-gui::set_display_controls "Layers/V*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Draw cells and macros without wires
+# The cells show only at a fine resolution; make shrinks the image afterwards.
+save_image -resolution 0.06 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    $::env(PICTURE_PNG)

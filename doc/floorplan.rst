@@ -1,0 +1,225 @@
+Belfry-CPD floorplan
+====================
+
+Belfry-CPD is one flat block on ASAP7. Its eight lane SRAMs stand in a row
+along the north edge, its four row banks in a column in the east strip, and
+its logic fills the band south of the SRAMs, the channels between them and
+the east strip. Data enters at the west edge, flows east through the lanes
+and the crossbar, and leaves at the east edge. This page derives the outline,
+the pin plan, the macro places, the power grid and the clock tree plan. The
+scripts that build them are in ``flow/``, and the checks of the placed layout
+are in ``scripts/``.
+
+Outline
+-------
+
+The outline comes from the first synthesis of the full RTL at the SS corner
+in LVT, before the scan swap: 91,960 cells, of which 18,992 are flops, and
+25,521 um2 of cells and macros by their LEF sizes. The macros take 12,360 um2
+of that (8 x 16.72 x 84 um and 4 x 8.36 x 33.6 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - core area
+     - 25,521 um2 / 0.53
+     - 48,153 um2
+   * - core height
+     - sqrt(48,153 / 1.5), rounded up to an even number of 0.27 um rows
+     - 179.280 um (664 rows)
+   * - core width
+     - 48,153 um2 / 179.280 um, rounded up to the 0.054 um site
+     - 268.596 um
+   * - core margin
+     - 8 rows on each side, for the pins and the grid's edge
+     - 2.16 um
+   * - die
+     - core plus margins
+     - 272.916 x 183.600 um (50,107 um2)
+
+The outline is fixed in ``flow/settings.tcl``. It grows only with a written
+reason in ``runs/``. A later netlist that is smaller leaves the outline as it
+is and lowers the starting utilization.
+
+Pins
+----
+
+Pins sit on M4 on the west and east edges and on M5 on the south edge, at
+least two tracks apart. The clocks sit on M7, so that their trunk runs south
+over the SRAM row without a via down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - stretch
+   * - west
+     - ``pg_*`` (262 pins)
+     - the band south of the SRAM row, where the ingress slice sits
+   * - east
+     - ``row_*`` (267 pins)
+     - the whole edge
+   * - south
+     - ``ahb_*``, ``scan_*``, ``test_mode``, ``core_rst_n``, ``hresetn``
+       (107 pins)
+     - the whole edge
+   * - north
+     - ``core_clk``, ``hclk``
+     - the midpoint, 2 um apart
+
+Macros
+------
+
+``flow/macros.tcl`` finds the macros by their cells and sorts them by name,
+so lane *n* and bank *n* take their planned places whatever order the netlist
+has. Every macro is R0 or MY and fixed.
+
+The lane SRAMs form four mirrored pairs along the north edge, 1 um below the
+core's top and starting 8 um from its west edge. In each pair the even lane
+is MY and the odd lane R0, so the pins of both (all on one edge of the macro)
+face a shared channel of 13 um. The lane logic of the pair sits in that
+channel and in the band south of it. The pairs stand 2 um apart, back to
+back, so no rows remain between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x from the core's west edge (um)
+     - width (um)
+   * - west offset
+     - 0
+     - 8.00
+   * - one pair: SRAM, channel, SRAM
+     - 8.00 + 48.44 k
+     - 16.72 + 13.00 + 16.72
+   * - gap between pairs
+     -
+     - 2.00
+   * - end of the SRAM row
+     - 199.73
+     -
+   * - east strip
+     - 199.73 to 268.60
+     - 68.87
+
+The east strip is 68.87 um wide. It holds the crossbar and the ordered merge
+next to the SRAM row, then the bank column, whose west edge is 51.5 um into
+the strip, and a 9 um column of the row output slice at the east edge. The
+four row banks stand in one column centred on the core's height, 4 um apart,
+R0, so their pins face west toward the crossbar and the merge. The band south
+of the SRAM row is 94 um tall and holds the ingress slice at the west edge,
+the write bus that runs east under the lanes, and the AHB slave and the
+fabric domain at the south centre.
+
+Halos and blockages
+-------------------
+
+Rows stop 1 um short of every macro on each side, which is the halo. No cell
+can sit against a macro's pins, and the rows in a channel are 11 um wide. A
+soft placement blockage covers the mouth of each channel, 6 um to each side
+of the SRAM row's south edge. It keeps the global placer from packing the
+mouth, through which every pin of the pair routes, while the legalizer may
+still use it.
+
+The SRAMs block M1 to M4 only. Signals cross them on M5 to M7, and no signal
+uses M8 or M9.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - sparse straps, vertical
+     - 0.12
+     - 10.8
+   * - M5 over macros
+     - straps over each macro's M4 supply pins
+     - 0.12
+     - 4.0
+   * - M6
+     - sparse straps, horizontal
+     - 0.288
+     - 10.8
+   * - M7
+     - via landings between M6 and M8 only
+     -
+     -
+   * - M8
+     - mesh, horizontal
+     - 1.6
+     - 20.0
+   * - M9
+     - mesh, vertical, the block's supply pins
+     - 1.6
+     - 25.0
+
+The vias from M6 to M8 and from M8 to M9 are arrays at a cut pitch of
+0.114 um, because the default arrays break the kit's V6 and V8 spacing. M7
+carries nothing else of the grid, so the clock trunk keeps it. M8 and M9 get
+a resistance of 8.4e-3 and 8.9e-3 kohm/um in the flow, because the kit gives
+them none and the grid analysis stops without it. The chip feeds the grid on
+the M9 straps, under 16 um bumps 50 um apart for each rail.
+
+Clock tree
+----------
+
+Both clock pins sit at the north midpoint. The core tree runs on M7 south
+over the SRAM row to a root in the band, branches on M6, and ends in leaf
+buffers that the tree builder places. Only the nets below the leaf buffers
+use M2 to M4. There is one level of clock gating, by the ``clock_gate``
+wrappers, and each gated net is listed for the tree builder. Port registers
+are not gated.
+
+The insertion budget below holds at SS with the 1.09 late derate and must
+stay within 350 ps at every corner. It is checked at the first tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - budget at SS (ps)
+   * - port to root buffer, M7 trunk of about 90 um
+     - BUFx24
+     - 35
+   * - trunk, two levels on M6
+     - BUFx12
+     - 60
+   * - branch to a region of about 60 um
+     - BUFx12
+     - 40
+   * - clock gate
+     - ICGx2, sized for 45 ps
+     - 50
+   * - leaf buffers, two levels
+     - BUFx8 or smaller
+     - 70
+   * - leaf wire and pin
+     -
+     - 25
+   * - total, raw
+     -
+     - 280
+   * - total with the 1.09 derate
+     -
+     - 305
+
+That leaves 45 ps of margin under 350 ps. The sixteen macro clock pins are
+tapped ahead of the leaves, so they are clocked at least 70 ps early at SS
+and 40 ps at FF. The registers beside the macro pins take the setup cost,
+and skew rather than delay cells meets the macros' hold.
