@@ -10,8 +10,13 @@ through an AHB-Lite slave on the fabric clock. The chip carries four copies
 of the block, one for each query pipe.
 
 The block is one flat level, ``belfry_cpd``, on ASAP7 at 1.1 GHz. It holds
-``LANES`` unpack lanes (8, set after the first synthesis), eight lane SRAMs
-(``fakeram_256x128``) and four row banks (``fakeregfile_128x64``). The ports,
+``LANES`` unpack lanes, each with its lane SRAM (``fakeram_256x128``), and
+four row banks (``fakeregfile_128x64``). ``LANES`` may be 6 to 8. The first
+synthesis set it to 6, the count whose size comes nearest the planned one,
+so the block has ten macros, and any six of the eight columns can be
+enabled at once. At six lanes it synthesizes to about 66,000 cells, of which
+about 13,800 are flops; this corrects the earlier plan of 50,000 instances
+and 12,600 flops (see the run record of the lane count). The ports,
 registers and handshakes are in :doc:`interface`, which is written to be
 verified from. This document describes how the block works and derives its
 sizes and budgets.
@@ -292,8 +297,8 @@ Throughput
 Each lane emits one row a cycle, and one pair every two cycles. Two lanes
 fill one bank write port. Each bank read port alternates its two slots, so
 the merge releases one pair every two cycles, which is one row a cycle. The
-block therefore delivers one row a cycle while every enabled lane holds data
-and ``row_tready`` is high. A padded pair costs one cycle, since it still
+block therefore delivers one row of up to ``LANES`` columns a cycle while
+every enabled lane holds data and ``row_tready`` is high. A padded pair costs one cycle, since it still
 takes two bank reads.
 
 The workload run of the testbench streams interleaved pages in first-row
