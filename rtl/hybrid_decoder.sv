@@ -5,12 +5,15 @@ module hybrid_decoder (
   input  logic         rst_n,
   input  logic [4:0]   cfg_width_m1,
   input  logic         cfg_encoding,
+  input  logic         cfg_nullable,
 
   output logic [1:0]   page,
   input  logic         page_ready,
-  input  logic [15:0]  dense,
-  input  logic         dense_final,
+  input  logic [15:0]  rows,
   input  logic [6:0]   value_base,
+  input  logic         next_ready,
+  input  logic [6:0]   next_base,
+  input  logic         flush,
 
   output logic         value_request,
   output logic [7:0]   value_address,
@@ -166,14 +169,20 @@ module hybrid_decoder (
   logic emit;
   logic page_done;
   logic activate;
+  logic start;
+  logic start_half;
   logic parse;
   logic promote;
 
-  assign more       = produced < dense;
-  assign last_value = dense_final & (produced + 16'd1 == dense);
+  // A nullable page ends when the null expander has walked its rows, and the values decoded
+  // past its dense count are dropped from the queue then. Other pages end at their row count.
+  assign more       = cfg_nullable | (produced < rows);
+  assign last_value = produced + 16'd1 == rows;
   assign emit       = active & cur_has & more & data_ok & ~queue_count[1];
-  assign page_done  = active & dense_final & ((produced == dense) | (emit & last_value));
+  assign page_done  = cfg_nullable ? flush : active & ((produced == rows) | (emit & last_value));
   assign activate   = ~active & page_ready;
+  assign start      = (activate & ~page_done) | (page_done & next_ready);
+  assign start_half = page[0] ^ page_done;
   assign parse      = active & hybrid & head_ready & ~next_valid & head_complete;
   assign promote    = active & hybrid & next_valid & ((emit & cur_last) | (~cur_has & ~emit));
 
@@ -184,11 +193,13 @@ module hybrid_decoder (
 
   assign need_low   = ~slot_requested[low_slot] | (slot_word[low_slot] != base_word);
   assign need_high  = ~slot_requested[~low_slot] | (slot_word[~low_slot] != next_word);
-  assign fetch_word = (activate | need_low) ? (activate ? 7'd0 : base_word) : next_word;
+  assign fetch_word = (start | need_low) ? (start ? 7'd0 : base_word) : next_word;
 
-  assign value_request = activate | (active & ~page_done & (need_low | need_high));
-  assign value_address = {page[0], value_base + fetch_word};
-  assign value_tag     = {page[0], fetch_word};
+  // fetch the first word of the next page in the cycle of the last value
+  assign value_request = start | (active & ~page_done & (need_low | need_high));
+  assign value_address = start ? {start_half, page_done ? next_base : value_base} :
+                                 {page[0], value_base + fetch_word};
+  assign value_tag     = {start ? start_half : page[0], fetch_word};
 
   logic accept;
   assign accept = value_return & active & (return_tag[7] == page[0]) &
@@ -203,8 +214,9 @@ module hybrid_decoder (
       cur_has        <= 1'b0;
       next_valid     <= 1'b0;
       head_ready     <= 1'b0;
-    end else if (activate) begin
+    end else if (start) begin
       active         <= 1'b1;
+      page           <= page + {1'b0, page_done};
       slot_requested <= 2'b01;
       slot_loaded    <= 2'b00;
       cur_has        <= ~hybrid;
@@ -248,7 +260,7 @@ module hybrid_decoder (
 
   // datapath
   always_ff @(posedge clk) begin
-    if (activate) begin
+    if (start) begin
       bit_pos    <= 14'd0;
       produced   <= 16'd0;
       head_pos   <= 11'd0;
@@ -306,7 +318,7 @@ module hybrid_decoder (
   logic queue_head;
   logic queue_tail;
 
-  assign queue_write = emit;
+  assign queue_write = emit & ~(cfg_nullable & flush);
   assign queue_read  = out_pop & out_valid;
 
   always_ff @(posedge clk) begin
@@ -315,12 +327,17 @@ module hybrid_decoder (
       queue_head  <= 1'b0;
       queue_tail  <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+      if (cfg_nullable && flush) begin
+        queue_count <= 2'd0;
+        queue_head  <= queue_tail;
+      end else begin
+        queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+        if (queue_read) begin
+          queue_head <= ~queue_head;
+        end
+      end
       if (queue_write) begin
         queue_tail <= ~queue_tail;
-      end
-      if (queue_read) begin
-        queue_head <= ~queue_head;
       end
     end
   end

@@ -84,7 +84,7 @@ module null_expander (
   // A pair waits one cycle for the pair register rather than use pair_ready, which keeps the
   // crossbar's ready out of the row step.
   assign step       = active & (~cfg_nullable | chunk_valid) & (~bit_set | value_valid) &
-                      (~makes_pair | ~pair_full) & (~last_row | (decoder_page != page));
+                      (~makes_pair | ~pair_full) & (~last_row | cfg_nullable | (decoder_page != page));
   assign row_value  = bit_set ? value : 32'd0;
   assign value_pop  = step & bit_set;
   assign chunk_pop  = step & cfg_nullable & ((row_in_chunk == 4'd15) | last_row);

@@ -47,7 +47,6 @@ module unpack_lane #(
   logic             chunk_grant;
   logic             pager_request;
   logic [7:0]       pager_address;
-  logic [7:0]       pager_tag;
   logic             pager_grant;
   logic             value_return;
   logic             chunk_return;
@@ -56,9 +55,7 @@ module unpack_lane #(
   logic [127:0]     read_data;
 
   logic [1:0]       info_valid;
-  logic [1:0]       dense_final;
   logic [1:0][15:0] rows;
-  logic [1:0][15:0] dense;
   logic [1:0][6:0]  value_base;
   logic [1:0]       group_last;
   logic             pager_idle;
@@ -66,6 +63,7 @@ module unpack_lane #(
   logic [1:0]       decoder_page;
   logic             decoder_half;
   logic             decoder_ready;
+  logic             decoder_next_ready;
   logic             decoder_idle;
   logic             value_valid;
   logic [31:0]      value;
@@ -97,7 +95,7 @@ module unpack_lane #(
     .chunk_grant   (chunk_grant),
     .pager_request (pager_request),
     .pager_address (pager_address),
-    .pager_tag     (pager_tag),
+    .pager_tag     (8'd0),
     .pager_grant   (pager_grant),
     .value_return  (value_return),
     .chunk_return  (chunk_return),
@@ -116,15 +114,11 @@ module unpack_lane #(
     .release_half  (release_half),
     .pager_request (pager_request),
     .pager_address (pager_address),
-    .pager_tag     (pager_tag),
     .pager_grant   (pager_grant),
     .pager_return  (pager_return),
-    .return_tag    (return_tag[1:0]),
-    .read_data     (read_data),
+    .read_data     (read_data[32:0]),
     .info_valid    (info_valid),
-    .dense_final   (dense_final),
     .rows          (rows),
-    .dense         (dense),
     .value_base    (value_base),
     .group_last    (group_last),
     .idle          (pager_idle)
@@ -134,17 +128,23 @@ module unpack_lane #(
   assign decoder_half  = decoder_page[0];
   assign decoder_ready = committed[decoder_half] & (epoch[decoder_half] != decoder_page[1]) &
                          info_valid[decoder_half];
+  assign decoder_next_ready = committed[~decoder_half] &
+                              (epoch[~decoder_half] != (decoder_page[1] ^ decoder_page[0])) &
+                              info_valid[~decoder_half];
 
   hybrid_decoder u_decoder (
     .clk           (clk),
     .rst_n         (rst_n),
     .cfg_width_m1  (cfg_width_m1),
     .cfg_encoding  (cfg_encoding),
+    .cfg_nullable  (cfg_nullable),
     .page          (decoder_page),
     .page_ready    (decoder_ready),
-    .dense         (dense[decoder_half]),
-    .dense_final   (dense_final[decoder_half]),
+    .rows          (rows[decoder_half]),
     .value_base    (value_base[decoder_half]),
+    .next_ready    (decoder_next_ready),
+    .next_base     (value_base[~decoder_half]),
+    .flush         (release_valid),
     .value_request (value_request),
     .value_address (value_address),
     .value_tag     (value_tag),
