@@ -6,7 +6,7 @@ from page_codec import (MAX_PAGE_WORDS, WORD_BITS, WORD_MASK, ceil_div, decode_p
                         page_length, parse_header)
 
 COLUMNS = 8
-LANES = 8
+LANES = 6
 VALUE_BITS = 32
 
 

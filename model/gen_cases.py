@@ -266,10 +266,14 @@ class Case:
 
 # short: one group of 9 rows, one page a column
 def case_short():
-    schema = [column(32), column(1, hybrid=True), column(7, nullable=True),
-              column(16, hybrid=True, nullable=True), column(3), column(13, hybrid=True),
-              column(24, nullable=True), column(5)]
-    schema = [ColumnConfig(True, s.width, s.hybrid, s.nullable, c) for c, s in enumerate(schema)]
+    lanes = [0, 1, 2, 3, 0, 0, 4, 5]
+    configs = [
+        column(32), column(1, hybrid=True), column(7, nullable=True),
+        column(16, hybrid=True, nullable=True), column(3, enable=False),
+        column(13, hybrid=True, enable=False), column(24, nullable=True), column(5),
+    ]
+    schema = [ColumnConfig(s.enable, s.width, s.hybrid, s.nullable, lanes[c])
+              for c, s in enumerate(configs)]
     case = Case("short", 8, schema)
     case.add_group(9)
     for c in range(COLUMNS):
@@ -282,18 +286,18 @@ def case_short():
 
 # widths: both encodings at widths 1 and 32, pages not aligned across columns
 def case_widths():
-    lanes = [3, 0, 7, 1, 6, 2, 5, 4]
+    lanes = [3, 0, 0, 1, 0, 2, 5, 4]
     configs = [
-        column(1), column(1, hybrid=True), column(32), column(32, hybrid=True),
-        column(7, nullable=True), column(13, hybrid=True, nullable=True),
-        column(17, hybrid=True), column(3, nullable=True),
+        column(1), column(17, hybrid=True, enable=False), column(32), column(32, hybrid=True),
+        column(7, nullable=True, enable=False), column(13, hybrid=True, nullable=True),
+        column(1, hybrid=True), column(3, nullable=True),
     ]
-    schema = [ColumnConfig(True, s.width, s.hybrid, s.nullable, lanes[c])
+    schema = [ColumnConfig(s.enable, s.width, s.hybrid, s.nullable, lanes[c])
               for c, s in enumerate(configs)]
     case = Case("widths", 1, schema)
     case.add_group(701, nulls={5: "stretches"})
-    sizes = {0: (150, 400), 1: (100, 300), 2: (60, 200), 3: (50, 160),
-             4: (90, 260), 5: (70, 220), 6: (40, 180), 7: (120, 330)}
+    sizes = {0: (150, 400), 1: (40, 180), 2: (60, 200), 3: (50, 160),
+             4: (90, 260), 5: (70, 220), 6: (100, 300), 7: (120, 330)}
     for c in range(COLUMNS):
         plan = {"short_rle": 0.3} if schema[c].hybrid else None
         case.paginate(c, sizes[c], plan)
@@ -313,13 +317,14 @@ def case_widths():
 
 # groups: groups of 1, 127, 128, 129, 200 and 65 rows
 def case_groups():
-    lanes = [5, 2, 0, 7, 1, 4, 6, 3]
+    lanes = [5, 2, 0, 0, 1, 0, 4, 3]
     configs = [
         column(32), column(5, hybrid=True, nullable=True), column(12, nullable=True),
-        column(1, nullable=True), column(20, hybrid=True), column(8, nullable=True),
-        column(16, hybrid=True, nullable=True), column(2),
+        column(1, nullable=True, enable=False), column(20, hybrid=True),
+        column(8, nullable=True, enable=False), column(16, hybrid=True, nullable=True),
+        column(2),
     ]
-    schema = [ColumnConfig(True, s.width, s.hybrid, s.nullable, lanes[c])
+    schema = [ColumnConfig(s.enable, s.width, s.hybrid, s.nullable, lanes[c])
               for c, s in enumerate(configs)]
     case = Case("groups", 2, schema)
     sizes = [1, 127, 128, 129, 200, 65]
@@ -357,13 +362,13 @@ def case_groups():
 
 # interleave: the ordering rules at their limit, and a lane far ahead
 def case_interleave():
-    lanes = [6, 1, 4, 0, 3, 7, 2, 5]
+    lanes = [3, 1, 4, 0, 0, 0, 2, 5]
     configs = [
         column(1, nullable=True), column(32), column(1, hybrid=True),
-        column(4, hybrid=True, nullable=True), column(16), column(9, nullable=True),
-        column(20, hybrid=True), column(3),
+        column(4, hybrid=True, nullable=True), column(16, enable=False),
+        column(9, nullable=True, enable=False), column(20, hybrid=True), column(3),
     ]
-    schema = [ColumnConfig(True, s.width, s.hybrid, s.nullable, lanes[c])
+    schema = [ColumnConfig(s.enable, s.width, s.hybrid, s.nullable, lanes[c])
               for c, s in enumerate(configs)]
     a, b, c_long, d = 0, 1, 2, 3
     case = Case("interleave", 3, schema)
@@ -390,7 +395,7 @@ def case_interleave():
 
     # run the ordering rule to its limit at the start
     scheduler = case.scheduler()
-    others = [c for c in range(COLUMNS) if c not in (a, b)]
+    others = [c for c in case.enabled if c not in (a, b)]
     scheduler.send(a)
     scheduler.send_page(b)
     for c in others:
@@ -405,7 +410,7 @@ def case_interleave():
     scheduler.run(case.rng, "random", below=groups[0])
 
     # open the other columns' pages, then let lane D run ahead with two long pages
-    for c in range(COLUMNS):
+    for c in case.enabled:
         if c != d:
             scheduler.send(c)
     scheduler.send_page(d)
@@ -413,7 +418,7 @@ def case_interleave():
     scheduler.run(case.rng, "random", below=groups[0] + groups[1])
 
     # send every other column of the last group, then D in one burst
-    for c in range(COLUMNS):
+    for c in case.enabled:
         if c != d:
             while c in scheduler.open or scheduler.can_start(c):
                 scheduler.send_page(c)
@@ -433,10 +438,10 @@ def sprinkle_disabled(case, c, low=0, high=None, garbage=4):
 
 # malformed: a page whose tlast comes early, with traffic after it
 def case_malformed():
-    lanes = [0, 1, 2, 3, 4, 5, 6, 7]
+    lanes = [0, 1, 2, 3, 4, 5, 6, 3]
     configs = [
         column(10), column(3, hybrid=True, nullable=True), column(32, nullable=True),
-        column(6), column(18, hybrid=True), column(1, nullable=True),
+        column(6, enable=False), column(18, hybrid=True), column(1, nullable=True),
         column(14, enable=False), column(24, hybrid=True),
     ]
     schema = [ColumnConfig(s.enable, s.width, s.hybrid, s.nullable, lanes[c])
@@ -470,9 +475,11 @@ def case_malformed():
 
 
 def small_fault_case(name, seed):
-    schema = [ColumnConfig(True, w, h, n, c) for c, (w, h, n) in enumerate([
-        (32, False, False), (7, True, False), (12, False, True), (1, False, False),
-        (20, True, True), (5, False, False), (16, True, False), (3, False, True)])]
+    lanes = [0, 1, 0, 2, 3, 0, 4, 5]
+    schema = [ColumnConfig(e, w, h, n, lanes[c]) for c, (e, w, h, n) in enumerate([
+        (True, 32, False, False), (True, 7, True, False), (False, 12, False, True),
+        (True, 1, False, False), (True, 20, True, True), (False, 5, False, False),
+        (True, 16, True, False), (True, 3, False, True)])]
     case = Case(name, seed, schema)
     case.add_group(40)
     case.add_group(40)
@@ -523,7 +530,9 @@ def case_tlast_late():
 
 # disabled: two columns off, their beats mixed in
 def case_disabled():
-    lanes = [4, 0, 4, 2, 6, 4, 1, 3]
+    # Column 2 is left on lane 7, which six lanes lack, and column 5 shares lane 4
+    # with column 0. The apply must still pass, since it checks enabled columns only.
+    lanes = [4, 0, 7, 2, 5, 4, 1, 3]
     configs = [
         column(8), column(21, hybrid=True), column(32, enable=False),
         column(11, nullable=True), column(2, hybrid=True, nullable=True),
@@ -551,11 +560,11 @@ def case_disabled():
 def case_workload():
     configs = [
         column(32), column(16, hybrid=True), column(12, nullable=True),
-        column(8, hybrid=True), column(5, nullable=True), column(3, hybrid=True),
-        column(2), column(1, nullable=True),
+        column(8, hybrid=True), column(5, nullable=True, enable=False),
+        column(3, hybrid=True, enable=False), column(2), column(1, nullable=True),
     ]
-    lanes = [1, 0, 3, 2, 5, 4, 7, 6]
-    schema = [ColumnConfig(True, s.width, s.hybrid, s.nullable, lanes[c])
+    lanes = [1, 0, 3, 2, 0, 0, 5, 4]
+    schema = [ColumnConfig(s.enable, s.width, s.hybrid, s.nullable, lanes[c])
               for c, s in enumerate(configs)]
     case = Case("workload", 9, schema)
     for _ in range(4):
@@ -603,6 +612,8 @@ def main():
               f"accepted {counts['pages_accepted']}, dropped {counts['pages_dropped']}, "
               f"discarded {counts['beats_discarded']}, error {counts['error']}, "
               f"{size / 1024:.0f} KB", flush=True)
+        print(f"  columns on lanes: " + ", ".join(f"{c} on {case.schema[c].lane}"
+                                                   for c in case.enabled), flush=True)
         print(f"  hybrid runs: {run_summary(case)}", flush=True)
         if case.estimate:
             print(f"  cycle model: {case.estimate.cycles} cycles, window from row "

@@ -131,13 +131,15 @@ def test_plan_ends_in_padding_only():
 
 def test_block_round_trip_through_scheduler():
     rng = random.Random(3)
-    schema = [ColumnConfig(True, w, h, n, 7 - c) for c, (w, h, n) in enumerate(
+    lanes = [5, 4, 0, 3, 0, 2, 1, 0]
+    schema = [ColumnConfig(c not in (4, 7), w, h, n, lanes[c]) for c, (w, h, n) in enumerate(
         [(1, False, False), (32, True, False), (9, False, True), (17, True, True),
          (3, True, False), (24, False, False), (6, False, True), (2, True, True)])]
+    enabled = [c for c in range(8) if schema[c].enable]
     data = {c: [None if schema[c].nullable and rng.random() < 0.3
                 else rng.getrandbits(schema[c].width) for _ in range(333)] for c in range(8)}
     pages = {}
-    for c in range(8):
+    for c in enabled:
         pages[c] = []
         start = 0
         while start < 333:
@@ -153,7 +155,7 @@ def test_block_round_trip_through_scheduler():
     assert result.pages_accepted == sum(len(p) for p in pages.values())
     for r, row in enumerate(result.rows):
         for c in range(8):
-            value = data[c][r]
+            value = data[c][r] if c in enabled else None
             assert (row.user >> c & 1) == (value is None)
             assert (row.data >> (32 * c) & 0xFFFFFFFF) == (value or 0)
         assert row.last == (r == 332)
@@ -199,6 +201,18 @@ def test_schema_with_shared_lane_rejected():
     except ValueError:
         return
     raise AssertionError("two enabled columns on one lane were accepted")
+
+
+def test_enabled_column_past_the_lanes_rejected():
+    assert block.LANES == 6
+    high = ColumnConfig(True, 8, False, False, 6)
+    block.check_schema(only(0, ColumnConfig(True, 8, False, False, 5)))
+    block.check_schema(only(0, high), lanes=8)
+    try:
+        block.check_schema(only(0, high))
+    except ValueError:
+        return
+    raise AssertionError("an enabled column on lane 6 was accepted with six lanes")
 
 
 # errors
