@@ -213,7 +213,7 @@ module hybrid_decoder (
       slot_loaded    <= 2'b00;
       cur_has        <= 1'b0;
       next_valid     <= 1'b0;
-      head_ready     <= 1'b0;
+      head_ready     <= 1'b1;
     end else if (start) begin
       active         <= 1'b1;
       page           <= page + {1'b0, page_done};
