@@ -1,7 +1,7 @@
 // AHB-Lite slave, schema table and core crossings
 
 module ahb_control #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // Fabric domain
   input  logic                  hclk,

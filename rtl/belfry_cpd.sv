@@ -1,7 +1,7 @@
 // Belfry-CPD columnar page decoder
 
 module belfry_cpd #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         core_clk,
   input  logic         hclk,

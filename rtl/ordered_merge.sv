@@ -1,7 +1,7 @@
 // Ordered merge
 
 module ordered_merge #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,7 +1,7 @@
 // Page ingress
 
 module page_ingress #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

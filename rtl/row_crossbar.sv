@@ -1,7 +1,7 @@
 // Row crossbar from lanes to banks
 
 module row_crossbar #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
