@@ -354,9 +354,15 @@ Requests that meet
        shadow invalid until the request is seen again.
    * - apply
      - fabric reset
-     - The request falls with the reset. A load in progress is abandoned and
-       the shadow stays invalid. The core drops its acknowledge, and no new
-       request can start until it has.
+     - The request falls when the fabric reset takes effect, at edge 3
+       after ``hresetn`` falls. If the core has not yet committed the load
+       by then, the apply is abandoned and the shadow stays invalid. If it
+       has, the apply completes with the table as it stood before the
+       reset. Which of the two happens depends on how the reset falls
+       against the core's load, so the order is free; the shadow is never a
+       mix of the two tables, and STATUS bit 2 tells which outcome came.
+       The core drops its acknowledge, and no new request can start until
+       it has.
 
 Reset and first access
 ----------------------
