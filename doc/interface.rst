@@ -249,7 +249,9 @@ AHB-Lite slave
 The slave answers 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses with zero wait states and OKAY, except in the cases of the
 register table and after a fabric reset. IDLE and BUSY transfers get OKAY
-with zero wait states. A transfer of another size gets ERROR. An ERROR
+with zero wait states. A transfer of another size gets ERROR. The slave
+ignores ``ahb_haddr[1:0]``, since AHB-Lite requires a word transfer to be
+aligned. An ERROR
 response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` high,
 then both high. A transfer that gets ERROR changes nothing.
 
