@@ -19,7 +19,7 @@ RUN_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(2)) --remove-po
 # Equivalence check
 # eqcheck refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs one folder below.
-RUN_EQUIV = cd $(realpath $(1)) && eqcheck --config job.yaml > log.txt 2>&1
+RUN_EQUIV = cd $(realpath $(1)) && { eqcheck --config job.yaml > log.txt 2>&1 || { grep -v 'search is at work' log.txt | tail -12; exit 1; }; }
 
 # Pictures
 RUN_PICTURE = openroad -no_init -exit
