@@ -34,10 +34,13 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 $(FLOW)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
+# The RTL is copied first, so the equivalence reference reads exactly what synthesis read.
 $(FLOW)/synth/$(DESIGN).synth.v: $(FLOW)/synth/inputs.sha256
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
-	rm -rf $(@D)/stages
-	STAGE_DIR=$(@D) RTL_FILES="$(RTL_FILES)" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
+	rm -rf $(@D)/stages $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	STAGE_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES)))" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
 	@grep -h "FLOW-040" $(@D)/log.txt || true
 synth: $(FLOW)/synth/$(DESIGN).synth.v
 
@@ -64,16 +67,16 @@ place: $(FLOW)/place/$(DESIGN).def
 # Equivalence of the placed netlist with the RTL
 EQUIV := $(FLOW)/eqcheck
 $(EQUIV)/inputs.sha256: $(FLOW)/place/$(DESIGN).def FORCE
-	$(call content_stamp,$(FLOW)/place/$(DESIGN).v $(RTL_FILES) tools/eqcheck.yaml.in tools/tools.mk flow/functional_netlist.tcl)
+	$(call content_stamp,$(FLOW)/place/$(DESIGN).v $(FLOW)/synth/$(DESIGN).synth.v tools/eqcheck.yaml.in tools/tools.mk flow/functional_netlist.tcl)
 $(EQUIV)/passed: $(EQUIV)/inputs.sha256
 	rm -rf $(EQUIV)/inputs $(EQUIV)/report.json $(EQUIV)/passed
 	mkdir -p $(EQUIV)/inputs
-	$(call RUN_REFERENCE,$(EQUIV)/inputs,$(LIBERTY),$(RTL_FILES))
+	$(call RUN_REFERENCE,$(EQUIV)/inputs,$(LIBERTY),$(FLOW)/synth/rtl/*.sv)
 	cp -r $(FLOW)/synth/stages $(EQUIV)/inputs/stages
 	NETLIST_OUT=$(EQUIV)/inputs/netlist.v $(call RUN_PNR,$(EQUIV)/inputs,flow/functional_netlist.tcl)
 	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY),'$(lib)',)|" -e 's|,]|]|' \
 		tools/eqcheck.yaml.in > $(EQUIV)/job.yaml
-	$(call RUN_EQUIV,$(EQUIV)) || { tail -20 $(EQUIV)/log.txt; exit 1; }
+	$(call RUN_EQUIV,$(EQUIV))
 	@tail -3 $(EQUIV)/log.txt
 	touch $@
 eqcheck: $(EQUIV)/passed

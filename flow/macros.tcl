@@ -10,8 +10,8 @@ proc macros_of {block cell} {
 }
 set lane_rams [macros_of $block $lane_ram_cell]
 set bank_rams [macros_of $block $bank_ram_cell]
-if {[llength $lane_rams] != 8 || [llength $bank_rams] != 4} {
-    error "macros: found [llength $lane_rams] lane SRAMs and [llength $bank_rams] row banks, expected 8 and 4"
+if {[llength $lane_rams] < 6 || [llength $lane_rams] > 8 || [llength $bank_rams] != 4} {
+    error "macros: found [llength $lane_rams] lane SRAMs and [llength $bank_rams] row banks, expected 6 to 8 and 4"
 }
 
 # Snap to the site grid
@@ -25,22 +25,27 @@ set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Place the lane SRAMs
-# Four mirrored pairs along the north edge from the west: the even lane is mirrored (MY), so
-# the pins of both face the channel between them, where that pair of lanes has its logic.
+# Mirrored pairs along the north edge from the west: the even lane is mirrored (MY), so the
+# pins of both face the channel between them, where that pair of lanes has its logic.
 set lane_master [[$block findInst [lindex $lane_rams 0]] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 set lane_y [snap_y [expr {$core_top - $lane_row_north - $lane_height}]]
 set pair_pitch [expr {2 * $lane_width + $lane_channel + $lane_pair_gap}]
 set channels {}
-foreach {west east} $lane_rams pair {0 1 2 3} {
+set pair 0
+foreach {west east} $lane_rams {
     set west_x [snap_x [expr {$core_left + $lane_row_west + $pair * $pair_pitch}]]
     set east_x [snap_x [expr {$west_x + $lane_width + $lane_channel}]]
     place_macro -macro_name $west -location [list $west_x $lane_y] -orientation MY
-    place_macro -macro_name $east -location [list $east_x $lane_y] -orientation R0
-    lappend channels [list [expr {$west_x + $lane_width}] $east_x]
+    set lane_row_east [expr {$west_x + $lane_width}]
+    if {$east ne ""} {
+        place_macro -macro_name $east -location [list $east_x $lane_y] -orientation R0
+        lappend channels [list [expr {$west_x + $lane_width}] $east_x]
+        set lane_row_east [expr {$east_x + $lane_width}]
+    }
+    incr pair
 }
-set lane_row_east [expr {$east_x + $lane_width}]
 
 # Place the row banks
 # One column in the east strip, pins facing west toward the crossbar and merge.

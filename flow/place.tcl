@@ -27,8 +27,10 @@ detailed_placement
 optimize_mirroring
 
 # Repair setup
+# Repair sizes and buffers but rebuilds no logic, so the equivalence check finds the
+# synthesized cones again.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 detailed_placement
 check_placement
 

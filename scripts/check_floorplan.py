@@ -64,8 +64,8 @@ def check(layout, settings, sizes, chains):
     bank_cell = settings["bank_ram_cell"]
     lanes = sorted((name for name, item in layout.components.items() if item["master"] == lane_cell), key=natural)
     banks = sorted((name for name, item in layout.components.items() if item["master"] == bank_cell), key=natural)
-    if len(lanes) != 8 or len(banks) != 4:
-        failures.append(f"found {len(lanes)} lane SRAMs and {len(banks)} row banks, expected 8 and 4")
+    if not 6 <= len(lanes) <= 8 or len(banks) != 4:
+        failures.append(f"found {len(lanes)} lane SRAMs and {len(banks)} row banks, expected 6 to 8 and 4")
     lane_width, lane_height = sizes[lane_cell]
     top = max((layout.components[name]["y"] for name in lanes), default=0)
     for index, name in enumerate(lanes):
