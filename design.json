@@ -65,7 +65,9 @@
       "+test=reset_fabric",
       "+test=apply",
       "+test=workload",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=interleave +seed=2",
+      "+test=reset_core +seed=3 +case=groups"
     ]
   },
   "spec": "doc/specification.rst",

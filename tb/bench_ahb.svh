@@ -17,6 +17,9 @@
   int transfer_error_waits [4];
   int transfer_edge [4];
 
+  // Set while a reset may cut the transfers in flight, whose outcome is then not defined
+  bit ahb_lenient = 1'b0;
+
   // Run transfers 0 to count-1 back to back. The first address phase is driven at once, so call at a falling
   // edge of hclk, or just after hresetn rises to place a transfer in the first cycle after the reset.
   task automatic ahb_sequence(int count);
@@ -90,7 +93,7 @@
     ahb_htrans = HTRANS_IDLE;
 
     // Response shapes
-    for (int i = 0; i < count; i++) begin
+    for (int i = 0; i < count && !ahb_lenient; i++) begin
       if (transfer_write[i] && transfer_resp[i] == OKAY && transfer_size[i] == 3'd2 && transfer_addr[i][11:5] == 7'h08)
         table_mirror[transfer_addr[i][4:2]] = transfer_wdata[i];
       if (transfer_resp[i] == ERROR && (transfer_error_waits[i] != 1 || transfer_waits[i] != 1))
@@ -123,7 +126,7 @@
     bit resp;
     bit [31:0] rdata;
     ahb_single(addr, 1'b1, wdata, 3'd2, resp, rdata);
-    check(resp == OKAY, $sformatf("write of %08h to %03h got ERROR", wdata, addr));
+    check(resp == OKAY || ahb_lenient, $sformatf("write of %08h to %03h got ERROR", wdata, addr));
   endtask
 
   task automatic ahb_read(bit [11:0] addr, output bit [31:0] rdata);

@@ -31,8 +31,9 @@
         finish_bench();
       end
     end
-    $display("[bench] case %s: %0d beats, %0d rows, %0d pages accepted, %0d dropped, %0d beats discarded, error %0d",
-             name, case_beat_count, case_row_count, case_counts[2], case_counts[3], case_counts[4], case_counts[5]);
+    $display("[bench] case %s: %0d beats, %0d rows, %0d pages accepted, %0d dropped, %0d beats discarded%s",
+             name, case_beat_count, case_row_count, case_counts[2], case_counts[3], case_counts[4],
+             case_counts[5] != 0 ? ", STATUS bit 3 set at the end" : "");
   endfunction
 
   function automatic void schema_of_case(output bit [31:0] values [8]);
@@ -68,6 +69,20 @@
     send_on = 1'b1;
   endtask
 
+  // Print the block's own view after a hang
+  task automatic report_state();
+    bit [31:0] status;
+    bit [31:0] apply;
+    ahb_read(ADDR_STATUS, status);
+    ahb_read(ADDR_APPLY, apply);
+    $display("[bench] STATUS %08h, APPLY %08h", status, apply);
+    if (!status[STATUS_IN_RESET]) begin
+      read_counters();
+      $display("[bench] counters %0d accepted, %0d dropped, %0d discarded, %0d rows",
+               counter_value[0], counter_value[1], counter_value[2], counter_value[3]);
+    end
+  endtask
+
   // Wait for rows, failing when nothing moves for a long time
   task automatic wait_rows(int count, string what);
     int idle;
@@ -95,6 +110,7 @@
       if (idle > 20000) begin
         fail($sformatf("%s: no beat or row moved for 20000 cycles, at row %0d of %0d and beat %0d of %0d (pg_tready %b, row_tvalid %b)",
                        what, row_index, rows_expected, send_next, send_end, pg_tready, row_tvalid));
+        report_state();
         finish_bench();
       end
     end

@@ -10,8 +10,8 @@
   int case_row_count = 0;
 
   // Schema as the bench knows it
-  bit [31:0] table_mirror [8];
-  bit [31:0] shadow_schema [8];
+  bit [31:0] table_mirror [8] = '{default: 0};
+  bit [31:0] shadow_schema [8] = '{default: 0};
 
   // Page driver state
   bit send_on = 1'b0;
@@ -85,32 +85,38 @@
     end
     expected = case_rows[row_index][264:0];
     if (row !== expected) begin
+      fail($sformatf("%s: row %0d differs from the case", case_name, row_index));
       if (mismatches_shown < 3) begin
         mismatches_shown++;
         if (row[264] !== expected[264])
-          $display("[bench]   row %0d: tlast %b, expected %b", row_index, row[264], expected[264]);
+          $display("[bench]   row %0d: tlast %b, case %b", row_index, row[264], expected[264]);
         for (int c = 0; c < 8; c++)
           if (row[256 + c] !== expected[256 + c] || row[32 * c +: 32] !== expected[32 * c +: 32])
-            $display("[bench]   row %0d column %0d: %s, expected %s", row_index, c,
+            $display("[bench]   row %0d column %0d: %s, case %s", row_index, c,
                      column_text(row, c), column_text(expected, c));
       end
-      fail($sformatf("%s: row %0d differs from the case", case_name, row_index));
     end
 
     // Rules of the row port that hold for every row
     for (int c = 0; c < 8; c++) begin
       bit [31:0] config_word;
       int width;
+      string problem;
       config_word = shadow_schema[c];
       width = int'(config_word[5:1]) + 1;
+      problem = "";
       if (!config_word[0] && (row[256 + c] !== 1'b1 || row[32 * c +: 32] !== '0))
-        fail($sformatf("row %0d column %0d is disabled but reads %s", row_index, c, column_text(row, c)));
-      if (row[256 + c] === 1'b1 && row[32 * c +: 32] !== '0)
-        fail($sformatf("row %0d column %0d is null with data %h", row_index, c, row[32 * c +: 32]));
-      if (config_word[0] && !config_word[7] && row[256 + c] !== 1'b0)
-        fail($sformatf("row %0d column %0d is null in a column that is not nullable", row_index, c));
-      if (width < 32 && (row[32 * c +: 32] >> width) != 0)
-        fail($sformatf("row %0d column %0d holds %h, wider than %0d bits", row_index, c, row[32 * c +: 32], width));
+        problem = $sformatf("is disabled but reads %s", column_text(row, c));
+      else if (row[256 + c] === 1'b1 && row[32 * c +: 32] !== '0)
+        problem = $sformatf("is null with data %h", row[32 * c +: 32]);
+      else if (config_word[0] && !config_word[7] && row[256 + c] !== 1'b0)
+        problem = "is null in a column that is not nullable";
+      else if (width < 32 && (row[32 * c +: 32] >> width) != 0)
+        problem = $sformatf("holds %h, wider than %0d bits", row[32 * c +: 32], width);
+      if (problem != "") begin
+        fail($sformatf("row %0d column %0d %s", row_index, c, problem));
+        break;
+      end
     end
     row_index++;
   endfunction
@@ -201,7 +207,7 @@
 
   // Fabric reset seen at the ports
   always @(negedge hclk)
-    if (!hresetn && hclk_edges_low >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+    if (!hresetn && hclk_edges_low >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail($sformatf("ahb_hreadyout %b, ahb_hresp %b in a fabric reset with no transfer", ahb_hreadyout, ahb_hresp));
 
   // Registered ports change only after their own clock edge

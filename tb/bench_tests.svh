@@ -440,6 +440,97 @@
     check_case_end(0, "apply: short across a fabric reset");
     counters_as_base();
     stream_case(10, READY_RANDOM, 80, "apply: short after the fabric reset");
+
+    // Cut an apply by a reset at each point of its load, from the APPLY write's data phase on. The table is
+    // applied again unchanged, so whichever shadow survives decodes the case alike.
+    for (int step = 0; step < 32; step++) begin
+      string what;
+      bit [31:0] status;
+      bit fabric;
+      real delay;
+      fabric = step < 16;
+      delay = fabric ? 0.1 + 0.3 * (step % 16) : 0.1 + 0.5 * core_period * (step % 16);
+      what = $sformatf("apply: %s reset %0.1f ns after the APPLY address phase", fabric ? "fabric" : "core", delay);
+      ahb_lenient = 1'b1;
+      fork
+        ahb_write(ADDR_APPLY, 1);
+        begin
+          @(negedge hclk);
+          @(posedge hclk);
+          #(delay);
+          if (fabric)
+            hresetn = 1'b0;
+          else
+            core_rst_n = 1'b0;
+        end
+      join
+      ahb_lenient = 1'b0;
+      applies++;
+      if (fabric) begin
+        hclk_cycles(6);
+        fabric_reset_release();
+        hclk_cycles(4);
+        for (int c = 0; c < 8; c++)
+          table_mirror[c] = 0;
+        write_table(short_schema);
+      end else begin
+        core_cycles(6);
+        core_reset_release(1'b0);
+        core_cycles(8);
+        status_poll(STATUS_IN_RESET, 1'b0, $sformatf("%s: CORE_IN_RESET", what));
+        for (int i = 0; i < 4; i++)
+          counter_base[i] = 0;
+      end
+      ahb_poll(ADDR_APPLY, 32'h1, 32'h0, 100, $sformatf("%s: APPLY pending", what));
+      hclk_cycles(4);
+      ahb_read(ADDR_STATUS, status);
+      if (!status[STATUS_VALID])
+        apply_table(what);
+      if (fabric)
+        counters_as_base();
+      stream_case(0, READY_ALWAYS, 100, what);
+    end
+
+    // Fabric reset against a pending apply as the core turns idle, sweeping the reset across the load
+    for (int step = 0; step < 21; step++) begin
+      string what;
+      bit [31:0] status;
+      real offset;
+      offset = core_period * (step - 6 + 0.37);
+      what = $sformatf("apply: fabric reset %0.1f ns after the row port frees a pending apply", offset);
+      counters_as_base();
+      row_hold = 1'b1;
+      start_stream(0, READY_ALWAYS, 100);
+      while (send_next < send_end)
+        @(negedge core_clk);
+      core_cycles(200);
+      ahb_write(ADDR_APPLY, 1);
+      applies++;
+      @(negedge core_clk);
+      if (offset < 0) begin
+        #(-offset) hresetn = 1'b0;
+        row_hold = 1'b0;
+      end else begin
+        row_hold = 1'b0;
+        #(offset) hresetn = 1'b0;
+      end
+      hclk_cycles(6);
+      fabric_reset_release();
+      hclk_cycles(4);
+      for (int c = 0; c < 8; c++)
+        table_mirror[c] = 0;
+      finish_stream(100, what);
+      write_table(short_schema);
+      ahb_poll(ADDR_APPLY, 32'h1, 32'h0, 100, $sformatf("%s: APPLY pending", what));
+      hclk_cycles(4);
+      ahb_read(ADDR_STATUS, status);
+      $display("[bench] %s: SCHEMA_VALID %b after the reset", what, status[STATUS_VALID]);
+      if (!status[STATUS_VALID])
+        apply_table(what);
+      check_case_end(0, what);
+      counters_as_base();
+      stream_case(0, READY_ALWAYS, 100, $sformatf("%s, next case", what));
+    end
   endtask
 
   // Sustained workload and the throughput figure
