@@ -157,8 +157,8 @@
       pg_tlast = random_word() % 2;
     end
 
-    // Choose the row ready
-    if (row_hold) begin
+    // Choose the row ready, holding it low until the first reset has acted
+    if (row_hold || !port_watch) begin
       row_tready = 1'b0;
     end else begin
       case (ready_mode)
