@@ -257,7 +257,9 @@ then both high. A transfer that gets ERROR changes nothing.
 
 Reads return the value that the register holds once every earlier write has
 completed, including a write in the directly preceding transfer. Unmapped
-addresses read as 0 and ignore writes, with OKAY.
+addresses read as 0 and ignore writes, with OKAY. A write to ID, STATUS or a
+counter gets OKAY and changes nothing, also while the core is in reset.
+Bits 31:11 of a COLUMN register read as 0 and ignore writes.
 
 Register map
 ~~~~~~~~~~~~
@@ -309,7 +311,9 @@ Register map
      - bit 0 ENABLE, bits 5:1 WIDTH (width - 1), bit 6 ENCODING (0 plain
        bit-packed, 1 hybrid), bit 7 NULLABLE, bits 10:8 LANE
 
-The core counters are 32 bits, wrap, and are cleared by a core reset. The
+While the core is in reset, STATUS bits 1 to 3 read 0, once the
+synchronizers have passed the reset. The core counters are 32 bits, wrap,
+and are cleared by a core reset. The
 holding registers are not reset; they are undefined until the first
 snapshot. The STATUS bits 1 to 3 come from the core through two-flop
 synchronizers, so they lag the core by up to three ``hclk`` cycles.
@@ -354,7 +358,11 @@ Requests that meet
      - A pending apply completes after the reset ends (the core is then
        idle). An apply that was loading when the reset came leaves the
        shadow invalid until the request is seen again.
-   * - apply
+   * - apply, before the core starts the load
+     - fabric reset
+     - The apply is abandoned. The previous shadow and STATUS bit 2 stay as
+       they were.
+   * - apply, during the load
      - fabric reset
      - The request falls when the fabric reset takes effect, at edge 3
        after ``hresetn`` falls. If the core has not yet committed the load
@@ -383,6 +391,8 @@ Reset and first access
      - low from edge 2 after ``core_rst_n`` falls
      - rises once a row is released after the next apply
    * - ``ahb_hreadyout``
-     - high with no transfer
+     - high and ``ahb_hresp`` low from edge 4 after ``hresetn`` falls; a
+       transfer in its data phase when ``hresetn`` falls is lost, and its
+       response is not defined
      - a transfer whose address phase ends up to edge 3 after ``hresetn``
        rises waits with ``ahb_hreadyout`` low, then completes with OKAY
