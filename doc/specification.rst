@@ -305,7 +305,10 @@ The workload run of the testbench streams interleaved pages in first-row
 order, with a column mix whose encoded bits per row the ingress can carry,
 and prints ``FIGURE rows_per_kcycle N``: the rows accepted on the row port
 times 1000, over a window that starts once every lane holds a staged page and
-in which ``row_tready`` is high. The goal is 1000.
+in which ``row_tready`` is high. The window starts at the first row accepted
+after the ``pg_tlast`` beat of every enabled column's first page, and ends at
+the last row. The figure is the rows times 1000 divided by the cycles from
+the window's first row to its last, both counted. The goal is 1000.
 
 Errors
 ------
