@@ -16,7 +16,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci checks eqcheck early picture cts route final \
+.PHONY: all synth floorplan place ci-flow ci checks eqcheck early picture cts hold route final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -63,6 +63,25 @@ $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256
 	$(call RUN_PNR,$(@D),flow/place.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/timing.txt
 place: $(FLOW)/place/$(DESIGN).def
+
+# Clock tree and setup repair against the built tree
+CTS_INPUTS := $(FLOW)/place/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) \
+	flow/cts.tcl flow/report_timing.tcl flow/report_clock.tcl
+$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).def FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+$(FLOW)/cts/$(DESIGN).def: $(FLOW)/cts/inputs.sha256
+	$(call RUN_PNR,$(@D),flow/cts.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/timing.txt $(@D)/clock.txt
+cts: $(FLOW)/cts/$(DESIGN).def
+
+# Hold repair at FF
+HOLD_INPUTS := $(FLOW)/cts/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) flow/hold.tcl flow/report_timing.tcl
+$(FLOW)/hold/inputs.sha256: $(FLOW)/cts/$(DESIGN).def FORCE
+	$(call content_stamp,$(HOLD_INPUTS))
+$(FLOW)/hold/$(DESIGN).def: $(FLOW)/hold/inputs.sha256
+	BELFRY_CORNER=fast $(call RUN_PNR,$(@D),flow/hold.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/timing.txt
+hold: $(FLOW)/hold/$(DESIGN).def
 
 # Equivalence of the placed netlist with the RTL
 EQUIV := $(FLOW)/eqcheck

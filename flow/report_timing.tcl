@@ -1,9 +1,9 @@
 # Belfry-CPD timing report
 
 # Sum the negative slack of one path group
-proc clock_slack {group} {
+proc clock_slack {group {delay max}} {
     with_output_to_variable report {
-        report_checks -path_delay max -path_group $group -format end -group_path_count 1000000 -slack_max 0 -digits 1
+        report_checks -path_delay $delay -path_group $group -format end -group_path_count 1000000 -slack_max 0 -digits 1
     }
     set worst 0.0
     set total 0.0
@@ -24,6 +24,15 @@ foreach {group label} {core_clk core_clk hclk hclk {path delay} crossing} {
     puts "timing: $label WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps"
 }
 puts $file "worst_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach {group label} {core_clk core_clk hclk hclk} {
+        lassign [clock_slack $group min] worst total
+        puts $file "${label}_hold_wns_ps [format %.1f $worst]"
+        puts $file "${label}_hold_tns_ps [format %.1f $total]"
+        puts "timing: $label hold WNS [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+    }
+    puts $file "worst_hold_slack_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+}
 puts $file "instances [llength [$block getInsts]]"
 close $file
 

@@ -77,9 +77,14 @@ set sync_first_stages {*_sync.first_stage*}
 set place_density 0.62
 set repair_slew_margin 10
 set repair_setup_margin 0
+set hold_margin 10
 
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_slew 38
-set macro_tap_levels 2
+set macro_clock_lead 90
+set macro_tap_delay 40
+set macro_tap_window 20
+set macro_tap_rounds 5
+set macro_tap_buffer BUFx12_ASAP7_75t_L

@@ -49,3 +49,13 @@ proc read_mode {mode} {
     puts -nonewline $text
     append sdc_messages $text
 }
+
+# Read one pin's clock arrival
+# The midpoint of the early and late arrival of the rising edge, as the port budgets count it.
+proc clock_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}

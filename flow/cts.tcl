@@ -1,0 +1,165 @@
+# Belfry-CPD clock tree
+
+source flow/setup.tcl
+set stage_dir $build_dir/cts
+load_stage place
+read_mode func
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The trunk runs on M5 to M7, whose resistance is far below the platform's clock figure.
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the net
+# Balanced with the registers they would deepen the whole tree; they are tapped back on after it.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend pins $iterm }
+    }
+    if {![llength $pins]} continue
+    foreach iterm $pins { $iterm disconnect }
+    lappend macro_pins $pins
+}
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew
+
+# Time the tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk]
+
+# Find the leaf buffers of the ungated tree
+# A macro must never hang behind a clock gate, so only leaves whose branch reaches the core_clk
+# port through buffers alone are used.
+set leaves {}
+set root_net [[$block findBTerm core_clk] getNet]
+foreach inst [$block getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match {SDF*} [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+proc ungated {leaf root_net} {
+    set top [lindex [ancestors $leaf] end]
+    expr {[[$top findITerm A] getNet] eq $root_net}
+}
+
+# List the buffers from a leaf up to the root
+proc ancestors {leaf} {
+    set chain [list $leaf]
+    set inst $leaf
+    while 1 {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} break
+        lappend chain $driver
+        set inst $driver
+    }
+    return $chain
+}
+
+# Tap the macros ahead of the registers
+# Each macro gets a pair of buffers of its own, fed from an upper stage of the branch of its
+# nearest leaf buffer: one beside that stage drives the wire, one beside the macro's clock pin
+# drives the pin. The tree sees one small load, and the macro is clocked about
+# $macro_clock_lead ps before the mean register, so skew, not delay cells, meets its hold.
+set ungated_leaves [lmap leaf $leaves { expr {[ungated $leaf $root_net] ? $leaf : [continue]} }]
+set db [ord::get_db]
+set tap_master [$db findMaster $macro_tap_buffer]
+set latest [expr {$mean - $macro_clock_lead - $macro_tap_delay}]
+set taps {}
+foreach pins $macro_pins {
+    set pin_box [[lindex $pins 0] getBBox]
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $ungated_leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$distance < $nearest_distance} { set nearest $leaf; set nearest_distance $distance }
+    }
+    set chain [ancestors $nearest]
+    set level 0
+    while {$level < [llength $chain] - 1 && [clock_arrival [get_pins [[lindex $chain $level] getName]/Y] core_clk] > $latest} {
+        incr level
+    }
+    set source_net [[[lindex $chain $level] findITerm Y] getNet]
+    set index [llength $taps]
+    set pair {}
+    foreach end {near far} location [list [[lindex $chain $level] getLocation] [list [$pin_box xMin] [$pin_box yMin]]] {
+        set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$end"]
+        set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_$end"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $source_net
+        [$tap findITerm Y] connect $tap_net
+        $tap setLocation {*}$location
+        $tap setPlacementStatus PLACED
+        lappend pair $tap
+        set source_net $tap_net
+    }
+    foreach iterm $pins { $iterm connect $source_net }
+    lappend taps [list [lindex $pins 0] [lindex $pair 0] $chain $level]
+}
+
+# Trim each tap
+# A tap whose lead falls short of the aim moves one stage up its branch, in a few rounds. An
+# early macro only costs setup on the registers beside its pins, so no tap moves down.
+for {set round 0} {$round < $macro_tap_rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set trimmed {}
+    set leads {}
+    foreach tap $taps {
+        lassign $tap iterm near chain level
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set lead [expr {$mean - [clock_arrival $pin core_clk]}]
+        lappend leads [format %.0f $lead]
+        if {$lead < $macro_clock_lead - $macro_tap_window && $level < [llength $chain] - 1} {
+            incr level
+            [$near findITerm A] disconnect
+            [$near findITerm A] connect [[[lindex $chain $level] findITerm Y] getNet]
+            $near setLocation {*}[[lindex $chain $level] getLocation]
+        }
+        lappend trimmed [list $iterm $near $chain $level]
+    }
+    set taps $trimmed
+    puts "cts: tap round $round, macro leads $leads ps"
+}
+
+global_connect
+puts "cts: mean register arrival [format %.1f $mean] ps before the taps, [llength $taps] macros tapped ahead of it"
+
+# Time against the built tree
+# The port budgets now count from the registers' mean clock arrival.
+read_mode func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at SS, and legalize
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report the tree
+estimate_parasitics -placement
+source flow/report_timing.tcl
+source flow/report_clock.tcl
+
+# Save
+write_db $stage_dir/$design_top.odb
+write_def $stage_dir/$design_top.def
