@@ -9,7 +9,7 @@ RUN_SYNTH = gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/log.txt 2>
 
 # Place and route
 # laypnr takes OpenROAD's Tcl; the thread count is pinned, so runs repeat exactly.
-RUN_PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1)/log.txt $(2) > /dev/null
+RUN_PNR = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit -no_splash -threads $(THREADS) -log $(1)/log.txt $(2) > /dev/null
 
 # Equivalence reference
 # The scan outputs are not in the placed netlist that the check reads, so the reference drops them too.
