@@ -83,6 +83,16 @@ $(FLOW)/hold/$(DESIGN).def: $(FLOW)/hold/inputs.sha256
 	@cat $(@D)/timing.txt
 hold: $(FLOW)/hold/$(DESIGN).def
 
+# Global and detailed routing, extraction and the routed reports
+ROUTE_INPUTS := $(FLOW)/hold/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
+	flow/route.tcl flow/report_timing.tcl flow/report_clock.tcl
+$(FLOW)/route/inputs.sha256: $(FLOW)/hold/$(DESIGN).def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+$(FLOW)/route/$(DESIGN).def: $(FLOW)/route/inputs.sha256
+	$(call RUN_PNR,$(@D),flow/route.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/timing.txt $(@D)/clock.txt
+route: $(FLOW)/route/$(DESIGN).def
+
 # Equivalence of the placed netlist with the RTL
 EQUIV := $(FLOW)/eqcheck
 $(EQUIV)/inputs.sha256: $(FLOW)/place/$(DESIGN).def FORCE

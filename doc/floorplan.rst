@@ -1,7 +1,7 @@
 Belfry-CPD floorplan
 ====================
 
-Belfry-CPD is one flat block on ASAP7. Its eight lane SRAMs stand in a row
+Belfry-CPD is one flat block on ASAP7. Its six lane SRAMs stand in a row
 along the north edge, its four row banks in a column in the east strip, and
 its logic fills the band south of the SRAMs, the channels between them and
 the east strip. Data enters at the west edge, flows east through the lanes
@@ -13,10 +13,10 @@ are in ``scripts/``.
 Outline
 -------
 
-The outline comes from the first synthesis of the full RTL at the SS corner
-in LVT, before the scan swap: 91,960 cells, of which 18,992 are flops, and
-25,521 um2 of cells and macros by their LEF sizes. The macros take 12,360 um2
-of that (8 x 16.72 x 84 um and 4 x 8.36 x 33.6 um).
+The outline comes from the first synthesis with six lanes (``LANES`` = 6), at
+the SS corner in LVT and before the scan swap: 60,439 cells, of which 13,192
+are flops, and 18,236 um2 of cells and macros by their LEF sizes. The macros
+take 9,550 um2 of that (6 x 16.72 x 84 um and 4 x 8.36 x 33.6 um).
 
 .. list-table::
    :header-rows: 1
@@ -25,24 +25,23 @@ of that (8 x 16.72 x 84 um and 4 x 8.36 x 33.6 um).
      - derivation
      - value
    * - core area
-     - 25,521 um2 / 0.53
-     - 48,153 um2
+     - 18,236 um2 / 0.53
+     - 34,408 um2
    * - core height
-     - sqrt(48,153 / 1.5), rounded up to an even number of 0.27 um rows
-     - 179.280 um (664 rows)
+     - sqrt(34,408 / 1.5), rounded up to an even number of 0.27 um rows
+     - 151.740 um (562 rows)
    * - core width
-     - 48,153 um2 / 179.280 um, rounded up to the 0.054 um site
-     - 268.596 um
+     - 34,408 um2 / 151.740 um, rounded up to the 0.054 um site
+     - 226.800 um (4,200 sites)
    * - core margin
      - 8 rows on each side, for the pins and the grid's edge
      - 2.16 um
    * - die
      - core plus margins
-     - 272.916 x 183.600 um (50,107 um2)
+     - 231.120 x 156.060 um (36,069 um2)
 
 The outline is fixed in ``flow/settings.tcl``. It grows only with a written
-reason in ``runs/``. A later netlist that is smaller leaves the outline as it
-is and lowers the starting utilization.
+reason in ``runs/``.
 
 Pins
 ----
@@ -78,12 +77,13 @@ Macros
 so lane *n* and bank *n* take their planned places whatever order the netlist
 has. Every macro is R0 or MY and fixed.
 
-The lane SRAMs form four mirrored pairs along the north edge, 1 um below the
+The lane SRAMs form three mirrored pairs along the north edge, 1 um below the
 core's top and starting 8 um from its west edge. In each pair the even lane
 is MY and the odd lane R0, so the pins of both (all on one edge of the macro)
 face a shared channel of 13 um. The lane logic of the pair sits in that
 channel and in the band south of it. The pairs stand 2 um apart, back to
-back, so no rows remain between them.
+back, so no rows remain between them. The script places six to eight lanes
+the same way.
 
 .. list-table::
    :header-rows: 1
@@ -94,27 +94,27 @@ back, so no rows remain between them.
    * - west offset
      - 0
      - 8.00
-   * - one pair: SRAM, channel, SRAM
+   * - pair k = 0, 1, 2: SRAM, channel, SRAM
      - 8.00 + 48.44 k
      - 16.72 + 13.00 + 16.72
    * - gap between pairs
      -
      - 2.00
    * - end of the SRAM row
-     - 199.73
+     - 151.29
      -
    * - east strip
-     - 199.73 to 268.60
-     - 68.87
+     - 151.29 to 226.80
+     - 75.51
 
-The east strip is 68.87 um wide. It holds the crossbar and the ordered merge
-next to the SRAM row, then the bank column, whose west edge is 51.5 um into
-the strip, and a 9 um column of the row output slice at the east edge. The
-four row banks stand in one column centred on the core's height, 4 um apart,
-R0, so their pins face west toward the crossbar and the merge. The band south
-of the SRAM row is 94 um tall and holds the ingress slice at the west edge,
-the write bus that runs east under the lanes, and the AHB slave and the
-fabric domain at the south centre.
+The east strip is 75.51 um wide. It holds the crossbar and the ordered merge
+next to the SRAM row (58.1 um), then the bank column (8.36 um), and a 9 um
+column of the row output slice at the east edge. The four row banks stand in
+one column centred on the core's height, 4 um apart, R0, so their pins face
+west toward the crossbar and the merge. The band south of the SRAM row is
+66.7 um tall and holds the ingress slice at the west edge, the write bus that
+runs east under the lanes, and the AHB slave and the fabric domain at the
+south centre.
 
 Halos and blockages
 -------------------
@@ -186,7 +186,8 @@ wrappers, and each gated net is listed for the tree builder. Port registers
 are not gated.
 
 The insertion budget below holds at SS with the 1.09 late derate and must
-stay within 350 ps at every corner. It is checked at the first tree.
+stay within 350 ps at every corner. It is checked at each tree
+(``build/flow/cts/clock.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +220,10 @@ stay within 350 ps at every corner. It is checked at the first tree.
      -
      - 305
 
-That leaves 45 ps of margin under 350 ps. The sixteen macro clock pins are
-tapped ahead of the leaves, so they are clocked at least 70 ps early at SS
-and 40 ps at FF. The registers beside the macro pins take the setup cost,
-and skew rather than delay cells meets the macros' hold.
+That leaves 45 ps of margin under 350 ps. The fourteen macro clock pins (six
+lanes and two on each bank) are left off the tree while it is built, so they
+do not deepen it. Each macro then gets two buffers of its own, fed from an
+upper stage of the ungated branch nearest to it, which clock it at least
+70 ps before the mean register at SS (40 ps at FF). The registers beside the
+macro pins take the setup cost, and skew rather than delay cells meets the
+macros' hold. No macro hangs behind a clock gate.

@@ -74,9 +74,10 @@ proc ancestors {leaf} {
 }
 
 # Tap the macros ahead of the registers
-# Each macro gets a pair of buffers of its own, fed from an upper stage of the branch of its
-# nearest leaf buffer: one beside that stage drives the wire, one beside the macro's clock pin
-# drives the pin. The tree sees one small load, and the macro is clocked about
+# Each macro gets a chain of buffers of its own, fed from an upper stage of the branch of its
+# nearest leaf buffer: the first beside that stage, the last beside the macro's clock pin, and
+# one at least every $macro_tap_spacing um between. The tree sees one small load, the wires keep
+# the clock transition, and the macro is clocked about
 # $macro_clock_lead ps before the mean register, so skew, not delay cells, meets its hold.
 set ungated_leaves [lmap leaf $leaves { expr {[ungated $leaf $root_net] ? $leaf : [continue]} }]
 set db [ord::get_db]
@@ -99,42 +100,58 @@ foreach pins $macro_pins {
     }
     set source_net [[[lindex $chain $level] findITerm Y] getNet]
     set index [llength $taps]
-    set pair {}
-    foreach end {near far} location [list [[lindex $chain $level] getLocation] [list [$pin_box xMin] [$pin_box yMin]]] {
-        set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$end"]
-        set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_$end"]
+    lassign [[lindex $chain $level] getLocation] from_x from_y
+    set to_x [$pin_box xMin]
+    set to_y [$pin_box yMin]
+    set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double([$block getDbUnitsPerMicron])}]
+    set stages [expr {2 + int($length / $macro_tap_spacing)}]
+    set tap_chain {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set share [expr {double($stage) / ($stages - 1)}]
+        set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$stage"]
+        set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_$stage"]
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $source_net
         [$tap findITerm Y] connect $tap_net
-        $tap setLocation {*}$location
+        $tap setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
         $tap setPlacementStatus PLACED
-        lappend pair $tap
+        lappend tap_chain $tap
         set source_net $tap_net
     }
     foreach iterm $pins { $iterm connect $source_net }
-    lappend taps [list [lindex $pins 0] [lindex $pair 0] $chain $level]
+    lappend taps [list [lindex $pins 0] $tap_chain $chain $level]
 }
 
+
 # Trim each tap
-# A tap whose lead falls short of the aim moves one stage up its branch, in a few rounds. An
-# early macro only costs setup on the registers beside its pins, so no tap moves down.
+# A tap whose lead falls short of the aim moves one stage up its branch, and its buffers are
+# spread again along the longer way, in a few rounds. An early macro only costs setup on the
+# registers beside its pins, so no tap moves down.
 for {set round 0} {$round < $macro_tap_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set trimmed {}
     set leads {}
     foreach tap $taps {
-        lassign $tap iterm near chain level
+        lassign $tap iterm tap_chain chain level
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set lead [expr {$mean - [clock_arrival $pin core_clk]}]
         lappend leads [format %.0f $lead]
         if {$lead < $macro_clock_lead - $macro_tap_window && $level < [llength $chain] - 1} {
             incr level
-            [$near findITerm A] disconnect
-            [$near findITerm A] connect [[[lindex $chain $level] findITerm Y] getNet]
-            $near setLocation {*}[[lindex $chain $level] getLocation]
+            set first [lindex $tap_chain 0]
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect [[[lindex $chain $level] findITerm Y] getNet]
+            lassign [[lindex $chain $level] getLocation] from_x from_y
+            set to_x [[$iterm getBBox] xMin]
+            set to_y [[$iterm getBBox] yMin]
+            set last [expr {[llength $tap_chain] - 1}]
+            foreach tap $tap_chain stage [lsearch -all $tap_chain *] {
+                set share [expr {double($stage) / $last}]
+                $tap setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+            }
         }
-        lappend trimmed [list $iterm $near $chain $level]
+        lappend trimmed [list $iterm $tap_chain $chain $level]
     }
     set taps $trimmed
     puts "cts: tap round $round, macro leads $leads ps"

@@ -24,9 +24,9 @@ set row_height 0.270
 set site_width 0.054
 
 # Outline
-# Fixed from the first synthesis of the full RTL at 53 %; empty values size it from the netlist.
-set core_width 268.596
-set core_height 179.280
+# Fixed from the first synthesis with six lanes at 53 %; empty values size it from the netlist.
+set core_width 226.800
+set core_height 151.740
 
 # Macros
 set lane_ram_cell fakeram_256x128
@@ -48,6 +48,7 @@ set clock_pin_spacing 2.0
 
 # Routing layers
 set signal_layers M2-M7
+set clock_trunk_layers M5-M7
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -82,9 +83,10 @@ set hold_margin 10
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_slew 38
+set clock_max_slew 34
 set macro_clock_lead 90
 set macro_tap_delay 40
 set macro_tap_window 20
 set macro_tap_rounds 5
-set macro_tap_buffer BUFx12_ASAP7_75t_L
+set macro_tap_spacing 40
+set macro_tap_buffer BUFx24_ASAP7_75t_L

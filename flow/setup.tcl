@@ -3,6 +3,10 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
+# Load the layout tool's own steps
+# The hooks give the few steps that OpenROAD's commands lack, such as layers for chosen nets.
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+
 # Pick the corner
 if {![info exists ::env(BELFRY_CORNER)]} { set ::env(BELFRY_CORNER) slow }
 set corner $::env(BELFRY_CORNER)
