@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
+r01,2026-12-21,db0aa68+,synth,-43,,,,,25270,91960,first synthesis of the full RTL with eight lanes at SS in LVT; 18992 flops; WNS is the synthesis estimate
+r02,2026-12-21,db0aa68+,place,0,0,,,,,135004,outline 268.596 x 179.280 um from r01 at 53 %; core_clk and hclk met at SS; equivalence passed
+r03,2026-12-21,4750a39,synth,25,,,,,23578,82425,lanes landed; 16208 flops; slack is the synthesis estimate
+r04,2026-12-21,4750a39,place,0,0,,,,28187,120363,core_clk and hclk met at SS (worst +53.8 ps); 1.5 % SLVT; utilization 58.5 %; equivalence inconclusive after 15 min
+r05,2026-12-21,4750a39,early,,,,,,,120363,early sign-off: lock; taps; exceptions and constrained pass; sdc misses port entries for scan and shift
+r06,2026-12-21,83729bc,synth,20,,,,,18042,60439,first synthesis with six lanes; 13192 flops; outline resized to 226.800 x 151.740 um at 53 %
+r07,2026-12-21,83729bc,place,0,0,,,,21668,88505,core_clk and hclk met at SS (worst +125.7 ps); 0.7 % SLVT; utilization 63.0 %; equivalence passed in about a minute
+r08,2026-12-21,83729bc,cts,0,0,-70.1,,,,90785,tree built; insertion 296.6 ps; macro taps 74 to 137 ps ahead; hold at SS -70.1 ps before hold repair
+r09,2026-12-21,efe25e6,route,0,0,23.0,,0,,97175,routed at SS with extraction: worst setup +67.2 ps; hold +23.0 ps; insertion 278.8 ps; macro leads 78 to 127 ps; 116830 fillers not counted
