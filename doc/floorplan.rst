@@ -10,6 +10,11 @@ the pin plan, the macro places, the power grid and the clock tree plan. The
 scripts that build them are in ``flow/``, and the checks of the placed layout
 are in ``scripts/``.
 
+.. figure:: layout.png
+
+   The placed block (``make picture``): lane SRAM pairs along the north edge,
+   the bank column in the east strip, and the cleared channel mouths.
+
 Outline
 -------
 

@@ -92,7 +92,8 @@ def check(layout, settings, sizes, chains):
         bank_west = min(um(layout.components[name]["x"]) for name in banks)
         if bank_west < row_east:
             failures.append("row banks stand west of the end of the SRAM row")
-        print(f"check_floorplan: east strip {um(x1) - row_east:.2f} um, channels and orientations checked")
+        margin = float(settings.get("core_margin", 0))
+        print(f"check_floorplan: east strip {um(x1) - margin - row_east:.2f} um, channels and orientations checked")
 
     # Keep-outs
     # No cell may sit inside a macro's halo.
