@@ -24,5 +24,8 @@ RUN_EQUIV = cd $(realpath $(1)) && { eqcheck --config job.yaml > log.txt 2>&1 ||
 # Pictures
 RUN_PICTURE = openroad -no_init -exit
 
+# Layout scripts
+RUN_LAYOUT_SCRIPT = klayout -zz -r
+
 # Simulation
 RUN_SIM = poppy sim
