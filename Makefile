@@ -93,6 +93,22 @@ $(FLOW)/route/$(DESIGN).def: $(FLOW)/route/inputs.sha256
 	@cat $(@D)/timing.txt $(@D)/clock.txt
 route: $(FLOW)/route/$(DESIGN).def
 
+# Final views: routed DEF and GDS, timing at FF and TT, the clock trunk and Vt reports
+FINAL := $(FLOW)/final
+$(FINAL)/$(DESIGN).def: $(FLOW)/route/$(DESIGN).def
+	mkdir -p $(@D)
+	cp $< $@
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/gds.py
+	GDS_DEF=$< GDS_OUT=$@ $(RUN_LAYOUT_SCRIPT) flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -5 $(FINAL)/gds.log; exit 1; }
+$(FINAL)/%_timing.txt: $(FLOW)/route/$(DESIGN).def flow/report_corner.tcl
+	mkdir -p $(@D)
+	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	mv $(@D)/log.txt $(@D)/$*_log.txt
+final: $(FINAL)/$(DESIGN).gds $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.txt
+	cat $(FINAL)/fast_timing.txt
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt | tee $(FINAL)/clock_trunk.txt
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
+
 # Equivalence of the placed netlist with the RTL
 EQUIV := $(FLOW)/eqcheck
 $(EQUIV)/inputs.sha256: $(FLOW)/place/$(DESIGN).def FORCE
@@ -125,6 +141,7 @@ check-scripts:
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
+	python3 scripts/report_clock_trunk.py --self-test
 
 # Continuous integration part of the flow
 ci-flow: place eqcheck early checks
@@ -138,7 +155,7 @@ picture: $(FLOW)/place/$(DESIGN).def
 	convert $(FLOW)/place/layout.png -resize 800x -colors 32 doc/layout.png
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(EQUIV)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/route $(FINAL) $(EQUIV)
 
 .DELETE_ON_ERROR:
 

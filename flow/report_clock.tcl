@@ -1,6 +1,8 @@
 # Belfry-CPD clock report
 
-set file [open $stage_dir/clock.txt w]
+if {![info exists report_prefix]} { set report_prefix "" }
+
+set file [open $stage_dir/${report_prefix}clock.txt w]
 set mean [mean_clock_arrival core_clk]
 puts $file "core_clk_insertion_ps [format %.1f $mean]"
 puts "clock: core_clk mean insertion [format %.1f $mean] ps"
@@ -19,6 +21,6 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-report_clock_skew -setup -digits 1 > $stage_dir/skew.txt
-report_clock_skew -hold -digits 1 >> $stage_dir/skew.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $stage_dir/hold_paths.txt
+report_clock_skew -setup -digits 1 > $stage_dir/${report_prefix}skew.txt
+report_clock_skew -hold -digits 1 >> $stage_dir/${report_prefix}skew.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $stage_dir/${report_prefix}hold_paths.txt

@@ -1,5 +1,7 @@
 # Belfry-CPD timing report
 
+if {![info exists report_prefix]} { set report_prefix "" }
+
 # Sum the negative slack of one path group
 proc clock_slack {group {delay max}} {
     with_output_to_variable report {
@@ -16,7 +18,7 @@ proc clock_slack {group {delay max}} {
     return [list $worst $total]
 }
 
-set file [open $stage_dir/timing.txt w]
+set file [open $stage_dir/${report_prefix}timing.txt w]
 foreach {group label} {core_clk core_clk hclk hclk {path delay} crossing} {
     lassign [clock_slack $group] worst total
     puts $file "${label}_wns_ps [format %.1f $worst]"
@@ -37,6 +39,6 @@ puts $file "instances [llength [$block getInsts]]"
 close $file
 
 # Keep the worst paths
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stage_dir/paths.txt
-report_checks -path_delay max -format end -group_path_count 200 -slack_max 0 -digits 1 > $stage_dir/endpoints.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stage_dir/${report_prefix}paths.txt
+report_checks -path_delay max -format end -group_path_count 200 -slack_max 0 -digits 1 > $stage_dir/${report_prefix}endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/${report_prefix}electrical.txt

@@ -54,13 +54,13 @@ detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64
 filler_placement {FILLER* DECAP*}
 global_connect
 
-# Extract and report
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-source flow/report_timing.tcl
-source flow/report_clock.tcl
-
 # Save
+# The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $stage_dir/$design_top.odb
 write_def $stage_dir/$design_top.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/$design_top.v
+
+# Extract and report
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source flow/report_timing.tcl
+source flow/report_clock.tcl

@@ -1,0 +1,15 @@
+# Belfry-CPD routed timing at one corner
+
+source flow/setup.tcl
+set stage_dir $build_dir/final
+load_stage route
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Extract and time
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set report_prefix ${corner}_
+source flow/report_timing.tcl
+source flow/report_clock.tcl
