@@ -3,6 +3,7 @@
 module hybrid_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [4:0]   cfg_width_m1,
   input  logic         cfg_encoding,
   input  logic         cfg_nullable,
@@ -45,7 +46,8 @@ module hybrid_decoder (
   logic [15:0] produced;
 
   // window of two words, slot chosen by word parity
-  logic [1:0][127:0] slot_data;
+  logic [127:0]      slot_data_0;
+  logic [127:0]      slot_data_1;
   logic [1:0][6:0]   slot_word;
   logic [1:0]        slot_requested;
   logic [1:0]        slot_loaded;
@@ -67,13 +69,54 @@ module hybrid_decoder (
   assign high_ok   = slot_loaded[~low_slot] & (slot_word[~low_slot] == next_word);
   assign straddle  = ({1'b0, bit_pos[6:0]} + {3'd0, cfg_width_m1}) >= 8'd128;
   assign data_ok   = low_ok & (~straddle | high_ok);
-  assign window    = {slot_data[1], slot_data[0]};
+  assign window    = {slot_data_1, slot_data_0};
 
-  // value select
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      extracted[i] = window[8'(bit_pos[7:0] + 8'(i))] & value_mask[i];
-    end
+  // value select, a shifter by the bit pointer over the window and its wrapped first bits
+  logic [286:0] value_wide;
+  logic [158:0] value_shift7;
+  logic [94:0]  value_shift6;
+  logic [62:0]  value_shift5;
+  logic [46:0]  value_shift4;
+  logic [38:0]  value_shift3;
+  logic [34:0]  value_shift2;
+  logic [32:0]  value_shift1;
+  logic [31:0]  value_shift0;
+
+  assign value_wide   = {window[30:0], window};
+  assign value_shift7 = bit_pos[7] ? value_wide[128 +: 159] : value_wide[0 +: 159];
+  assign value_shift6 = bit_pos[6] ? value_shift7[64 +: 95] : value_shift7[0 +: 95];
+  assign value_shift5 = bit_pos[5] ? value_shift6[32 +: 63] : value_shift6[0 +: 63];
+  assign value_shift4 = bit_pos[4] ? value_shift5[16 +: 47] : value_shift5[0 +: 47];
+  assign value_shift3 = bit_pos[3] ? value_shift4[8 +: 39] : value_shift4[0 +: 39];
+  assign value_shift2 = bit_pos[2] ? value_shift3[4 +: 35] : value_shift3[0 +: 35];
+  assign value_shift1 = bit_pos[1] ? value_shift2[2 +: 33] : value_shift2[0 +: 33];
+  assign value_shift0 = bit_pos[0] ? value_shift1[1 +: 32] : value_shift1[0 +: 32];
+  assign extracted    = value_shift0 & value_mask;
+
+  // window words, each clocked only when its read returns
+  logic slot_clk_0;
+  logic slot_clk_1;
+
+  clock_gate u_slot_gate_0 (
+    .clk         (clk),
+    .enable      ((accept & ~return_tag[0]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk_0)
+  );
+
+  clock_gate u_slot_gate_1 (
+    .clk         (clk),
+    .enable      ((accept & return_tag[0]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk_1)
+  );
+
+  always_ff @(posedge slot_clk_0) begin
+    slot_data_0 <= read_data;
+  end
+
+  always_ff @(posedge slot_clk_1) begin
+    slot_data_1 <= read_data;
   end
 
   // current run, next run and header pointer
@@ -104,13 +147,18 @@ module hybrid_decoder (
   logic [19:0] head_count;
   logic [10:0] head_data_pos;
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      for (int i = 0; i < 8; i++) begin
-        head_bytes[8 * j + i] = window[{5'(head_pos[4:0] + 5'(j)), 3'(i)}];
-      end
-    end
-  end
+  logic [271:0] head_wide;
+  logic [143:0] head_shift4;
+  logic [79:0]  head_shift3;
+  logic [47:0]  head_shift2;
+  logic [31:0]  head_shift1;
+
+  assign head_wide   = {window[15:0], window};
+  assign head_shift4 = head_pos[4] ? head_wide[128 +: 144] : head_wide[0 +: 144];
+  assign head_shift3 = head_pos[3] ? head_shift4[64 +: 80] : head_shift4[0 +: 80];
+  assign head_shift2 = head_pos[2] ? head_shift3[32 +: 48] : head_shift3[0 +: 48];
+  assign head_shift1 = head_pos[1] ? head_shift2[16 +: 32] : head_shift2[0 +: 32];
+  assign head_bytes  = head_pos[0] ? head_shift1[8 +: 24] : head_shift1[0 +: 24];
 
   logic unused_continuation;
   assign unused_continuation = head_bytes[23];
@@ -269,9 +317,6 @@ module hybrid_decoder (
     end else begin
       if (value_request) begin
         slot_word[fetch_word[0]] <= fetch_word;
-      end
-      if (accept) begin
-        slot_data[return_tag[0]] <= read_data;
       end
 
       if (emit) begin

@@ -3,6 +3,7 @@
 module lane_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         wr_valid,
   input  logic [255:0] wr_data,
@@ -42,6 +43,7 @@ module lane_buffer (
   logic [5:0]   beat_index;
   logic [1:0]   pending;
   logic [127:0] hold_word;
+  logic         hold_clk;
   logic [7:0]   hold_address;
   logic         commit_pending;
   logic         commit_half;
@@ -173,10 +175,19 @@ module lane_buffer (
     end
   end
 
+  // holding register, clocked only while the lane can take a beat
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (wr_ready | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word <= wr_data[255:128];
+  end
+
   always_ff @(posedge clk) begin
-    if (wr_ready) begin
-      hold_word <= wr_data[255:128];
-    end
     if (take) begin
       hold_address <= beat_address;
     end
@@ -186,6 +197,7 @@ module lane_buffer (
   lane_ram u_ram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .read       (read_now),
     .write      (write_now),
     .address    (read_now ? read_address : write_address),

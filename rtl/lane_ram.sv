@@ -3,6 +3,7 @@
 module lane_ram (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   address,
@@ -15,6 +16,7 @@ module lane_ram (
   logic         write_q;
   logic [7:0]   address_q;
   logic [127:0] data_q;
+  logic         data_clk;
 
   // macro pin registers
   always_ff @(posedge clk) begin
@@ -31,9 +33,18 @@ module lane_ram (
     if (read | write) begin
       address_q <= address;
     end
-    if (data_load) begin
-      data_q <= write_data;
-    end
+  end
+
+  // write data register, clocked only when it loads
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= write_data;
   end
 
   fakeram_256x128 u_ram (

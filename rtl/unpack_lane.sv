@@ -70,11 +70,12 @@ module unpack_lane #(
   logic             value_pop;
   logic             expander_idle;
 
-  assign unused_inputs = scan_en ^ cfg_enable;
+  assign unused_inputs = cfg_enable;
 
   lane_buffer u_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
     .wr_first      (wr_first),
@@ -135,6 +136,7 @@ module unpack_lane #(
   hybrid_decoder u_decoder (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg_width_m1  (cfg_width_m1),
     .cfg_encoding  (cfg_encoding),
     .cfg_nullable  (cfg_nullable),
