@@ -45,7 +45,7 @@ module hybrid_decoder (
   logic        active;
   logic [15:0] produced;
 
-  // window of two words, slot chosen by word parity
+  // hold two window words, the slot chosen by word parity
   logic [127:0]      slot_data_0;
   logic [127:0]      slot_data_1;
   logic [1:0][6:0]   slot_word;
@@ -71,7 +71,7 @@ module hybrid_decoder (
   assign data_ok   = low_ok & (~straddle | high_ok);
   assign window    = {slot_data_1, slot_data_0};
 
-  // value select, a shifter by the bit pointer over the window and its wrapped first bits
+  // select the value by shifting the window and its wrapped first bits
   logic [286:0] value_wide;
   logic [158:0] value_shift7;
   logic [94:0]  value_shift6;
@@ -93,7 +93,7 @@ module hybrid_decoder (
   assign value_shift0 = bit_pos[0] ? value_shift1[1 +: 32] : value_shift1[0 +: 32];
   assign extracted    = value_shift0 & value_mask;
 
-  // window words, each clocked only when its read returns
+  // clock each window word only when its read returns
   logic slot_clk_0;
   logic slot_clk_1;
 
@@ -119,7 +119,7 @@ module hybrid_decoder (
     slot_data_1 <= read_data;
   end
 
-  // current run, next run and header pointer
+  // track the current run, the next run and the header pointer
   logic        cur_packed;
   logic [16:0] cur_left;
   logic        cur_has;
@@ -134,7 +134,7 @@ module hybrid_decoder (
   logic        head_ready;
   logic [10:0] groups_left;
 
-  // header bytes at the header pointer
+  // select the header bytes at the header pointer
   logic [23:0] head_bytes;
   logic [6:0]  head_word;
   logic [3:0]  head_byte;
@@ -187,7 +187,7 @@ module hybrid_decoder (
 
   assign head_count    = head_value[20:1];
 
-  // header pointer sums, formed before the header length is known
+  // add to the header pointer before the header length is known
   logic [2:0]  value_bytes;
   logic [10:0] head_plus [1:3];
   logic [10:0] head_skip [1:3];
@@ -205,13 +205,13 @@ module hybrid_decoder (
   assign head_data_pos = head_plus[head_length];
   assign head_next_pos = head_skip[head_length];
 
-  // output queue
+  // queue the values
   logic [1:0][31:0] queue;
   logic [1:0]       queue_count;
   logic             queue_write;
   logic             queue_read;
 
-  // issue control
+  // decide the cycle's work
   logic more;
   logic last_value;
   logic emit;
@@ -234,7 +234,7 @@ module hybrid_decoder (
   assign parse      = active & hybrid & head_ready & ~next_valid & head_complete;
   assign promote    = active & hybrid & next_valid & ((emit & cur_last) | (~cur_has & ~emit));
 
-  // word fetch
+  // fetch the window words
   logic need_low;
   logic need_high;
   logic [6:0] fetch_word;
@@ -274,7 +274,7 @@ module hybrid_decoder (
       active <= 1'b0;
       page   <= page + 2'd1;
     end else begin
-      // window slots
+      // update the window slots
       if (accept) begin
         slot_loaded[return_tag[0]] <= 1'b1;
       end
@@ -283,7 +283,7 @@ module hybrid_decoder (
         slot_loaded[fetch_word[0]]    <= 1'b0;
       end
 
-      // runs
+      // end and promote runs
       if (emit && hybrid && cur_last) begin
         cur_has <= 1'b0;
       end
@@ -292,7 +292,7 @@ module hybrid_decoder (
         next_valid <= 1'b0;
       end
 
-      // headers
+      // parse headers
       // A bit-packed run moves the header pointer by one group a cycle, which always ends
       // before the run's eight values a group are out.
       if (parse) begin
@@ -306,7 +306,7 @@ module hybrid_decoder (
     end
   end
 
-  // datapath
+  // update the pointers and counts
   always_ff @(posedge clk) begin
     if (start) begin
       bit_pos    <= 14'd0;
@@ -359,7 +359,7 @@ module hybrid_decoder (
     end
   end
 
-  // output queue
+  // move the queue pointers
   logic queue_head;
   logic queue_tail;
 

@@ -63,7 +63,7 @@ module lane_buffer (
   logic         write_half_next;
   logic [1:0]   busy_next;
 
-  // read arbitration
+  // arbitrate the reads
   assign chunk_grant = chunk_request & ~value_request;
   assign pager_grant = pager_request & ~value_request & ~chunk_request;
   assign read_now    = value_request | chunk_request | pager_request;
@@ -78,12 +78,12 @@ module lane_buffer (
     end
   end
 
-  // beat capture
+  // capture beats
   assign take         = wr_valid & ~wr_abort;
   assign beat_address = {write_half, (wr_first ? 6'd0 : beat_index), 1'b0};
   assign cancel       = wr_abort & writing;
 
-  // write slots left by the reads
+  // write in the cycles the reads leave
   // The beat words load whenever wr_ready is high, because the holding register is empty then,
   // so the wide loads do not wait for wr_valid.
   always_comb begin
@@ -116,7 +116,7 @@ module lane_buffer (
 
   assign commit_now = commit_pending & (pending == 2'd1) & ~read_now;
 
-  // page halves
+  // track the page halves
   always_comb begin
     writing_next    = writing;
     write_half_next = write_half;
@@ -175,7 +175,7 @@ module lane_buffer (
     end
   end
 
-  // holding register, clocked only while the lane can take a beat
+  // clock the holding register only while the lane can take a beat
   clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (wr_ready | ~rst_n),
@@ -206,7 +206,7 @@ module lane_buffer (
     .read_data  (read_data)
   );
 
-  // read return tags, aligned with the macro output
+  // align the read tags with the macro output
   logic [2:0] source_issue;
   logic [7:0] tag_issue;
   logic [2:0] source_out;

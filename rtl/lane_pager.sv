@@ -39,14 +39,14 @@ module lane_pager (
   assign pager_request = (state == HEADER);
   assign pager_address = {half, 7'd0};
 
-  // header fields straight from the macro
+  // take the header fields straight from the macro
   logic unused_bytes;
 
   assign unused_bytes = ^read_data[31:16];
   assign header_rows  = read_data[15:0];
   assign bitmap_words = header_rows[13:7] + {6'd0, |header_rows[6:0]};
 
-  // page walk
+  // walk the pages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WAIT;
@@ -76,7 +76,7 @@ module lane_pager (
     end
   end
 
-  // page information by half
+  // keep the page information by half
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       info_valid <= 2'b00;

@@ -18,7 +18,7 @@ module lane_ram (
   logic [127:0] data_q;
   logic         data_clk;
 
-  // macro pin registers
+  // register the macro pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
@@ -35,7 +35,7 @@ module lane_ram (
     end
   end
 
-  // write data register, clocked only when it loads
+  // clock the write data register only when it loads
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (data_load | ~rst_n),

@@ -59,7 +59,7 @@ module null_expander (
   assign page_ready = committed[half] & (epoch[half] != page[1]) & info_valid[half];
   assign next_ready = committed[~half] & (epoch[~half] != next_page[1]) & info_valid[~half];
 
-  // bitmap chunks
+  // hold the bitmap chunks
   logic [15:0] chunk_bits;
   logic        chunk_valid;
   logic [15:0] chunk_next;
@@ -69,7 +69,7 @@ module null_expander (
   logic        chunk_take;
   logic [15:0] chunk_slice;
 
-  // row step
+  // step one row a cycle
   logic bit_set;
   logic group_end;
   logic makes_pair;
@@ -120,7 +120,7 @@ module null_expander (
     end
   end
 
-  // page rows
+  // count the page rows
   always_ff @(posedge clk) begin
     if (!active || (step && last_row)) begin
       rows_left      <= rows[active ? ~half : half];
@@ -134,7 +134,7 @@ module null_expander (
     end
   end
 
-  // rows and pairs
+  // form the pairs
   always_ff @(posedge clk) begin
     if (step && !makes_pair) begin
       even_value <= row_value;
@@ -156,7 +156,7 @@ module null_expander (
 
   assign pair_valid = pair_full & credit_ok;
 
-  // chunk requests, one page after another
+  // request chunks one page after another
   logic [1:0]  request_page;
   logic        request_half;
   logic        request_active;
@@ -199,7 +199,7 @@ module null_expander (
     end
   end
 
-  // chunk queue
+  // queue the chunks
   assign chunk_take  = chunk_return;
   assign chunk_slice = read_data[16 * return_tag[2:0] +: 16];
 

@@ -125,7 +125,7 @@ module unpack_lane #(
     .idle          (pager_idle)
   );
 
-  // page of the decoder
+  // find the decoder's page and the next one
   assign decoder_half  = decoder_page[0];
   assign decoder_ready = committed[decoder_half] & (epoch[decoder_half] != decoder_page[1]) &
                          info_valid[decoder_half];
@@ -191,7 +191,7 @@ module unpack_lane #(
     .idle          (expander_idle)
   );
 
-  // lane idle
+  // register the lane idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b1;
