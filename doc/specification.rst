@@ -209,9 +209,10 @@ Lane buffer
 
 The lane SRAM is single-ported. Decode reads have priority, and writes from
 the holding register take the other cycles. The decoder needs at most 40
-bits a cycle (an RLE run of one 32-bit value with a one-byte header) plus one
-bitmap word every 128 rows, which is under a third of the port, so writes
-get at least 68 % of the cycles. A page becomes visible to the decoder only
+bits a cycle (an RLE run of one 32-bit value with a one-byte header), which is
+one value word every four rows at most. The null expander reads the bitmap 16
+bits at a time, one read every 16 rows. Reads therefore stay under a third of
+the port, and writes get at least 68 % of the cycles. A page becomes visible to the decoder only
 after its last beat is written and the ingress has confirmed its length. A
 dropped page's half is freed without being decoded.
 
@@ -227,7 +228,12 @@ the current page ends.
 
 The null expander walks the rows of the page. For a set bitmap bit it takes
 the next dense value, and for a clear bit it emits value 0 with the null flag.
-It forms pairs and writes them to the crossbar. It closes the group's last
+It forms pairs and writes them to the crossbar. The padding half of a
+padded pair has value 0 and null flag 0, and never reaches the row port. For
+a nullable column the decoder decodes until the null expander has walked the
+page's rows, and drops the few values that it decoded past the dense count.
+The lane does not read ``value_bytes``: a value stream shorter than its rows
+need gives undefined values for the missing rows but never stalls the lane. It closes the group's last
 pair with a padding half when the group's row count is odd.
 
 Lane latency
@@ -242,15 +248,15 @@ every register on the way:
    * - cycle
      - register
    * - 1
-     - SRAM read (address registered in the macro)
+     - SRAM input register beside the macro (address and enables)
    * - 2
-     - read word
+     - SRAM output (read word)
    * - 3
-     - bit window
+     - bit window, loaded straight from the read word
    * - 4
-     - decode
+     - decoder output queue
    * - 5
-     - null expansion
+     - null expansion (even row of the pair)
    * - 6
      - pair register
    * - 7
