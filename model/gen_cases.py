@@ -9,7 +9,8 @@ import throughput
 from block import Beat, COLUMNS, Row
 from casefile import write_case
 from ordering import Scheduler, check_order
-from page_codec import ColumnConfig, MAX_PAGE_WORDS, ceil_div, encode_page, leb128, plan_hybrid
+from page_codec import (ColumnConfig, MAX_PAGE_WORDS, Segment, ceil_div, encode_page, leb128,
+                        plan_hybrid)
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPO, "tests", "cases")
@@ -556,7 +557,45 @@ def case_disabled():
     return case
 
 
-# workload: long run of large pages, every lane fed ahead
+def plan_long_runs(dense, width, rng, max_groups=16):
+    """Split dense values into runs that each carry at least eight values."""
+    segments = plan_hybrid(dense, width, rng, short_rle=0, min_rle=8, max_groups=max_groups)
+    tail = segments[-1]
+    if tail.kind == "packed" and len(tail.values) < 8 and len(segments) > 1:
+        segments.pop()
+        before = segments.pop()
+
+        # fold the short tail into the run before it, keeping that run at eight or more
+        if before.kind == "packed":
+            values = before.values + tail.values
+        elif before.count - (8 - len(tail.values)) >= 8:
+            moved = 8 - len(tail.values)
+            segments.append(Segment("rle", value=before.value, count=before.count - moved))
+            values = [before.value] * moved + tail.values
+        else:
+            values = [before.value] * before.count + tail.values
+        padding = [rng.getrandbits(width) for _ in range(ceil_div(len(values), 8) * 8 - len(values))]
+        segments.append(Segment("packed", values=values, padding=padding))
+    return segments
+
+
+def short_runs(page):
+    return [seg for seg in page.segments or ()
+            if (seg.count if seg.kind == "rle" else len(seg.values)) < 8]
+
+
+# workload: 12,000 rows in four groups of 3,000, cut into pages of 500 rows in
+# every column, so the 32-bit plain column fills 126 words a page. Page k of
+# every column makes page set k. Hybrid pages are planned with no run shorter
+# than eight values, because a one-value RLE run may cost the decoder a cycle.
+# The beats of a page set rotate over the columns in column order, and a
+# column leaves the rotation when its page ends. Sets 0 and 1 share one
+# rotation, in which a column goes on to its set 1 page once its set 0 page
+# ends. Every later set starts only after the set before it has ended, which
+# is stricter than the ordering rules need.
+WORKLOAD_PAGE_ROWS = 500
+
+
 def case_workload():
     configs = [
         column(32), column(16, hybrid=True), column(12, nullable=True),
@@ -569,10 +608,43 @@ def case_workload():
     case = Case("workload", 9, schema)
     for _ in range(4):
         case.add_group(3000)
-    for c in range(COLUMNS):
-        case.paginate(c, "even", {"short_rle": 0.1, "max_groups": 16})
+
+    # cut every column at the same rows
+    for c in case.enabled:
+        first_row = 0
+        for rows in case.data[c]:
+            for start in range(0, len(rows), WORKLOAD_PAGE_ROWS):
+                chunk = rows[start:start + WORKLOAD_PAGE_ROWS]
+                group_last = start + len(chunk) == len(rows)
+                page_rng = case.page_rng(c, first_row, len(chunk))
+                segments = None
+                if schema[c].hybrid:
+                    dense = [v for v in chunk if v is not None]
+                    segments = plan_long_runs(dense, schema[c].width, page_rng)
+                page = encode_page(c, schema[c], chunk, first_row, group_last, page_rng,
+                                   segments=segments)
+                if page.words_used > MAX_PAGE_WORDS:
+                    raise CaseError(f"workload: column {c} page at row {first_row} "
+                                    f"takes {page.words_used} words")
+                if short_runs(page):
+                    raise CaseError(f"workload: column {c} page at row {first_row} "
+                                    f"has a run of fewer than eight values")
+                case.pages[c].append(page)
+                first_row += len(chunk)
+
+    # rotate the beats of each page set over the columns
+    sets = len(case.pages[case.enabled[0]])
     scheduler = case.scheduler()
-    scheduler.run(case.rng, "ready")
+    for first, end in [(0, 2)] + [(k, k + 1) for k in range(2, sets)]:
+        pending = {c: end - first for c in case.enabled}
+        while any(pending.values()):
+            for c in case.enabled:
+                if pending[c]:
+                    scheduler.send(c)
+                    if c not in scheduler.open:
+                        pending[c] -= 1
+    if not scheduler.done():
+        raise CaseError("workload: pages left unsent")
     case.beats, case.owners = scheduler.beats, scheduler.owners
     case.measured = True
     return case

@@ -11,10 +11,11 @@ import block
 import throughput
 from block import Beat, Row
 from casefile import COUNT_NAMES, read_case
-from ordering import OrderError, Scheduler, check_order
-from page_codec import (ColumnConfig, PageFormatError, Segment, decode_page,
+from gen_cases import plan_long_runs
+from ordering import OrderError, Scheduler, check_order, page_spans
+from page_codec import (ColumnConfig, PageFormatError, Segment, ceil_div, decode_page,
                         decode_values, encode_hybrid, encode_page, leb128, pack_bits,
-                        plan_hybrid)
+                        parse_header, plan_hybrid)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                      "tests", "cases")
@@ -396,6 +397,87 @@ def test_cases_match_model():
                                      result.beats_discarded, int(result.error)), name
         assert check_order(schema, beats, allow_fault=bool(counts["error"])) == [], name
         assert len(counts) == len(COUNT_NAMES)
+
+
+def test_long_run_plan_keeps_eight_values_a_run():
+    rng = random.Random(8)
+    cut = plan_long_runs([5] * 20 + [1, 2, 3], 4, rng)
+    assert [(s.kind, s.count, len(s.values)) for s in cut] == [("rle", 15, 0), ("packed", 0, 8)]
+    whole = plan_long_runs([5] * 10 + [1, 2, 3], 4, rng)
+    assert [(s.kind, len(s.values), len(s.padding)) for s in whole] == [("packed", 13, 3)]
+    for count in range(8, 300):
+        dense = []
+        while len(dense) < count:
+            dense += [rng.getrandbits(6)] * rng.choice((1, 1, 3, 8, 30))
+        dense = dense[:count]
+        segments = plan_long_runs(dense, 6, rng)
+        assert min(s.count if s.kind == "rle" else len(s.values) for s in segments) >= 8
+        assert decode_values(encode_hybrid(segments, 6), 6, True, count) == dense
+
+
+def hybrid_run_lengths(words, config):
+    """Values carried by each run of a hybrid page, padding left out."""
+    rows, value_bytes, _ = parse_header(words[0])
+    bitmap_words = ceil_div(rows, 128) if config.nullable else 0
+    dense = sum(bin(w).count("1") for w in words[1:1 + bitmap_words]) if config.nullable \
+        else rows
+    stream = b"".join(w.to_bytes(16, "little") for w in words[1 + bitmap_words:])[:value_bytes]
+    position = 0
+    lengths = []
+    while sum(lengths) < dense:
+        header = shift = 0
+        while True:
+            byte = stream[position]
+            position += 1
+            header |= (byte & 0x7F) << shift
+            shift += 7
+            if not byte & 0x80:
+                break
+        if header & 1:
+            lengths.append(min(8 * (header >> 1), dense - sum(lengths)))
+            position += (header >> 1) * config.width
+        else:
+            lengths.append(header >> 1)
+            position += ceil_div(config.width, 8)
+    return lengths
+
+
+def test_workload_page_sets(directory=os.path.join(CASES, "workload")):
+    registers, beats, _, _ = read_case(directory)
+    schema = [ColumnConfig.from_register(v) for v in registers]
+    enabled = [c for c in range(8) if schema[c].enable]
+    spans, fault = page_spans(schema, beats)
+    assert fault is None and len(enabled) == 6
+
+    # check that every column cuts its pages at the same rows
+    by_column = {c: [s for s in spans if s.column == c] for c in enabled}
+    cuts = [(s.first_row, s.rows) for s in by_column[enabled[0]]]
+    assert all([(s.first_row, s.rows) for s in by_column[c]] == cuts for c in enabled)
+    assert {rows for _, rows in cuts} == {500} and len(cuts) == 24
+
+    # check that a page set starts only once the set before it has ended
+    sets = [[by_column[c][k] for c in enabled] for k in range(len(cuts))]
+    for earlier, later in zip(sets[1:], sets[2:]):
+        assert max(s.end for s in earlier) < min(s.start for s in later)
+    assert min(s.start for s in sets[1]) < max(s.end for s in sets[0])
+
+    # check that every hybrid run carries at least eight values
+    for c in enabled:
+        if not schema[c].hybrid:
+            continue
+        for span in by_column[c]:
+            words = [w for b in beats[span.start:span.end + 1] if b.dest == c for w in b.words]
+            lengths = hybrid_run_lengths(words, schema[c])
+            assert min(lengths) >= 8, (c, span.first_row, min(lengths))
+
+    # move a set 2 page ahead of the end of set 0, which breaks the ordering rules
+    last = max(s.end for s in sets[0])
+    quick = min(enabled, key=lambda c: by_column[c][1].end)
+    first = by_column[quick][2].start
+    assert by_column[quick][1].end < last
+    early = beats[:last] + [beats[first]] + beats[last:first] + beats[first + 1:]
+    assert check_order(schema, beats) == []
+    assert any("page 2" in p for p in check_order(schema, early))
 
 
 def main():
