@@ -356,7 +356,7 @@ module ahb_control #(
     end
   end
 
-  // Apply sequence: load, wait three cycles, then commit if the request is still up
+  // Apply sequence: copy the table once, wait three cycles, then commit if the request is still up
   typedef enum logic [2:0] {
     APPLY_IDLE,
     APPLY_LOAD,
@@ -367,14 +367,12 @@ module ahb_control #(
   } apply_state_t;
 
   apply_state_t apply_state_q;
-  logic         loading;
 
-  assign loading = (apply_state_q == APPLY_LOAD) | (apply_state_q == APPLY_WAIT1)
-                 | (apply_state_q == APPLY_WAIT2) | (apply_state_q == APPLY_WAIT3);
   assign cfg_load = apply_state_q == APPLY_LOAD;
 
   // Shadow of the table, and the lane view derived from it
   logic             shadow_clk;
+  logic             view_clk;
   logic [7:0][10:0] shadow_q;
   logic [LANES-1:0] lane_found_q;
   logic [2:0]       ref_column_q;
@@ -383,9 +381,16 @@ module ahb_control #(
 
   clock_gate u_shadow_gate (
     .clk         (core_clk),
-    .enable      (loading | ~rst_n),
+    .enable      (cfg_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
+  );
+
+  clock_gate u_view_gate (
+    .clk         (core_clk),
+    .enable      ((apply_state_q == APPLY_WAIT1) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (view_clk)
   );
 
   // Find the column of each lane
@@ -412,9 +417,14 @@ module ahb_control #(
     end
   end
 
-  // Load from the quasi-static table; the checks below discard a torn copy
+  // Copy the table only at the edge that ends the load cycle. A fabric reset clears the table and
+  // drops the request at one hclk edge, so the request checked three cycles later rules out a cleared copy.
   always_ff @(posedge shadow_clk) begin
     shadow_q <= table_q;
+  end
+
+  // Derive the lane view from the settled copy
+  always_ff @(posedge view_clk) begin
     lane_found_q <= lane_found;
     lane_column <= lane_column_next;
     ref_column_q <= ref_column_next;
