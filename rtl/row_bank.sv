@@ -44,10 +44,22 @@ module row_bank (
     .write_data    (write_data_q)
   );
 
+`ifndef SYNTHESIS
+  // Note a reset copy seen low. A random start can hold the copy high before the reset has reached
+  // the bank, with both enables set and the addresses equal, so the check waits for a real reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The macro does not define a read and a write of one location in one cycle
   one_port_per_location: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(read_enable_q && write_enable_q && (read_address_q == write_address_q))
   );
+`endif
 
 endmodule
