@@ -245,10 +245,17 @@ module page_ingress #(
     .gated_clk   (bus_clk)
   );
 
+  // Clear the beat flags in reset, so that the lanes never see them unknown
   always_ff @(posedge bus_clk) begin
-    bus_abort_q <= fault;
-    bus_first_q <= first;
-    bus_last_q <= parse_last_q;
+    if (!rst_n) begin
+      bus_abort_q <= 1'b0;
+      bus_first_q <= 1'b0;
+      bus_last_q <= 1'b0;
+    end else begin
+      bus_abort_q <= fault;
+      bus_first_q <= first;
+      bus_last_q <= parse_last_q;
+    end
     bus_data_q <= parse_data_q;
   end
 

@@ -189,7 +189,8 @@ module row_output (
 
   assign row_tdata = out_q[255:0];
   assign row_tuser = out_q[263:256];
-  assign row_tlast = out_q[264];
+  // Hold the last flag low with the slice empty, which loads rows from entries not yet filled
+  assign row_tlast = out_q[264] & out_valid_q;
 
   // Rows transferred
   logic [31:0] rows_out_q;
