@@ -364,7 +364,7 @@ Requests that meet
        they were.
    * - apply, during the load
      - fabric reset
-     - The request falls when the fabric reset takes effect, at edge 3
+     - The request falls when the fabric reset takes effect, at edge 4
        after ``hresetn`` falls. If the core has not yet committed the load
        by then, the apply is abandoned and the shadow stays invalid. If it
        has, the apply completes with the table as it stood before the

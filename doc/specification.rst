@@ -389,8 +389,14 @@ low, and then completes normally, so that it is never lost.
      - four-phase level handshake (request held until acknowledged,
        acknowledge held until the request falls). The table is quasi-static:
        writes to it get an ERROR response while an apply is pending. The core
-       loads when idle, and marks the shadow valid and acknowledges only if
-       the synchronized request is still high three cycles after the load.
+       copies the table once when idle, at the edge that ends its load
+       cycle, and marks the shadow valid and acknowledges only if the
+       synchronized request is still high at the third ``core_clk`` edge
+       after that copy. A fabric reset clears the table and drops the
+       request at the same ``hclk`` edge, and the request synchronizer shows
+       the drop to the core within two edges of the first copy that could
+       see the cleared table, so three cycles are enough while paths from
+       ``hclk`` to ``core_clk`` stay within one core period (909 ps).
        A reset on either side returns both ends to idle without making an
        edge.
    * - counters to hclk
