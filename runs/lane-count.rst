@@ -39,8 +39,8 @@ of the 66,211 cells at six lanes, 13,816 are flops, 16,590 are AO32 gates
 (mostly the hold multiplexer of a flop with an enable, since the kit has no
 enable flop) and 12,442 are inverters (the kit's scan-ready flops have only
 an inverted output, and registers keep their polarity for the equivalence
-check). The planned size in the specification is corrected to about 66,000
-instances at synthesis.
+check). The planned size in the specification is corrected to the six-lane figure
+of the later run.
 
 A trial with inferred clock gating on top of the RTL's own gates (gates of
 at least three bits, not behind an RTL gate in the same module) took the
