@@ -16,7 +16,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci checks eqcheck early picture cts hold route final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench checks eqcheck early picture cts hold route final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -146,7 +146,11 @@ check-scripts:
 # Continuous integration part of the flow
 ci-flow: place eqcheck early checks
 
-ci: check-scripts ci-flow
+# Sign-off groups that need only the sources
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: check-scripts ci-bench ci-flow
 
 # Layout picture
 picture: $(FLOW)/place/$(DESIGN).def

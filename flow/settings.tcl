@@ -84,7 +84,7 @@ set hold_margin 10
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_slew 34
-set macro_clock_lead 90
+set macro_clock_lead 100
 set macro_tap_delay 40
 set macro_tap_window 20
 set macro_tap_rounds 5
