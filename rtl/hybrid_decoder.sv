@@ -12,6 +12,7 @@ module hybrid_decoder (
   input  logic         page_ready,
   input  logic [15:0]  rows,
   input  logic [6:0]   value_base,
+  input  logic [6:0]   value_words,
   input  logic         next_ready,
   input  logic [6:0]   next_base,
   input  logic         flush,
@@ -140,6 +141,8 @@ module hybrid_decoder (
   logic [3:0]  head_byte;
   logic        head_ok_first;
   logic        head_ok_next;
+  logic        head_in_first;
+  logic        head_in_next;
   logic [2:0]  head_avail;
   logic        head_complete;
   logic [1:0]  head_length;
@@ -165,8 +168,13 @@ module hybrid_decoder (
 
   assign head_word     = head_pos[10:4];
   assign head_byte     = head_pos[3:0];
-  assign head_ok_first = (head_word == base_word & low_ok) | (head_word == next_word & high_ok);
-  assign head_ok_next  = (head_word + 7'd1 == next_word & high_ok);
+  // parse only header bytes inside the value stream
+  // The words past the stream may never have been written, and a header read there would
+  // steer the run state from unknown data.
+  assign head_in_first = head_word < value_words;
+  assign head_in_next  = {1'b0, head_word} + 8'd1 < {1'b0, value_words};
+  assign head_ok_first = ((head_word == base_word & low_ok) | (head_word == next_word & high_ok)) & head_in_first;
+  assign head_ok_next  = (head_word + 7'd1 == next_word & high_ok) & head_in_next;
   assign head_avail[0] = head_ok_first;
   assign head_avail[1] = (head_byte <= 4'd14) ? head_ok_first : head_ok_next;
   assign head_avail[2] = (head_byte <= 4'd13) ? head_ok_first : head_ok_next;

@@ -19,6 +19,7 @@ module lane_pager (
   output logic [1:0]       info_valid,
   output logic [1:0][15:0] rows,
   output logic [1:0][6:0]  value_base,
+  output logic [1:0][6:0]  value_words,
   output logic [1:0]       group_last,
   output logic             idle
 );
@@ -34,6 +35,7 @@ module lane_pager (
   logic        half;
   logic [15:0] header_rows;
   logic [6:0]  bitmap_words;
+  logic [15:0] header_bytes;
 
   assign half          = page[0];
   assign pager_request = (state == HEADER);
@@ -42,8 +44,9 @@ module lane_pager (
   // take the header fields straight from the macro
   logic unused_bytes;
 
-  assign unused_bytes = ^read_data[31:16];
   assign header_rows  = read_data[15:0];
+  assign header_bytes = read_data[31:16];
+  assign unused_bytes = ^header_bytes[15:11];
   assign bitmap_words = header_rows[13:7] + {6'd0, |header_rows[6:0]};
 
   // walk the pages
@@ -92,9 +95,10 @@ module lane_pager (
 
   always_ff @(posedge clk) begin
     if (pager_return) begin
-      rows[half]       <= header_rows;
-      group_last[half] <= read_data[32];
-      value_base[half] <= cfg_nullable ? bitmap_words + 7'd1 : 7'd1;
+      rows[half]        <= header_rows;
+      group_last[half]  <= read_data[32];
+      value_base[half]  <= cfg_nullable ? bitmap_words + 7'd1 : 7'd1;
+      value_words[half] <= header_bytes[10:4] + {6'd0, |header_bytes[3:0]};
     end
   end
 

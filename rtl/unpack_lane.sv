@@ -57,6 +57,7 @@ module unpack_lane #(
   logic [1:0]       info_valid;
   logic [1:0][15:0] rows;
   logic [1:0][6:0]  value_base;
+  logic [1:0][6:0]  value_words;
   logic [1:0]       group_last;
   logic             pager_idle;
 
@@ -121,6 +122,7 @@ module unpack_lane #(
     .info_valid    (info_valid),
     .rows          (rows),
     .value_base    (value_base),
+    .value_words   (value_words),
     .group_last    (group_last),
     .idle          (pager_idle)
   );
@@ -144,6 +146,7 @@ module unpack_lane #(
     .page_ready    (decoder_ready),
     .rows          (rows[decoder_half]),
     .value_base    (value_base[decoder_half]),
+    .value_words   (value_words[decoder_half]),
     .next_ready    (decoder_next_ready),
     .next_base     (value_base[~decoder_half]),
     .flush         (release_valid),
