@@ -41,7 +41,7 @@ $(FLOW)/synth/$(DESIGN).synth.v: $(FLOW)/synth/inputs.sha256
 	mkdir -p $(@D)/rtl
 	cp $(RTL_FILES) $(@D)/rtl/
 	STAGE_DIR=$(@D) RTL_FILES="$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES)))" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
-	@grep -h "FLOW-040" $(@D)/log.txt || true
+	@$(call SYNTH_SUMMARY,$(@D))
 synth: $(FLOW)/synth/$(DESIGN).synth.v
 
 # Floorplan, power grid and scan swap
@@ -110,18 +110,16 @@ final: $(FINAL)/$(DESIGN).gds $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.t
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
 
 # Equivalence of the placed netlist with the RTL
-EQUIV := $(FLOW)/eqcheck
+EQUIV := $(FLOW)/equivalence
 $(EQUIV)/inputs.sha256: $(FLOW)/place/$(DESIGN).def FORCE
-	$(call content_stamp,$(FLOW)/place/$(DESIGN).v $(FLOW)/synth/$(DESIGN).synth.v tools/eqcheck.yaml.in tools/tools.mk flow/functional_netlist.tcl)
+	$(call content_stamp,$(FLOW)/place/$(DESIGN).v $(FLOW)/synth/$(DESIGN).synth.v $(EQUIV_JOB) tools/tools.mk flow/functional_netlist.tcl)
 $(EQUIV)/passed: $(EQUIV)/inputs.sha256
 	rm -rf $(EQUIV)/inputs $(EQUIV)/report.json $(EQUIV)/passed
 	mkdir -p $(EQUIV)/inputs
 	$(call RUN_REFERENCE,$(EQUIV)/inputs,$(LIBERTY),$(FLOW)/synth/rtl/*.sv)
 	cp -r $(FLOW)/synth/stages $(EQUIV)/inputs/stages
 	NETLIST_OUT=$(EQUIV)/inputs/netlist.v $(call RUN_PNR,$(EQUIV)/inputs,flow/functional_netlist.tcl)
-	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY),'$(lib)',)|" -e 's|,]|]|' \
-		tools/eqcheck.yaml.in > $(EQUIV)/job.yaml
-	$(call RUN_EQUIV,$(EQUIV))
+	$(call RUN_EQUIV,$(EQUIV),$(LIBERTY))
 	@tail -3 $(EQUIV)/log.txt
 	touch $@
 eqcheck: $(EQUIV)/passed

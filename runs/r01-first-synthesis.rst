@@ -7,11 +7,11 @@ gating. It sized the outline.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 91960 cells, 18992 of them registers, area 25270.1; the clock of 909 ps
-   is missed by 43 ps, by an estimate of the layout
    floorplan: netlist area 25521.3 um2, core 268.596 x 179.280 um
+   east_strip_um 68.870
 
-The netlist holds 91,960 cells, far above the planned 50,000 instances. Of
+Synthesis counted 91,960 cells, 18,992 of them flops, and estimated the clock
+43 ps short. The netlist holds 91,960 cells, far above the planned 50,000 instances. Of
 these, 18,992 are flops, 21,594 are AO32 gates and 16,328 are INVx1. Each
 flop with an enable keeps its value through an AO32 feedback mux, because the
 kit has no flop with an enable pin, and the QN-only flops add an inverter

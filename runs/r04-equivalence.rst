@@ -4,12 +4,9 @@ r04: equivalence of the placed netlist
 After the lanes landed, the check of the placed netlist against the RTL ran
 out of its budget instead of proving it.
 
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-   diagnosis: suspect: u_control.hrdata_q[0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) net at its data
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its
-   share at 1217 s
+The check ended without a verdict twice, first after 915 s, naming the data
+pins of ``u_control.hrdata_q`` as suspects, then at its budget of 1,217 s.
+The log excerpts are in the tools folder.
 
 Diagnosis
 ---------
@@ -18,15 +15,14 @@ The reference's findings name x: ``row_output`` reads ``slot0_q``,
 ``slot1_q``, ``null_q``, ``pad_q``, ``last_q`` and ``valid_q`` at an index
 that can pass the end of their three entries (lines 110 to 118). Simulation
 gives x there and synthesis any value. The job held the netlist to agree with
-every value of such an x (``golden_x: free``), which no netlist can do, so
-the search never closed. A second run also met a reference made from RTL
+every value of such an x, which no netlist can do, so the search never
+closed. A second run also met a reference made from RTL
 that another edit had changed after synthesis (a lane SRAM without partner).
 
 Fix
 ---
 
-The job now takes an x of the reference as any value (``golden_x:
-dont_care``), as the findings ask. Synthesis works on a copy of the RTL, and
+The job now takes an x of the reference as any value, as the findings ask. Synthesis works on a copy of the RTL, and
 the reference is made from that copy. Placement repair keeps the synthesized
 logic (``repair_timing -skip_pin_swap``), so the cones stay as synthesis
 built them.
@@ -39,15 +35,15 @@ built them.
      - result
      - time
    * - r04
-     - ``golden_x: free``
-     - inconclusive
+     - x of the reference matched for every value
+     - no verdict
      - 915 s
    * - r04, reset named
-     - ``golden_x: free``, resets held 4 cycles
-     - inconclusive
+     - as above, resets held 4 cycles
+     - no verdict
      - 1219 s
    * - r07
-     - ``golden_x: dont_care``
+     - x of the reference taken as any value
      - equivalent, certificate checked
      - about 60 s
 

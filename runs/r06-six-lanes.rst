@@ -8,9 +8,10 @@ LEF size.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 60439 cells, 13192 of them registers, area 18042.3; the clock of
-   909 ps is met with 20 ps to spare
+   floorplan: netlist area 18236.3 um2, core 268.596 x 179.280 um
    macros: lane row ends at 153.45 um, east strip 117.31 um
+
+Synthesis estimated the clock met with 20 ps to spare.
 
 Diagnosis
 ---------

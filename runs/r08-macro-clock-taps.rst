@@ -8,9 +8,11 @@ macros' hold, within 350 ps of core insertion.
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 319.2 - 340.2 ps, skew 21.0 ps, largest slew at a register 38.1 ps
+   core_clk_insertion_ps 326.3
    macro_lead_ps g_bank\[1\].u_bank.u_ram.u_macro/rclk -14.4
    macro_lead_ps g_lane\[5\].u_lane.u_buffer.u_ram.u_ram/clk -14.6
+
+The tree's own figures were 319 to 340 ps of latency and 21 ps of skew.
 
 Diagnosis
 ---------
@@ -62,7 +64,8 @@ aim one stage up its branch and spread its buffers again.
      - 279
      - met
 
-After routing and extraction at SS (r09) the block meets setup by 67.2 ps
-and hold by 23.0 ps, with no router violation and the clock trunk on M5 to
-M7 but for pin stubs. Hold at FF was repaired on the placement estimate and
-is not yet timed on the routed wires.
+After routing and extraction at SS (r09) the block met setup by 67.2 ps and
+hold by 23.0 ps, with no router violation and the clock trunk on M5 to M7
+but for pin stubs. With the aim raised to 100 ps (r10) the leads are 84 to
+129 ps at SS and 44 to 74 ps at FF on the routed wires, and hold at FF holds
+by 3.9 ps.
