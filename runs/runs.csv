@@ -8,3 +8,4 @@ r06,2026-12-21,83729bc,synth,20,,,,,18042,60439,first synthesis with six lanes; 
 r07,2026-12-21,83729bc,place,0,0,,,,21668,88505,core_clk and hclk met at SS (worst +125.7 ps); 0.7 % SLVT; utilization 63.0 %; equivalence passed in about a minute
 r08,2026-12-21,83729bc,cts,0,0,-70.1,,,,90785,tree built; insertion 296.6 ps; macro taps 74 to 137 ps ahead; hold at SS -70.1 ps before hold repair
 r09,2026-12-21,efe25e6,route,0,0,23.0,,0,,97175,routed at SS with extraction: worst setup +67.2 ps; hold +23.0 ps; insertion 278.8 ps; macro leads 78 to 127 ps; 116830 fillers not counted
+r10,2026-12-21,c81dbac,final,0,0,3.9,,0,20997,83904,routed and extracted: SS setup +71.9 ps and hold +23.8 ps; FF hold +3.9 ps; TT hold +15.2 ps; insertion 290/214/171 ps at SS/TT/FF; macro leads 84 to 129 ps at SS and 44 to 74 ps at FF; 0.9 % SLVT; 61.0 % without fill; clock trunk on M5-M7 but 37 um of pin stubs

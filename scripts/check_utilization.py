@@ -23,6 +23,8 @@ def check(layout, sizes, core_margin):
     area = 0.0
     missing = set()
     for item in layout.components.values():
+        if item["master"].startswith(("FILLER", "DECAP")):
+            continue
         size = sizes.get(item["master"])
         if size is None:
             missing.add(item["master"])
