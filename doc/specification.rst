@@ -109,7 +109,8 @@ stream is a sequence of runs. Each run starts with a header *h*, an unsigned
 LEB128 number of at most 3 bytes. When h is odd, h >> 1 groups of eight
 values follow, bit-packed at width *w* in (h >> 1) * w bytes. When h is
 even, the run repeats one value h >> 1 times (h >> 1 at least 1), and the
-value follows in ceil(w / 8) bytes, little-endian. Runs start on byte
+value follows in ceil(w / 8) bytes, little-endian. The bits of those bytes
+above the width are ignored and may hold any value. Runs start on byte
 boundaries. A header may use a longer LEB128 form than it needs, up to three
 bytes, and its value is that of the bytes read. Values in the last bit-packed group beyond the page's dense count
 are padding and are ignored. The decoder stops at the page's dense count,
