@@ -551,6 +551,12 @@
     $display("[bench] workload: every lane staged at cycle %0d, %0d rows from cycle %0d to %0d",
              staged_cycle, window_rows, window_first, window_last);
     $display("FIGURE rows_per_kcycle %0d", rate);
+
+    // Fail a rate far below the goal
+    // The goal itself is judged by sign-off; this floor catches a lane or merge that
+    // stalls for whole cycles at every run or page change.
+    if (rate < 990)
+      fail($sformatf("workload: %0d rows per 1000 cycles is below the floor of 990", rate));
   endtask
 
   // Drive IDLE or BUSY cycles and check the zero-wait OKAY response
