@@ -83,17 +83,26 @@ $(FLOW)/hold/$(DESIGN).def: $(FLOW)/hold/inputs.sha256
 	@cat $(@D)/timing.txt
 hold: $(FLOW)/hold/$(DESIGN).def
 
+# Hold repair in scan shift at FF
+SCAN_HOLD_INPUTS := $(FLOW)/hold/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_hold.tcl flow/report_timing.tcl
+$(FLOW)/scan_hold/inputs.sha256: $(FLOW)/hold/$(DESIGN).def FORCE
+	$(call content_stamp,$(SCAN_HOLD_INPUTS))
+$(FLOW)/scan_hold/$(DESIGN).def: $(FLOW)/scan_hold/inputs.sha256
+	BELFRY_CORNER=fast $(call RUN_PNR,$(@D),flow/scan_hold.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/shift_timing.txt
+
 # Global and detailed routing, extraction and the routed reports
-ROUTE_INPUTS := $(FLOW)/hold/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
+ROUTE_INPUTS := $(FLOW)/scan_hold/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
 	flow/route.tcl flow/report_timing.tcl flow/report_clock.tcl
-$(FLOW)/route/inputs.sha256: $(FLOW)/hold/$(DESIGN).def FORCE
+$(FLOW)/route/inputs.sha256: $(FLOW)/scan_hold/$(DESIGN).def FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 $(FLOW)/route/$(DESIGN).def: $(FLOW)/route/inputs.sha256
 	$(call RUN_PNR,$(@D),flow/route.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/timing.txt $(@D)/clock.txt
 route: $(FLOW)/route/$(DESIGN).def
 
-# Final views: routed DEF and GDS, timing at FF and TT, the clock trunk and Vt reports
+# Final views: routed DEF and GDS, functional timing at FF and TT, scan shift at SS and FF,
+# the clock trunk and Vt reports
 FINAL := $(FLOW)/final
 $(FINAL)/$(DESIGN).def: $(FLOW)/route/$(DESIGN).def
 	mkdir -p $(@D)
@@ -104,7 +113,12 @@ $(FINAL)/%_timing.txt: $(FLOW)/route/$(DESIGN).def flow/report_corner.tcl
 	mkdir -p $(@D)
 	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/$*_log.txt
-final: $(FINAL)/$(DESIGN).gds $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.txt
+$(FINAL)/shift_%_timing.txt: $(FLOW)/route/$(DESIGN).def flow/report_corner.tcl
+	mkdir -p $(@D)
+	BELFRY_MODE=shift BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	mv $(@D)/log.txt $(@D)/shift_$*_log.txt
+final: $(FINAL)/$(DESIGN).gds $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.txt \
+	$(FINAL)/shift_slow_timing.txt $(FINAL)/shift_fast_timing.txt
 	cat $(FINAL)/fast_timing.txt
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt | tee $(FINAL)/clock_trunk.txt
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def

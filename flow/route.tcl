@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set stage_dir $build_dir/route
-load_stage hold
+load_stage scan_hold
 set ::clock_tree_built 1
 read_mode func
 set_dont_use $dont_use_cells
