@@ -114,9 +114,12 @@ class Case:
             self.data[c].append(make_rows(self.rng, self.schema[c], count, style_v, style_n))
 
     def encode(self, c, rows, first_row, group_last, plan=None, **extra):
+        # Draw the RLE junk from a stream of its own, so the run plan, the cuts and
+        # the order stay as they were without it.
+        spare_rng = random.Random(f"{self.seed}:{c}:{first_row}:{len(rows)}:spare")
         return encode_page(c, self.schema[c], rows, first_row, group_last,
                            self.page_rng(c, first_row, len(rows)),
-                           plan_options=plan, **extra)
+                           plan_options=plan, spare_rng=spare_rng, **extra)
 
     def fit(self, c, rows, first_row, group_last, plan=None):
         """Largest prefix of rows that makes a page of at most 128 words."""
@@ -224,7 +227,16 @@ class Case:
         return [Beat(c, k == len(p.beats) - 1, data)
                 for p in self.pages[c] for k, data in enumerate(p.beats)]
 
+    def check_spare_bits(self):
+        odd = [c for c in self.enabled if self.schema[c].hybrid and self.schema[c].width % 8]
+        if not odd:
+            return
+        if not any(seg.spare for c in odd for page in self.pages[c]
+                   for seg in page.segments or ()):
+            raise CaseError(f"{self.name}: no RLE value carries junk above its width")
+
     def finish(self, fault=None):
+        self.check_spare_bits()
         problems = check_order(self.schema, self.beats, allow_fault=self.malformed)
         if problems:
             raise CaseError(f"{self.name}: ordering rules broken: {problems[:3]}")
@@ -656,7 +668,7 @@ CASE_BUILDERS = [case_short, case_widths, case_groups, case_interleave, case_mal
 
 def run_summary(case):
     """Count the hybrid run kinds and header sizes of the case's pages."""
-    counts = {"rle1": 0, "rle2": 0, "rle_long": 0, "packed": 0, "padded": 0,
+    counts = {"rle1": 0, "rle2": 0, "rle_long": 0, "rle_junk": 0, "packed": 0, "padded": 0,
               "header2": 0, "header3": 0}
     for c in case.enabled:
         for page in case.pages[c]:
@@ -664,6 +676,7 @@ def run_summary(case):
                 if seg.kind == "rle":
                     key = {1: "rle1", 2: "rle2"}.get(seg.count, "rle_long")
                     header = leb128(seg.count << 1, seg.header_bytes)
+                    counts["rle_junk"] += bool(seg.spare)
                 else:
                     key = "padded" if seg.padding else "packed"
                     header = leb128(len(seg.values) + 7 >> 3 << 1 | 1, seg.header_bytes)

@@ -40,6 +40,7 @@ class Segment:
     values: list = field(default_factory=list)
     padding: list = field(default_factory=list)
     header_bytes: int = 0
+    spare: int = 0
 
 
 @dataclass
@@ -102,7 +103,7 @@ def encode_hybrid(segments, width):
                 raise ValueError("RLE run needs at least one value")
             header = leb128(seg.count << 1, seg.header_bytes)
             out += header
-            out += seg.value.to_bytes(value_size, "little")
+            out += (seg.value | seg.spare << width).to_bytes(value_size, "little")
         else:
             groups = ceil_div(len(seg.values), 8)
             padded = list(seg.values) + list(seg.padding)
@@ -114,6 +115,16 @@ def encode_hybrid(segments, width):
         if len(header) > MAX_HEADER_BYTES:
             raise ValueError("run header longer than three bytes")
     return bytes(out)
+
+
+def fill_spare_bits(segments, width, rng):
+    # Junk is never zero, so that every RLE run checks the decoder's mask.
+    spare_bits = 8 * ceil_div(width, 8) - width
+    if not spare_bits:
+        return
+    for seg in segments:
+        if seg.kind == "rle":
+            seg.spare = rng.randint(1, (1 << spare_bits) - 1)
 
 
 def plan_hybrid(dense, width, rng, short_rle=0.25, min_rle=8, max_groups=6,
@@ -156,7 +167,7 @@ def plan_hybrid(dense, width, rng, short_rle=0.25, min_rle=8, max_groups=6,
 
 
 def encode_page(column_index, config, rows, first_row, group_last, rng,
-                segments=None, plan_options=None, odd_fill=True, slack=b""):
+                segments=None, plan_options=None, odd_fill=True, slack=b"", spare_rng=None):
     """Build the lane words of one page from its rows (None for null)."""
     width = config.width
     if not rows:
@@ -170,6 +181,8 @@ def encode_page(column_index, config, rows, first_row, group_last, rng,
     if config.hybrid:
         if segments is None:
             segments = plan_hybrid(dense, width, rng, **(plan_options or {}))
+        if spare_rng is not None:
+            fill_spare_bits(segments, width, spare_rng)
         stream = encode_hybrid(segments, width)
     else:
         segments = None
@@ -240,6 +253,10 @@ def unpack_bits(data, width, count):
     return [(acc >> (i * width)) & mask for i in range(count)]
 
 
+def rle_value(data, width):
+    return int.from_bytes(data, "little") & ((1 << width) - 1)
+
+
 def decode_values(stream, width, hybrid, dense_count):
     if not hybrid:
         needed = ceil_div(dense_count * width, 8)
@@ -266,8 +283,7 @@ def decode_values(stream, width, hybrid, dense_count):
             count = header >> 1
             if count == 0:
                 raise PageFormatError("RLE run of zero values")
-            value = int.from_bytes(reader.take(ceil_div(width, 8)), "little")
-            values += [value & ((1 << width) - 1)] * count
+            values += [rle_value(reader.take(ceil_div(width, 8)), width)] * count
     return values[:dense_count]
 
 

@@ -8,6 +8,7 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import block
+import page_codec
 import throughput
 from block import Beat, Row
 from casefile import COUNT_NAMES, read_case
@@ -61,6 +62,13 @@ def test_hybrid_examples():
     assert decode_values(b"\x0a\xbc\x1a", 13, True, 5) == [0x1ABC] * 5
     assert decode_values(b"\x03\x88\xc6\xfa", 3, True, 6) == [0, 1, 2, 3, 4, 5]
     assert decode_values(b"\x84\x80\x00\x07", 3, True, 2) == [7, 7]
+
+
+def test_rle_value_bits_above_width_ignored():
+    assert decode_values(b"\x04\xfd", 3, True, 2) == [5, 5]
+    assert decode_values(b"\x02\xff\xff\xfb", 20, True, 1) == [0xBFFFF]
+    rle = Segment("rle", value=5, count=2, spare=0x1F)
+    assert encode_hybrid([rle], 3) == b"\x04\xfd"
 
 
 def test_header_over_three_bytes_rejected():
@@ -397,6 +405,21 @@ def test_cases_match_model():
                                      result.beats_discarded, int(result.error)), name
         assert check_order(schema, beats, allow_fault=bool(counts["error"])) == [], name
         assert len(counts) == len(COUNT_NAMES)
+
+
+def test_cases_catch_unmasked_rle_value():
+    # swap in a decoder without the mask
+    masked = page_codec.rle_value
+    page_codec.rle_value = lambda data, width: int.from_bytes(data, "little")
+    try:
+        for name in CASE_NAMES:
+            if name == "workload":
+                continue
+            registers, beats, rows, _ = read_case(os.path.join(CASES, name))
+            schema = [ColumnConfig.from_register(v) for v in registers]
+            assert block.run(schema, beats).rows != rows, f"{name} passes without the mask"
+    finally:
+        page_codec.rle_value = masked
 
 
 def test_long_run_plan_keeps_eight_values_a_run():
