@@ -9,14 +9,15 @@ export DESIGN THREADS PLATFORM_DIR
 
 include tools/tools.mk
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
 LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench checks eqcheck early picture cts hold route final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench checks eqcheck early picture cts hold scan_hold route final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -90,6 +91,7 @@ $(FLOW)/scan_hold/inputs.sha256: $(FLOW)/hold/$(DESIGN).def FORCE
 $(FLOW)/scan_hold/$(DESIGN).def: $(FLOW)/scan_hold/inputs.sha256
 	BELFRY_CORNER=fast $(call RUN_PNR,$(@D),flow/scan_hold.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/shift_timing.txt
+scan_hold: $(FLOW)/scan_hold/$(DESIGN).def
 
 # Global and detailed routing, extraction and the routed reports
 ROUTE_INPUTS := $(FLOW)/scan_hold/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
