@@ -10,3 +10,4 @@ r08,2026-12-21,83729bc,cts,0,0,-70.1,,,,90785,tree built; insertion 296.6 ps; ma
 r09,2026-12-21,efe25e6,route,0,0,23.0,,0,,97175,routed at SS with extraction: worst setup +67.2 ps; hold +23.0 ps; insertion 278.8 ps; macro leads 78 to 127 ps; 116830 fillers not counted
 r10,2026-12-21,c81dbac,final,0,0,3.9,,0,20997,83904,routed and extracted: SS setup +71.9 ps and hold +23.8 ps; FF hold +3.9 ps; TT hold +15.2 ps; insertion 290/214/171 ps at SS/TT/FF; macro leads 84 to 129 ps at SS and 44 to 74 ps at FF; 0.9 % SLVT; 61.0 % without fill; clock trunk on M5-M7 but 37 um of pin stubs
 r11,2026-12-21,03ff1df,final,0,0,3.1,,0,,,scan shift timed: hold from hclk into core registers failed by 135.7 ps at SS and 84.2 ps at FF before a shift hold repair (959 buffers); after it every mode and corner meets hold (func FF +3.1 ps; shift FF +3.1 ps; shift SS +15.6 ps); SS setup +71.7 ps
+r12,2026-12-21,52e7d7c,final,0,0,4.0,,0,,,clean build from the committed RTL: synth 15 s; floorplan 3 s; place 23 s; equivalence 16 s; checks 8 s; early sign-off 187 s; clock tree 28 s; hold 5 s; shift hold 4 s; route 23 s; final 85 s; placed worst +54.9 ps at SS; routed SS setup +63.2 ps and hold +25.0 ps; FF hold +4.0 ps in both modes; insertion 290/214/171 ps at SS/TT/FF; macro leads 83 to 130 ps at SS and 44 to 74 ps at FF
