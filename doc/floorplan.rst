@@ -69,7 +69,7 @@ over the SRAM row without a via down.
      - the whole edge
    * - south
      - ``ahb_*``, ``scan_*``, ``test_mode``, ``core_rst_n``, ``hresetn``
-       (107 pins)
+       (106 pins)
      - the whole edge
    * - north
      - ``core_clk``, ``hclk``
