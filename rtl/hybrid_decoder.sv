@@ -14,12 +14,23 @@ module hybrid_decoder (
   input  logic [6:0]   value_base,
   input  logic [6:0]   value_words,
   input  logic         next_ready,
+  input  logic [15:0]  next_rows,
   input  logic [6:0]   next_base,
-  input  logic         flush,
+  input  logic [6:0]   next_words,
+
+  input  logic         count_valid,
+  input  logic         count_half,
+  input  logic         count_last,
+  input  logic [4:0]   count_bits,
+  input  logic         count_any,
+  input  logic         release_valid,
+  input  logic         release_half,
 
   output logic         value_request,
   output logic [7:0]   value_address,
   output logic [7:0]   value_tag,
+  input  logic         value_issue,
+  input  logic [7:0]   issue_tag,
   input  logic         value_return,
   input  logic [7:0]   return_tag,
   input  logic [127:0] read_data,
@@ -33,9 +44,11 @@ module hybrid_decoder (
   logic        hybrid;
   logic [5:0]  width;
   logic [31:0] value_mask;
+  logic [2:0]  value_bytes;
 
-  assign hybrid = cfg_encoding;
-  assign width  = {1'b0, cfg_width_m1} + 6'd1;
+  assign hybrid      = cfg_encoding;
+  assign width       = {1'b0, cfg_width_m1} + 6'd1;
+  assign value_bytes = {1'b0, cfg_width_m1[4:3]} + 3'd1;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -43,18 +56,48 @@ module hybrid_decoder (
     end
   end
 
+  // decode a run header of up to three LEB128 bytes
+  function automatic logic [22:0] leb_header(input logic [22:0] bytes);
+    if (!bytes[7]) begin
+      leb_header = {2'd1, 14'd0, bytes[6:0]};
+    end else if (!bytes[15]) begin
+      leb_header = {2'd2, 7'd0, bytes[14:8], bytes[6:0]};
+    end else begin
+      leb_header = {2'd3, bytes[22:16], bytes[14:8], bytes[6:0]};
+    end
+  endfunction
+
+  // count the values of a run, saturated to the run counter
+  function automatic logic [16:0] run_values(input logic [20:0] header);
+    if (header[0]) begin
+      run_values = (header[20:15] != 6'd0) ? 17'h1ffff : {header[14:1], 3'b000};
+    end else begin
+      run_values = (header[20:18] != 3'd0) ? 17'h1ffff : header[17:1];
+    end
+  endfunction
+
+  function automatic logic [10:0] run_groups(input logic [19:0] count);
+    run_groups = (count[19:11] != 9'd0) ? 11'h7ff : count[10:0];
+  endfunction
+
   logic        active;
-  logic [15:0] produced;
+  logic [15:0] rows_left;
+  logic        fresh;
+  logic        origin;
+  logic        origin_next;
+  logic        ahead_tried;
+  logic        ahead_sent;
+  logic        held;
 
   // hold two window words, the slot chosen by word parity
   logic [127:0]      slot_data_0;
   logic [127:0]      slot_data_1;
   logic [1:0][6:0]   slot_word;
-  logic [1:0]        slot_requested;
   logic [1:0]        slot_loaded;
   logic [13:0]       bit_pos;
   logic [6:0]        base_word;
   logic [6:0]        next_word;
+  logic [6:0]        far_word;
   logic              low_slot;
   logic              low_ok;
   logic              high_ok;
@@ -65,10 +108,11 @@ module hybrid_decoder (
 
   assign base_word = bit_pos[13:7];
   assign next_word = base_word + 7'd1;
+  assign far_word  = base_word + 7'd2;
   assign low_slot  = bit_pos[7];
   assign low_ok    = slot_loaded[low_slot] & (slot_word[low_slot] == base_word);
   assign high_ok   = slot_loaded[~low_slot] & (slot_word[~low_slot] == next_word);
-  assign straddle  = ({1'b0, bit_pos[6:0]} + {3'd0, cfg_width_m1}) >= 8'd128;
+  assign straddle  = bit_pos[6:0] > {2'b11, ~cfg_width_m1};
   assign data_ok   = low_ok & (~straddle | high_ok);
   assign window    = {slot_data_1, slot_data_0};
 
@@ -94,32 +138,6 @@ module hybrid_decoder (
   assign value_shift0 = bit_pos[0] ? value_shift1[1 +: 32] : value_shift1[0 +: 32];
   assign extracted    = value_shift0 & value_mask;
 
-  // clock each window word only when its read returns
-  logic slot_clk_0;
-  logic slot_clk_1;
-
-  clock_gate u_slot_gate_0 (
-    .clk         (clk),
-    .enable      ((accept & ~return_tag[0]) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk_0)
-  );
-
-  clock_gate u_slot_gate_1 (
-    .clk         (clk),
-    .enable      ((accept & return_tag[0]) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk_1)
-  );
-
-  always_ff @(posedge slot_clk_0) begin
-    slot_data_0 <= read_data;
-  end
-
-  always_ff @(posedge slot_clk_1) begin
-    slot_data_1 <= read_data;
-  end
-
   // track the current run, the next run and the header pointer
   logic        cur_packed;
   logic [16:0] cur_left;
@@ -137,17 +155,19 @@ module hybrid_decoder (
 
   // select the header bytes at the header pointer
   logic [23:0] head_bytes;
+  logic [23:0] head_known;
   logic [6:0]  head_word;
   logic [3:0]  head_byte;
   logic        head_ok_first;
   logic        head_ok_next;
   logic        head_in_first;
   logic        head_in_next;
+  logic [2:0]  head_inside;
   logic [2:0]  head_avail;
   logic        head_complete;
+  logic [22:0] head_field;
   logic [1:0]  head_length;
   logic [20:0] head_value;
-  logic [19:0] head_count;
   logic [10:0] head_data_pos;
 
   logic [271:0] head_wide;
@@ -164,47 +184,46 @@ module hybrid_decoder (
   assign head_bytes  = head_pos[0] ? head_shift1[8 +: 24] : head_shift1[0 +: 24];
 
   logic unused_continuation;
-  assign unused_continuation = head_bytes[23];
+  assign unused_continuation = head_known[23];
 
-  assign head_word     = head_pos[10:4];
-  assign head_byte     = head_pos[3:0];
-  // parse only header bytes inside the value stream
-  // The words past the stream may never have been written, and a header read there would
-  // steer the run state from unknown data.
-  assign head_in_first = head_word < value_words;
-  assign head_in_next  = {1'b0, head_word} + 8'd1 < {1'b0, value_words};
-  assign head_ok_first = ((head_word == base_word & low_ok) | (head_word == next_word & high_ok)) & head_in_first;
-  assign head_ok_next  = (head_word + 7'd1 == next_word & high_ok) & head_in_next;
+  assign head_word = head_pos[10:4];
+  assign head_byte = head_pos[3:0];
+
+  // read header bytes only inside the value stream
+  // The words past the stream may never have been written, so their bytes read as zero, and a
+  // header that would start there becomes one run to the page end, so that a stream too short
+  // for its rows still ends the page. No well-formed page reaches that run.
+  logic [7:0] stream_end;
+  logic [7:0] stream_last;
+
+  assign stream_end     = {1'b0, value_words} + {7'd0, origin};
+  assign stream_last    = stream_end - 8'd1;
+  assign head_in_first  = {1'b0, head_word} < stream_end;
+  assign head_in_next   = (stream_end != 8'd0) & ({1'b0, head_word} < stream_last);
+  assign head_inside[0] = head_in_first;
+  assign head_inside[1] = (head_byte <= 4'd14) ? head_in_first : head_in_next;
+  assign head_inside[2] = (head_byte <= 4'd13) ? head_in_first : head_in_next;
+  assign head_known     = head_bytes & {{8{head_inside[2]}}, {8{head_inside[1]}}, {8{head_inside[0]}}};
+
+  assign head_ok_first = (head_word == base_word & low_ok) | (head_word == next_word & high_ok);
+  assign head_ok_next  = (head_word + 7'd1 == next_word & high_ok);
   assign head_avail[0] = head_ok_first;
-  assign head_avail[1] = (head_byte <= 4'd14) ? head_ok_first : head_ok_next;
-  assign head_avail[2] = (head_byte <= 4'd13) ? head_ok_first : head_ok_next;
-  assign head_complete = head_avail[0] & (~head_bytes[7] | (head_avail[1] & (~head_bytes[15] | head_avail[2])));
+  assign head_avail[1] = ~head_inside[1] | ((head_byte <= 4'd14) ? head_ok_first : head_ok_next);
+  assign head_avail[2] = ~head_inside[2] | ((head_byte <= 4'd13) ? head_ok_first : head_ok_next);
+  assign head_complete = ~head_in_first |
+                         (head_avail[0] & (~head_known[7] | (head_avail[1] & (~head_known[15] | head_avail[2]))));
 
-  always_comb begin
-    if (!head_bytes[7]) begin
-      head_length = 2'd1;
-      head_value  = {14'd0, head_bytes[6:0]};
-    end else if (!head_bytes[15]) begin
-      head_length = 2'd2;
-      head_value  = {7'd0, head_bytes[14:8], head_bytes[6:0]};
-    end else begin
-      head_length = 2'd3;
-      head_value  = {head_bytes[22:16], head_bytes[14:8], head_bytes[6:0]};
-    end
-  end
-
-  assign head_count    = head_value[20:1];
+  assign head_field  = head_in_first ? leb_header(head_known[22:0]) : {2'd0, 21'h1ffffe};
+  assign head_length = head_field[22:21];
+  assign head_value  = head_field[20:0];
 
   // add to the header pointer before the header length is known
-  logic [2:0]  value_bytes;
-  logic [10:0] head_plus [1:3];
-  logic [10:0] head_skip [1:3];
+  logic [10:0] head_plus [0:3];
+  logic [10:0] head_skip [0:3];
   logic [10:0] head_next_pos;
 
-  assign value_bytes = {1'b0, cfg_width_m1[4:3]} + 3'd1;
-
   always_comb begin
-    for (int k = 1; k <= 3; k++) begin
+    for (int k = 0; k <= 3; k++) begin
       head_plus[k] = head_pos + 11'(k);
       head_skip[k] = head_pos + 11'(k) + {8'd0, value_bytes};
     end
@@ -212,6 +231,37 @@ module hybrid_decoder (
 
   assign head_data_pos = head_plus[head_length];
   assign head_next_pos = head_skip[head_length];
+
+  // decode the first header of a page straight from the macro
+  // Word 0 of a hybrid page starts with a header, so its first run loads from the returning word,
+  // or from the slot that holds it, and the page's first value follows the previous page's last.
+  logic        first_in;
+  logic [22:0] first_field;
+  logic [1:0]  first_length;
+  logic [20:0] first_value;
+  logic        first_nonzero;
+  logic [3:0]  first_head_pos;
+
+  assign first_field    = ~first_in ? {2'd0, 21'h1ffffe} :
+                          ~held ? leb_header(read_data[22:0]) :
+                          origin_next ? leb_header(slot_data_1[22:0]) : leb_header(slot_data_0[22:0]);
+  assign first_length   = first_field[22:21];
+  assign first_value    = first_field[20:0];
+  assign first_nonzero  = first_value[20:1] != 20'd0;
+  assign first_head_pos = first_value[0] ? {2'd0, first_length} : {2'd0, first_length} + {1'b0, value_bytes};
+
+  // count the dense values of a nullable page from its bitmap chunks
+  // Each half counts the set bits of the chunks read for its page, less the values decoded,
+  // so the decoder stops at the page's last dense value.
+  logic [1:0][5:0] avail;
+  logic [1:0]      counted;
+  logic [5:0]      avail_now;
+  logic            counted_now;
+  logic            count_here;
+
+  assign avail_now   = avail[page[0]];
+  assign counted_now = counted[page[0]];
+  assign count_here  = count_valid & (count_half == page[0]) & count_any;
 
   // queue the values
   logic [1:0][31:0] queue;
@@ -222,73 +272,250 @@ module hybrid_decoder (
   // decide the cycle's work
   logic more;
   logic last_value;
+  logic ended;
+  logic near_end;
   logic emit;
   logic page_done;
   logic activate;
   logic start;
-  logic start_half;
   logic parse;
   logic promote;
 
-  // A nullable page ends when the null expander has walked its rows, and the values decoded
-  // past its dense count are dropped from the queue then. Other pages end at their row count.
-  assign more       = cfg_nullable | (produced < rows);
-  assign last_value = produced + 16'd1 == rows;
+  assign more       = cfg_nullable ? (avail_now != 6'd0) | count_here : (rows_left != 16'd0);
+  assign last_value = cfg_nullable ? counted_now & (avail_now == 6'd1) : (rows_left == 16'd1);
+  assign ended      = cfg_nullable ? counted_now & (avail_now == 6'd0) : (rows_left == 16'd0);
+  assign near_end   = cfg_nullable ? counted_now & (avail_now <= 6'd3) : (rows_left <= 16'd3);
   assign emit       = active & cur_has & more & data_ok & ~queue_count[1];
-  assign page_done  = cfg_nullable ? flush : active & ((produced == rows) | (emit & last_value));
+  assign page_done  = active & (ended | (emit & last_value));
   assign activate   = ~active & page_ready;
-  assign start      = (activate & ~page_done) | (page_done & next_ready);
-  assign start_half = page[0] ^ page_done;
-  assign parse      = active & hybrid & head_ready & ~next_valid & head_complete;
+  assign start      = activate | (page_done & next_ready);
+  assign parse      = active & hybrid & ~fresh & head_ready & ~next_valid & head_complete;
   assign promote    = active & hybrid & next_valid & ((emit & cur_last) | (~cur_has & ~emit));
 
-  // fetch the window words
-  logic need_low;
-  logic need_high;
-  logic [6:0] fetch_word;
+  // find whether the page's last values lie in the low word alone
+  // The flag is registered from the last four values, so it holds for the last three in the
+  // next cycle and stays set to the page end. Three values are measured as four to keep it free
+  // of a multiplier.
+  function automatic logic [7:0] rest_bits(input logic [2:0] rest, input logic packed_run,
+                                           input logic [5:0] value_width);
+    if (!packed_run || rest <= 3'd1) begin
+      rest_bits = {2'd0, value_width};
+    end else if (rest == 3'd2) begin
+      rest_bits = {1'b0, value_width, 1'b0};
+    end else begin
+      rest_bits = {value_width, 2'b00};
+    end
+  endfunction
 
-  assign need_low   = ~slot_requested[low_slot] | (slot_word[low_slot] != base_word);
-  assign need_high  = ~slot_requested[~low_slot] | (slot_word[~low_slot] != next_word);
-  assign fetch_word = (start | need_low) ? (start ? 7'd0 : base_word) : next_word;
+  logic confined;
+  logic run_covers_rows;
+  logic run_covers_avail;
+  logic rows_confined;
+  logic avail_confined;
 
-  // fetch the first word of the next page in the cycle of the last value
-  assign value_request = start | (active & ~page_done & (need_low | need_high));
-  assign value_address = start ? {start_half, page_done ? next_base : value_base} :
-                                 {page[0], value_base + fetch_word};
-  assign value_tag     = {start ? start_half : page[0], fetch_word};
-
-  logic accept;
-  assign accept = value_return & active & (return_tag[7] == page[0]) &
-                  slot_requested[return_tag[0]] & (slot_word[return_tag[0]] == return_tag[6:0]);
+  assign run_covers_rows  = ~hybrid | (cur_has & ({14'd0, rows_left[2:0]} <= cur_left));
+  assign run_covers_avail = ~hybrid | (cur_has & ({14'd0, avail_now[2:0]} <= cur_left));
+  assign rows_confined    = (rows_left <= 16'd4) & run_covers_rows &
+                            ({1'b0, bit_pos[6:0]} + rest_bits(rows_left[2:0], cur_packed, width) <= 8'd128);
+  assign avail_confined   = counted_now & (avail_now <= 6'd4) & run_covers_avail &
+                            ({1'b0, bit_pos[6:0]} + rest_bits(avail_now[2:0], cur_packed, width) <= 8'd128);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active         <= 1'b0;
-      page           <= 2'd0;
-      slot_requested <= 2'b00;
-      slot_loaded    <= 2'b00;
-      cur_has        <= 1'b0;
-      next_valid     <= 1'b0;
-      head_ready     <= 1'b1;
+      confined <= 1'b0;
+    end else begin
+      confined <= active & ~start & (cfg_nullable ? avail_confined : rows_confined);
+    end
+  end
+
+  // find the words in flight from the issue and return registers
+  logic flight_low;
+  logic flight_high;
+  logic flight_far;
+
+  assign flight_low  = (value_issue & (issue_tag == {page[0], base_word})) |
+                       (value_return & (return_tag == {page[0], base_word}));
+  assign flight_high = (value_issue & (issue_tag == {page[0], next_word})) |
+                       (value_return & (return_tag == {page[0], next_word}));
+  assign flight_far  = (value_issue & (issue_tag == {page[0], far_word})) |
+                       (value_return & (return_tag == {page[0], far_word}));
+
+  // number the next page's words from the slot its first word can take
+  // A page's word 0 sits at window word 0 or 1, chosen by the early read of the next page as the
+  // slot that the page's last values leave free, so the word can be held there before the end.
+  logic origin_pick;
+  logic ahead_issue;
+  logic origin_new;
+
+  assign origin_pick = ahead_tried ? origin_next : (low_slot ^ confined);
+  assign origin_new  = (ahead_tried | ahead_issue) & origin_pick;
+
+  // hold the next page's first word once the page's last values no longer need its slot
+  // The word can return before the last value when the value queue stalls the decoder, and
+  // holding it keeps the next page's first value one cycle behind the last one.
+  logic ahead_back;
+  logic crossing;
+  logic hold_take;
+  logic hold_move;
+  logic hold_load;
+
+  assign ahead_back = value_return & (return_tag == {~page[0], 6'd0, origin_next});
+  assign crossing   = bit_pos[6:0] >= {2'b11, ~cfg_width_m1};
+  assign hold_take  = ahead_back & active & next_ready & confined & (low_slot != origin_next) & ~held;
+  assign hold_move  = ahead_back & active & next_ready & near_end & ~held & cur_packed & crossing &
+                      (low_slot == origin_next) & (~hybrid | (cur_has & ~cur_last)) & emit;
+  assign hold_load  = hold_take | hold_move;
+
+  // fetch the window words, the word after them once the window is about to move, and the next
+  // page's first two words in the cycles before the last value
+  logic       need_low;
+  logic       need_high;
+  logic       moving;
+  logic       need_far;
+  logic       ahead_first;
+  logic       ahead_second;
+  logic       fetch_next;
+  logic [6:0] fetch_word;
+  logic [6:0] fetch_offset;
+  logic [6:0] page_base;
+
+  assign moving   = (cur_has & next_valid & cur_last & (next_pos[10:4] == next_word)) |
+                    (~cur_has & next_valid & (next_pos[10:4] == next_word)) |
+                    (cur_has & cur_packed & ~(cur_last & next_valid) & crossing);
+
+  assign need_low     = active & ~low_ok & ~flight_low;
+  assign need_high    = active & ~high_ok & ~flight_high & ~confined;
+  assign need_far     = active & moving & ~near_end & ~flight_far & ~queue_count[1];
+  assign ahead_first  = active & next_ready & near_end & ~queue_count[1] &
+                        (~ahead_sent | (ahead_back & ~hold_take));
+  assign ahead_second = active & next_ready & value_issue & (issue_tag == {~page[0], 6'd0, origin_next});
+  assign ahead_issue  = ahead_first & ~need_low & ~need_high;
+  assign page_base    = value_base - {6'd0, origin};
+
+  always_comb begin
+    fetch_next   = 1'b0;
+    fetch_word   = far_word;
+    fetch_offset = page_base + far_word;
+    if (activate) begin
+      fetch_word   = 7'd0;
+      fetch_offset = value_base;
+    end else if (need_low) begin
+      fetch_word   = base_word;
+      fetch_offset = page_base + base_word;
+    end else if (need_high) begin
+      fetch_word   = next_word;
+      fetch_offset = page_base + next_word;
+    end else if (ahead_first) begin
+      fetch_next   = 1'b1;
+      fetch_word   = {6'd0, origin_pick};
+      fetch_offset = next_base;
+    end else if (ahead_second) begin
+      fetch_next   = 1'b1;
+      fetch_word   = {6'd0, origin_next} + 7'd1;
+      fetch_offset = next_base + 7'd1;
+    end
+  end
+
+  assign value_request = activate | need_low | need_high | ahead_first | ahead_second | need_far;
+  assign value_address = {page[0] ^ fetch_next, fetch_offset};
+  assign value_tag     = {page[0] ^ fetch_next, fetch_word};
+
+  // take a returning word into its slot while the window wants it
+  logic accept;
+  logic accept_now;
+  logic accept_start;
+  logic take_now;
+  logic take_start;
+  logic start_take;
+  logic fresh_take;
+
+  assign accept_now   = active & (return_tag[7] == page[0]) & ~(held & (return_tag[0] == origin_next)) &
+                        ((return_tag[6:0] == base_word) | (return_tag[6:0] == next_word));
+  assign accept_start = active & next_ready & (return_tag[7] != page[0]) & (return_tag[6:2] == 5'd0) &
+                        ((return_tag[1:0] == {1'b0, origin_new}) | (return_tag[1:0] == {1'b0, origin_new} + 2'd1));
+  assign take_now     = value_return & accept_now;
+  assign take_start   = value_return & accept_start;
+  assign accept       = page_done ? take_start : take_now;
+  assign start_take   = hybrid & (held | (take_start & (return_tag[1:0] == {1'b0, origin_new})));
+  assign fresh_take   = hybrid & fresh & take_now & (return_tag[6:0] == {6'd0, origin});
+  assign first_in     = (held | (return_tag[7] != page[0])) ? (next_words != 7'd0) : (value_words != 7'd0);
+
+  // clock each window word only when its read is taken
+  logic slot_clk_0;
+  logic slot_clk_1;
+
+  clock_gate u_slot_gate_0 (
+    .clk         (clk),
+    .enable      (((accept | hold_load) & ~return_tag[0]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk_0)
+  );
+
+  clock_gate u_slot_gate_1 (
+    .clk         (clk),
+    .enable      (((accept | hold_load) & return_tag[0]) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk_1)
+  );
+
+  always_ff @(posedge slot_clk_0) begin
+    slot_data_0 <= read_data;
+  end
+
+  always_ff @(posedge slot_clk_1) begin
+    slot_data_1 <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      page        <= 2'd0;
+      slot_loaded <= 2'b00;
+      cur_has     <= 1'b0;
+      next_valid  <= 1'b0;
+      head_ready  <= 1'b1;
+      fresh       <= 1'b0;
+      origin      <= 1'b0;
+      origin_next <= 1'b0;
+      ahead_tried <= 1'b0;
+      ahead_sent  <= 1'b0;
+      held        <= 1'b0;
     end else if (start) begin
-      active         <= 1'b1;
-      page           <= page + {1'b0, page_done};
-      slot_requested <= 2'b01;
-      slot_loaded    <= 2'b00;
-      cur_has        <= ~hybrid;
-      next_valid     <= 1'b0;
-      head_ready     <= 1'b1;
+      active      <= 1'b1;
+      page        <= page + {1'b0, page_done};
+      slot_loaded <= {(held & origin_next) | (take_start & return_tag[0]),
+                      (held & ~origin_next) | (take_start & ~return_tag[0])};
+      cur_has     <= ~hybrid | (start_take & first_nonzero);
+      next_valid  <= 1'b0;
+      head_ready  <= ~start_take | ~first_value[0] | ~first_nonzero;
+      fresh       <= hybrid & ~start_take;
+      origin      <= origin_new;
+      ahead_tried <= 1'b0;
+      ahead_sent  <= 1'b0;
+      held        <= 1'b0;
     end else if (page_done) begin
-      active <= 1'b0;
-      page   <= page + 2'd1;
+      active      <= 1'b0;
+      page        <= page + 2'd1;
+      ahead_tried <= 1'b0;
+      ahead_sent  <= 1'b0;
+      held        <= 1'b0;
     end else begin
       // update the window slots
       if (accept) begin
         slot_loaded[return_tag[0]] <= 1'b1;
       end
-      if (value_request) begin
-        slot_requested[fetch_word[0]] <= 1'b1;
-        slot_loaded[fetch_word[0]]    <= 1'b0;
+
+      // read the next page early and hold its first word
+      if (ahead_issue) begin
+        ahead_tried <= 1'b1;
+        ahead_sent  <= 1'b1;
+        origin_next <= origin_pick;
+      end else if (ahead_back && !hold_load) begin
+        ahead_sent <= 1'b0;
+      end
+      if (hold_load) begin
+        held                     <= 1'b1;
+        slot_loaded[origin_next] <= 1'b0;
       end
 
       // end and promote runs
@@ -305,37 +532,49 @@ module hybrid_decoder (
       // before the run's eight values a group are out.
       if (parse) begin
         next_valid <= 1'b1;
-        if (head_value[0] && head_count != 20'd0) begin
+        if (head_value[0] && head_value[20:1] != 20'd0) begin
           head_ready <= 1'b0;
         end
       end else if (!head_ready && groups_left == 11'd1) begin
         head_ready <= 1'b1;
+      end
+
+      // load the first run of the page
+      if (fresh_take) begin
+        cur_has    <= first_nonzero;
+        next_valid <= 1'b0;
+        head_ready <= ~first_value[0] | ~first_nonzero;
+        fresh      <= 1'b0;
       end
     end
   end
 
   // update the pointers and counts
   always_ff @(posedge clk) begin
-    if (start) begin
-      bit_pos    <= 14'd0;
-      produced   <= 16'd0;
-      head_pos   <= 11'd0;
-      cur_packed <= 1'b1;
-      slot_word[0] <= 7'd0;
-    end else begin
-      if (value_request) begin
-        slot_word[fetch_word[0]] <= fetch_word;
-      end
+    if (accept || hold_load) begin
+      slot_word[return_tag[0]] <= return_tag[6:0];
+    end
 
+    if (start) begin
+      rows_left   <= active ? next_rows : rows;
+      bit_pos     <= {6'd0, origin_new, 2'd0, start_take ? first_length : 2'd0, 3'b000};
+      head_pos    <= {6'd0, origin_new, start_take ? first_head_pos : 4'd0};
+      cur_packed  <= ~hybrid | (start_take & first_value[0]);
+      cur_left    <= run_values(first_value);
+      cur_last    <= ~first_value[0] & (first_value[20:1] == 20'd1);
+      groups_left <= run_groups(first_value[20:1]);
+    end else begin
       if (emit) begin
-        produced <= produced + 16'd1;
+        rows_left <= rows_left - 16'd1;
         if (cur_packed) begin
           bit_pos <= bit_pos + {8'd0, width};
         end
-        cur_left <= cur_left - 17'd1;
-        cur_last <= (cur_left == 17'd2);
       end else if (hybrid && !cur_has && head_ready) begin
         bit_pos <= {head_pos, 3'b000};
+      end
+      if (emit && hybrid) begin
+        cur_left <= cur_left - 17'd1;
+        cur_last <= (cur_left == 17'd2);
       end
       if (promote) begin
         cur_packed <= next_packed;
@@ -345,24 +584,52 @@ module hybrid_decoder (
       end
 
       if (parse) begin
-        next_packed <= head_value[0];
-        next_pos    <= head_data_pos;
-        if (head_value[0]) begin
-          next_count   <= (head_count[19:14] != 6'd0) ? 17'h1ffff : {head_count[13:0], 3'b000};
-          next_nonzero <= (head_count != 20'd0);
-          next_one     <= 1'b0;
-          head_pos     <= head_data_pos;
-          groups_left  <= (head_count[19:11] != 9'd0) ? 11'h7ff : head_count[10:0];
-        end else begin
-          next_count   <= (head_count[19:17] != 3'd0) ? 17'h1ffff : head_count[16:0];
-          next_nonzero <= (head_count != 20'd0);
-          next_one     <= (head_count == 20'd1);
-          head_pos     <= head_next_pos;
-        end
+        next_packed  <= head_value[0];
+        next_pos     <= head_data_pos;
+        next_count   <= run_values(head_value);
+        next_nonzero <= (head_value[20:1] != 20'd0);
+        next_one     <= ~head_value[0] & (head_value[20:1] == 20'd1);
+        head_pos     <= head_value[0] ? head_data_pos : head_next_pos;
+        groups_left  <= run_groups(head_value[20:1]);
       end
       if (!parse && !head_ready) begin
         head_pos    <= head_pos + {5'd0, width};
         groups_left <= groups_left - 11'd1;
+      end
+
+      if (fresh_take) begin
+        bit_pos     <= {6'd0, origin, 2'd0, first_length, 3'b000};
+        head_pos    <= {6'd0, origin, first_head_pos};
+        cur_packed  <= first_value[0];
+        cur_left    <= run_values(first_value);
+        cur_last    <= ~first_value[0] & (first_value[20:1] == 20'd1);
+        groups_left <= run_groups(first_value[20:1]);
+      end
+    end
+  end
+
+  // keep the dense counts by half
+  logic [1:0][5:0] avail_sum;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      avail_sum[h] = avail[h] + ((count_valid && count_half == h[0]) ? {1'b0, count_bits} : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avail   <= '0;
+      counted <= 2'b00;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        avail[h] <= (emit && cfg_nullable && page[0] == h[0]) ? avail_sum[h] - 6'd1 : avail_sum[h];
+        if (count_valid && count_half == h[0] && count_last) begin
+          counted[h] <= 1'b1;
+        end
+        if (release_valid && release_half == h[0]) begin
+          counted[h] <= 1'b0;
+        end
       end
     end
   end
@@ -371,7 +638,7 @@ module hybrid_decoder (
   logic queue_head;
   logic queue_tail;
 
-  assign queue_write = emit & ~(cfg_nullable & flush);
+  assign queue_write = emit;
   assign queue_read  = out_pop & out_valid;
 
   always_ff @(posedge clk) begin
@@ -380,14 +647,9 @@ module hybrid_decoder (
       queue_head  <= 1'b0;
       queue_tail  <= 1'b0;
     end else begin
-      if (cfg_nullable && flush) begin
-        queue_count <= 2'd0;
-        queue_head  <= queue_tail;
-      end else begin
-        queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
-        if (queue_read) begin
-          queue_head <= ~queue_head;
-        end
+      queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+      if (queue_read) begin
+        queue_head <= ~queue_head;
       end
       if (queue_write) begin
         queue_tail <= ~queue_tail;

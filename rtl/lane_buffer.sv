@@ -17,6 +17,7 @@ module lane_buffer (
   input  logic         release_valid,
   input  logic         release_half,
   output logic         empty,
+  output logic         write_waiting,
 
   input  logic         value_request,
   input  logic [7:0]   value_address,
@@ -30,6 +31,8 @@ module lane_buffer (
   input  logic [7:0]   pager_tag,
   output logic         pager_grant,
 
+  output logic         value_issue,
+  output logic [7:0]   issue_tag,
   output logic         value_return,
   output logic         chunk_return,
   output logic         pager_return,
@@ -114,7 +117,8 @@ module lane_buffer (
     end
   end
 
-  assign commit_now = commit_pending & (pending == 2'd1) & ~read_now;
+  assign commit_now    = commit_pending & (pending == 2'd1) & ~read_now;
+  assign write_waiting = (pending != 2'd0);
 
   // track the page halves
   always_comb begin
@@ -231,6 +235,8 @@ module lane_buffer (
   assign empty = (busy == 2'b00) & ~writing & (pending == 2'd0) & ~commit_pending &
                  (source_issue == 3'b000) & (source_out == 3'b000);
 
+  assign value_issue  = source_issue[0];
+  assign issue_tag    = tag_issue;
   assign value_return = source_out[0];
   assign chunk_return = source_out[1];
   assign pager_return = source_out[2];

@@ -19,12 +19,19 @@ module null_expander (
   output logic [7:0]       chunk_tag,
   input  logic             chunk_grant,
   input  logic             chunk_return,
-  input  logic [2:0]       return_tag,
+  input  logic             write_waiting,
+  input  logic [4:0]       return_tag,
   input  logic [127:0]     read_data,
 
   input  logic             value_valid,
   input  logic [31:0]      value,
   output logic             value_pop,
+
+  output logic             count_valid,
+  output logic             count_half,
+  output logic             count_last,
+  output logic [4:0]       count_bits,
+  output logic             count_any,
 
   output logic             pair_valid,
   input  logic             pair_ready,
@@ -64,6 +71,9 @@ module null_expander (
   logic        chunk_valid;
   logic [15:0] chunk_next;
   logic        chunk_next_valid;
+  logic [15:0] chunk_spare;
+  logic        chunk_spare_valid;
+  logic [1:0]  chunk_land;
   logic [1:0]  chunk_flight;
   logic        chunk_pop;
   logic        chunk_take;
@@ -84,7 +94,7 @@ module null_expander (
   // A pair waits one cycle for the pair register rather than use pair_ready, which keeps the
   // crossbar's ready out of the row step.
   assign step       = active & (~cfg_nullable | chunk_valid) & (~bit_set | value_valid) &
-                      (~makes_pair | ~pair_full) & (~last_row | cfg_nullable | (decoder_page != page));
+                      (~makes_pair | ~pair_full) & (~last_row | (decoder_page != page));
   assign row_value  = bit_set ? value : 32'd0;
   assign value_pop  = step & bit_set;
   assign chunk_pop  = step & cfg_nullable & ((row_in_chunk == 4'd15) | last_row);
@@ -165,7 +175,7 @@ module null_expander (
   logic [11:0] request_chunks;
   logic        request_last;
   logic        request_ready;
-  logic [1:0]  queued;
+  logic [2:0]  queued;
 
   assign request_half   = request_page[0];
   assign request_rows   = rows[request_half];
@@ -173,11 +183,13 @@ module null_expander (
   assign request_last   = (request_chunk + 12'd1 == request_chunks);
   assign request_ready  = committed[request_half] & (epoch[request_half] != request_page[1]) &
                           info_valid[request_half];
-  assign queued         = {1'b0, chunk_valid} + {1'b0, chunk_next_valid} + chunk_flight;
+  assign queued         = {2'b0, chunk_valid} + {2'b0, chunk_next_valid} + {2'b0, chunk_spare_valid} +
+                          {1'b0, chunk_flight};
 
-  assign chunk_request = request_active & (queued < 2'd2);
+  // read the third chunk only in a cycle that no beat write is waiting for
+  assign chunk_request = request_active & ((queued < 3'd2) | ((queued == 3'd2) & ~write_waiting));
   assign chunk_address = {request_half, 7'd1 + request_chunk[9:3]};
-  assign chunk_tag     = {5'd0, request_chunk[2:0]};
+  assign chunk_tag     = {3'd0, request_last, request_half, request_chunk[2:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,45 +212,118 @@ module null_expander (
   end
 
   // queue the chunks
+  // Three chunks are held or in flight, so the next page's first chunk is read while the
+  // walk still has the last full chunk of the page ahead of it.
+  logic [15:0] bits_after;
+  logic [15:0] next_after;
+  logic [15:0] spare_after;
+  logic [2:0]  held_after;
+  logic [1:0]  land_after;
+
   assign chunk_take  = chunk_return;
   assign chunk_slice = read_data[16 * return_tag[2:0] +: 16];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chunk_valid      <= 1'b0;
-      chunk_next_valid <= 1'b0;
-      chunk_flight     <= 2'd0;
-    end else begin
-      chunk_flight <= chunk_flight + {1'b0, chunk_grant} - {1'b0, chunk_take};
-      if (chunk_pop) begin
-        if (chunk_take && !chunk_next_valid) begin
-          chunk_valid <= 1'b1;
-        end else begin
-          chunk_valid <= chunk_next_valid;
-        end
-        chunk_next_valid <= chunk_next_valid & chunk_take;
-      end else if (chunk_take) begin
-        if (chunk_valid) begin
-          chunk_next_valid <= 1'b1;
-        end else begin
-          chunk_valid <= 1'b1;
-        end
+  always_comb begin
+    bits_after  = chunk_bits;
+    next_after  = chunk_next;
+    spare_after = chunk_spare;
+    held_after  = {chunk_spare_valid, chunk_next_valid, chunk_valid};
+    land_after  = 2'd0;
+    if (chunk_pop) begin
+      bits_after = chunk_next;
+      next_after = chunk_spare;
+      held_after = {1'b0, chunk_spare_valid, chunk_next_valid};
+    end else if (step) begin
+      bits_after = {1'b0, chunk_bits[15:1]};
+    end
+    if (chunk_take) begin
+      if (!held_after[0]) begin
+        bits_after    = chunk_slice;
+        held_after[0] = 1'b1;
+      end else if (!held_after[1]) begin
+        next_after    = chunk_slice;
+        held_after[1] = 1'b1;
+        land_after    = 2'd1;
+      end else begin
+        spare_after   = chunk_slice;
+        held_after[2] = 1'b1;
+        land_after    = 2'd2;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chunk_take) begin
-      chunk_next <= chunk_slice;
-    end
-    if (chunk_pop) begin
-      chunk_bits <= chunk_next_valid ? chunk_next : chunk_slice;
-    end else if (step) begin
-      chunk_bits <= {1'b0, chunk_bits[15:1]};
-    end else if (chunk_take && !chunk_valid) begin
-      chunk_bits <= chunk_slice;
+    if (!rst_n) begin
+      chunk_valid       <= 1'b0;
+      chunk_next_valid  <= 1'b0;
+      chunk_spare_valid <= 1'b0;
+      chunk_flight      <= 2'd0;
+    end else begin
+      chunk_flight      <= chunk_flight + {1'b0, chunk_grant} - {1'b0, chunk_take};
+      chunk_valid       <= held_after[0];
+      chunk_next_valid  <= held_after[1];
+      chunk_spare_valid <= held_after[2];
     end
   end
+
+  always_ff @(posedge clk) begin
+    chunk_bits  <= bits_after;
+    chunk_next  <= next_after;
+    chunk_spare <= spare_after;
+    if (chunk_take) begin
+      chunk_land <= land_after;
+    end
+  end
+
+  // count the set bits of each chunk for the decoder
+  // The count is taken from the chunk's queue entry one cycle after the chunk returns, before
+  // the walk shifts it, with the bits past the page's last row masked.
+  logic [3:0]  count_tail;
+  logic [15:0] count_mask;
+  logic [15:0] count_chunk;
+  logic [3:0]  return_tail;
+
+  assign return_tail = return_tag[4] ? rows[return_tag[3]][3:0] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= chunk_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_take) begin
+      count_half <= return_tag[3];
+      count_last <= return_tag[4];
+      count_tail <= return_tail;
+    end
+  end
+
+  assign count_mask  = (count_tail != 4'd0) ? ~(16'hffff << count_tail) : 16'hffff;
+  assign count_chunk = ((chunk_land == 2'd0) ? chunk_bits : (chunk_land == 2'd1) ? chunk_next : chunk_spare) &
+                       count_mask;
+  assign count_any   = |count_chunk;
+
+  // add the set bits as a tree of pairs
+  logic [7:0][1:0] count_two;
+  logic [3:0][2:0] count_four;
+  logic [1:0][3:0] count_eight;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      count_two[i] = {1'b0, count_chunk[2 * i]} + {1'b0, count_chunk[2 * i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      count_four[i] = {1'b0, count_two[2 * i]} + {1'b0, count_two[2 * i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      count_eight[i] = {1'b0, count_four[2 * i]} + {1'b0, count_four[2 * i + 1]};
+    end
+  end
+
+  assign count_bits = {1'b0, count_eight[0]} + {1'b0, count_eight[1]};
 
   assign idle = ~active & ~odd & ~pair_full & (credit == 7'd64);
 

@@ -37,6 +37,7 @@ module unpack_lane #(
   logic             release_valid;
   logic             release_half;
   logic             buffer_empty;
+  logic             write_waiting;
 
   logic             value_request;
   logic [7:0]       value_address;
@@ -48,6 +49,8 @@ module unpack_lane #(
   logic             pager_request;
   logic [7:0]       pager_address;
   logic             pager_grant;
+  logic             value_issue;
+  logic [7:0]       issue_tag;
   logic             value_return;
   logic             chunk_return;
   logic             pager_return;
@@ -70,6 +73,11 @@ module unpack_lane #(
   logic [31:0]      value;
   logic             value_pop;
   logic             expander_idle;
+  logic             count_valid;
+  logic             count_half;
+  logic             count_last;
+  logic [4:0]       count_bits;
+  logic             count_any;
 
   assign unused_inputs = cfg_enable;
 
@@ -88,6 +96,7 @@ module unpack_lane #(
     .release_valid (release_valid),
     .release_half  (release_half),
     .empty         (buffer_empty),
+    .write_waiting (write_waiting),
     .value_request (value_request),
     .value_address (value_address),
     .value_tag     (value_tag),
@@ -99,6 +108,8 @@ module unpack_lane #(
     .pager_address (pager_address),
     .pager_tag     (8'd0),
     .pager_grant   (pager_grant),
+    .value_issue   (value_issue),
+    .issue_tag     (issue_tag),
     .value_return  (value_return),
     .chunk_return  (chunk_return),
     .pager_return  (pager_return),
@@ -148,11 +159,21 @@ module unpack_lane #(
     .value_base    (value_base[decoder_half]),
     .value_words   (value_words[decoder_half]),
     .next_ready    (decoder_next_ready),
+    .next_rows     (rows[~decoder_half]),
     .next_base     (value_base[~decoder_half]),
-    .flush         (release_valid),
+    .next_words    (value_words[~decoder_half]),
+    .count_valid   (count_valid),
+    .count_half    (count_half),
+    .count_last    (count_last),
+    .count_bits    (count_bits),
+    .count_any     (count_any),
+    .release_valid (release_valid),
+    .release_half  (release_half),
     .value_request (value_request),
     .value_address (value_address),
     .value_tag     (value_tag),
+    .value_issue   (value_issue),
+    .issue_tag     (issue_tag),
     .value_return  (value_return),
     .return_tag    (return_tag),
     .read_data     (read_data),
@@ -179,11 +200,17 @@ module unpack_lane #(
     .chunk_tag     (chunk_tag),
     .chunk_grant   (chunk_grant),
     .chunk_return  (chunk_return),
-    .return_tag    (return_tag[2:0]),
+    .write_waiting (write_waiting),
+    .return_tag    (return_tag[4:0]),
     .read_data     (read_data),
     .value_valid   (value_valid),
     .value         (value),
     .value_pop     (value_pop),
+    .count_valid   (count_valid),
+    .count_half    (count_half),
+    .count_last    (count_last),
+    .count_bits    (count_bits),
+    .count_any     (count_any),
     .pair_valid    (pair_valid),
     .pair_ready    (pair_ready),
     .pair_data     (pair_data),
