@@ -294,20 +294,26 @@ module hybrid_decoder (
 
   // find whether the page's last values lie in the low word alone
   // The flag is registered from the last four values, so it holds for the last three in the
-  // next cycle and stays set to the page end. Three values are measured as four to keep it free
-  // of a multiplier.
+  // next cycle and stays set to the page end.
+  logic [7:0] width_three;
+
+  assign width_three = {2'd0, width} + {1'b0, width, 1'b0};
+
   function automatic logic [7:0] rest_bits(input logic [2:0] rest, input logic packed_run,
-                                           input logic [5:0] value_width);
+                                           input logic [5:0] value_width, input logic [7:0] three);
     if (!packed_run || rest <= 3'd1) begin
       rest_bits = {2'd0, value_width};
     end else if (rest == 3'd2) begin
       rest_bits = {1'b0, value_width, 1'b0};
+    end else if (rest == 3'd3) begin
+      rest_bits = three;
     end else begin
       rest_bits = {value_width, 2'b00};
     end
   endfunction
 
   logic confined;
+  logic confined_now;
   logic run_covers_rows;
   logic run_covers_avail;
   logic rows_confined;
@@ -316,15 +322,30 @@ module hybrid_decoder (
   assign run_covers_rows  = ~hybrid | (cur_has & ({14'd0, rows_left[2:0]} <= cur_left));
   assign run_covers_avail = ~hybrid | (cur_has & ({14'd0, avail_now[2:0]} <= cur_left));
   assign rows_confined    = (rows_left <= 16'd4) & run_covers_rows &
-                            ({1'b0, bit_pos[6:0]} + rest_bits(rows_left[2:0], cur_packed, width) <= 8'd128);
+                            ({1'b0, bit_pos[6:0]} + rest_bits(rows_left[2:0], cur_packed, width, width_three) <= 8'd128);
   assign avail_confined   = counted_now & (avail_now <= 6'd4) & run_covers_avail &
-                            ({1'b0, bit_pos[6:0]} + rest_bits(avail_now[2:0], cur_packed, width) <= 8'd128);
+                            ({1'b0, bit_pos[6:0]} + rest_bits(avail_now[2:0], cur_packed, width, width_three) <= 8'd128);
+
+  assign confined_now     = cfg_nullable ? avail_confined : rows_confined;
+
+  // find the parity of the word that holds the page's last value
+  logic [7:0] rows_end;
+  logic [7:0] avail_end;
+  logic       end_parity;
+  logic       unused_end;
+
+  assign unused_end = ^{rows_end[6:0], avail_end[6:0]};
+
+  assign rows_end  = bit_pos[7:0] + rest_bits(rows_left[2:0], cur_packed, width, width_three) - 8'd1;
+  assign avail_end = bit_pos[7:0] + rest_bits(avail_now[2:0], cur_packed, width, width_three) - 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      confined <= 1'b0;
+      confined   <= 1'b0;
+      end_parity <= 1'b0;
     end else begin
-      confined <= active & ~start & (cfg_nullable ? avail_confined : rows_confined);
+      confined   <= active & ~start & confined_now;
+      end_parity <= active & (cfg_nullable ? avail_end[7] : rows_end[7]);
     end
   end
 
@@ -342,13 +363,15 @@ module hybrid_decoder (
 
   // number the next page's words from the slot its first word can take
   // A page's word 0 sits at window word 0 or 1, chosen by the early read of the next page as the
-  // slot that the page's last values leave free, so the word can be held there before the end.
+  // slot opposite the word of the page's last value, so the word can be held there before the
+  // end. The first early read never leaves in the cycle of the last value, so the new page takes
+  // its origin from a register.
   logic origin_pick;
   logic ahead_issue;
   logic origin_new;
 
-  assign origin_pick = ahead_tried ? origin_next : (low_slot ^ confined);
-  assign origin_new  = (ahead_tried | ahead_issue) & origin_pick;
+  assign origin_pick = ahead_tried ? origin_next : ~end_parity;
+  assign origin_new  = ahead_tried & origin_next;
 
   // hold the next page's first word once the page's last values no longer need its slot
   // The word can return before the last value when the value queue stalls the decoder, and
@@ -372,6 +395,7 @@ module hybrid_decoder (
   logic       need_high;
   logic       moving;
   logic       need_far;
+  logic       ahead_again;
   logic       ahead_first;
   logic       ahead_second;
   logic       fetch_next;
@@ -386,8 +410,9 @@ module hybrid_decoder (
   assign need_low     = active & ~low_ok & ~flight_low;
   assign need_high    = active & ~high_ok & ~flight_high & ~confined;
   assign need_far     = active & moving & ~near_end & ~flight_far & ~queue_count[1];
-  assign ahead_first  = active & next_ready & near_end & ~queue_count[1] &
-                        (~ahead_sent | (ahead_back & ~hold_take));
+  assign ahead_again  = ~queue_count[1] & (~ahead_sent | (ahead_back & ~hold_take));
+  assign ahead_first  = active & next_ready & near_end &
+                        (ahead_tried ? ahead_again : ~last_value & ~ended);
   assign ahead_second = active & next_ready & value_issue & (issue_tag == {~page[0], 6'd0, origin_next});
   assign ahead_issue  = ahead_first & ~need_low & ~need_high;
   assign page_base    = value_base - {6'd0, origin};

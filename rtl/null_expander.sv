@@ -223,34 +223,68 @@ module null_expander (
   assign chunk_take  = chunk_return;
   assign chunk_slice = read_data[16 * return_tag[2:0] +: 16];
 
+  // place a returning chunk in the first free entry, for a cycle with a pop and one without
+  logic [15:0] bits_pop;
+  logic [15:0] next_pop;
+  logic [15:0] spare_pop;
+  logic [2:0]  held_pop;
+  logic [1:0]  land_pop;
+  logic [15:0] bits_stay;
+  logic [15:0] next_stay;
+  logic [15:0] spare_stay;
+  logic [2:0]  held_stay;
+  logic [1:0]  land_stay;
+
   always_comb begin
-    bits_after  = chunk_bits;
-    next_after  = chunk_next;
-    spare_after = chunk_spare;
-    held_after  = {chunk_spare_valid, chunk_next_valid, chunk_valid};
-    land_after  = 2'd0;
-    if (chunk_pop) begin
-      bits_after = chunk_next;
-      next_after = chunk_spare;
-      held_after = {1'b0, chunk_spare_valid, chunk_next_valid};
-    end else if (step) begin
-      bits_after = {1'b0, chunk_bits[15:1]};
-    end
+    bits_pop  = chunk_next;
+    next_pop  = chunk_spare;
+    spare_pop = chunk_spare;
+    held_pop  = {1'b0, chunk_spare_valid, chunk_next_valid};
+    land_pop  = 2'd0;
     if (chunk_take) begin
-      if (!held_after[0]) begin
-        bits_after    = chunk_slice;
-        held_after[0] = 1'b1;
-      end else if (!held_after[1]) begin
-        next_after    = chunk_slice;
-        held_after[1] = 1'b1;
-        land_after    = 2'd1;
+      if (!chunk_next_valid) begin
+        bits_pop    = chunk_slice;
+        held_pop[0] = 1'b1;
+      end else if (!chunk_spare_valid) begin
+        next_pop    = chunk_slice;
+        held_pop[1] = 1'b1;
+        land_pop    = 2'd1;
       end else begin
-        spare_after   = chunk_slice;
-        held_after[2] = 1'b1;
-        land_after    = 2'd2;
+        spare_pop   = chunk_slice;
+        held_pop[2] = 1'b1;
+        land_pop    = 2'd2;
       end
     end
   end
+
+  always_comb begin
+    bits_stay  = chunk_bits;
+    next_stay  = chunk_next;
+    spare_stay = chunk_spare;
+    held_stay  = {chunk_spare_valid, chunk_next_valid, chunk_valid};
+    land_stay  = 2'd0;
+    if (chunk_take) begin
+      if (!chunk_valid) begin
+        bits_stay    = chunk_slice;
+        held_stay[0] = 1'b1;
+      end else if (!chunk_next_valid) begin
+        next_stay    = chunk_slice;
+        held_stay[1] = 1'b1;
+        land_stay    = 2'd1;
+      end else begin
+        spare_stay   = chunk_slice;
+        held_stay[2] = 1'b1;
+        land_stay    = 2'd2;
+      end
+    end
+  end
+
+  // shift the walked chunk by a row, which only a held chunk does
+  assign bits_after  = chunk_pop ? bits_pop : step ? {1'b0, chunk_bits[15:1]} : bits_stay;
+  assign next_after  = chunk_pop ? next_pop : next_stay;
+  assign spare_after = chunk_pop ? spare_pop : spare_stay;
+  assign held_after  = chunk_pop ? held_pop : held_stay;
+  assign land_after  = chunk_pop ? land_pop : land_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
