@@ -161,7 +161,7 @@ Units and data flow
    * - ``lane_buffer``
      - LANES
      - the 256x128 SRAM as two page halves, a one-beat write holding
-       register, and a prefetch FIFO for decode reads
+       register, and the read arbiter
    * - ``hybrid_decoder``
      - LANES
      - bit window and value extraction, one value a cycle
@@ -211,9 +211,10 @@ Lane buffer
 The lane SRAM is single-ported. Decode reads have priority, and writes from
 the holding register take the other cycles. The decoder needs at most 40
 bits a cycle (an RLE run of one 32-bit value with a one-byte header), which is
-one value word every four rows at most. The null expander reads the bitmap 16
-bits at a time, one read every 16 rows. Reads therefore stay under a third of
-the port, and writes get at least 68 % of the cycles. A page becomes visible to the decoder only
+one value word every four rows at most. The null expander reads one 16-bit
+bitmap chunk every 16 rows. Reads therefore take under 40 % of the port, and
+writes get at least 60 % of the cycles. The expander reads its third chunk
+ahead only in a cycle in which no beat write waits. A page becomes visible to the decoder only
 after its last beat is written and the ingress has confirmed its length. A
 dropped page's half is freed without being decoded.
 
@@ -224,17 +225,25 @@ The decoder keeps a 256-bit window of two lane words and a bit pointer. In
 plain mode it extracts *w* bits a cycle. In hybrid mode it parses the next
 run's header one run ahead, so that runs follow each other without a bubble
 when each run has at least two values; an RLE run of one value may cost one
-cycle. The next page's header and first bitmap word are fetched ahead while
-the current page ends.
+cycle. The decoder parses a run header only from words inside the page's
+value stream, whose length it takes from ``value_bytes``, so that words past
+the stream never steer it. A header that would start past the stream is
+taken as one run to the page end.
+
+Pages follow each other without a bubble. In the cycles before a page's last
+value, the decoder reads the next page's first two value words, keeps the
+first in the window slot that the last values leave free, and decodes the
+next page's first run header from it, so the next page's first value follows
+the last value in the next cycle. For a nullable column the decoder stops at
+the page's dense count, which it takes from the set bits of the bitmap chunks
+that the null expander reads up to three chunks ahead of its walk.
 
 The null expander walks the rows of the page. For a set bitmap bit it takes
 the next dense value, and for a clear bit it emits value 0 with the null flag.
 It forms pairs and writes them to the crossbar. The padding half of a
-padded pair has value 0 and null flag 0, and never reaches the row port. For
-a nullable column the decoder decodes until the null expander has walked the
-page's rows, and drops the few values that it decoded past the dense count.
-The lane does not read ``value_bytes``: a value stream shorter than its rows
-need gives undefined values for the missing rows but never stalls the lane. It closes the group's last
+padded pair has value 0 and null flag 0, and never reaches the row port. A
+value stream shorter than its rows need gives undefined values for the
+missing rows but never stalls the lane. It closes the group's last
 pair with a padding half when the group's row count is odd.
 
 Lane latency
