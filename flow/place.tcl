@@ -7,6 +7,10 @@ read_mode func
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Buffer the ports
+# A buffer at every port that switches keeps the outside load and wire off the logic.
+buffer_ports -inputs -outputs
+
 # Place
 # The first placement, timed on the functional paths, gives the flops the places that the
 # chains follow.
@@ -19,8 +23,12 @@ source flow/scan_stitch.tcl
 global_placement -density $place_density -timing_driven -incremental -pad_left 1 -pad_right 1
 
 # Repair slew, load and fan-out
+# The functional constraints hold scan_en and test_mode constant, which leaves their nets
+# with all their loads, so the case analysis is lifted for this repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize
 detailed_placement

@@ -41,8 +41,15 @@ global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 
 # Repair against the global routes
+# The case analysis on scan_en and test_mode is lifted for the slew repair, as at placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair timing
+# Setup repair keeps every buffer and size, since the functional constraints cannot see the
+# shift hold buffers on the hclk to core paths and would take them out.
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -79,6 +79,7 @@ set place_density 0.62
 set repair_slew_margin 10
 set repair_setup_margin 0
 set hold_margin 10
+set scan_hold_margin 25
 
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
