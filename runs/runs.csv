@@ -11,3 +11,5 @@ r09,2026-12-21,efe25e6,route,0,0,23.0,,0,,97175,routed at SS with extraction: wo
 r10,2026-12-21,c81dbac,final,0,0,3.9,,0,20997,83904,routed and extracted: SS setup +71.9 ps and hold +23.8 ps; FF hold +3.9 ps; TT hold +15.2 ps; insertion 290/214/171 ps at SS/TT/FF; macro leads 84 to 129 ps at SS and 44 to 74 ps at FF; 0.9 % SLVT; 61.0 % without fill; clock trunk on M5-M7 but 37 um of pin stubs
 r11,2026-12-21,03ff1df,final,0,0,3.1,,0,,,scan shift timed: hold from hclk into core registers failed by 135.7 ps at SS and 84.2 ps at FF before a shift hold repair (959 buffers); after it every mode and corner meets hold (func FF +3.1 ps; shift FF +3.1 ps; shift SS +15.6 ps); SS setup +71.7 ps
 r12,2026-12-21,52e7d7c,final,0,0,4.0,,0,,,clean build from the committed RTL: synth 15 s; floorplan 3 s; place 23 s; equivalence 16 s; checks 8 s; early sign-off 187 s; clock tree 28 s; hold 5 s; shift hold 4 s; route 23 s; final 85 s; placed worst +54.9 ps at SS; routed SS setup +63.2 ps and hold +25.0 ps; FF hold +4.0 ps in both modes; insertion 290/214/171 ps at SS/TT/FF; macro leads 83 to 130 ps at SS and 44 to 74 ps at FF
+r13,2026-12-21,52e7d7c,signoff timing,0,0,4.4,,0,,,sign-off slack and clocks pass on r12 (setup +74.5 ps; hold +4.4 ps); electrical fails: 660 pins over the slew limit on scan_en; 122 ports without a buffer
+r14,2026-12-21,f1b51b9,final,0,0,11.0,,0,22166,96996,ports buffered and scan_en tree built; placed worst +60.6 ps at SS (72801 instances); routed SS setup +64.0 ps and hold +32.2 ps; FF hold +11.0 ps; shift hold +41.4 ps at SS and +16.0 ps at FF; insertion 286/211/168 ps at SS/TT/FF; macro leads 82 to 150 ps at SS and 44 to 85 ps at FF; 0.6 % SLVT; 64.4 % without fill
