@@ -109,7 +109,7 @@ foreach pins $macro_pins {
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / ($stages - 1)}]
         set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$stage"]
-        set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_$stage"]
+        set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_${stage}_net"]
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $source_net
         [$tap findITerm Y] connect $tap_net
