@@ -6,7 +6,7 @@ module ahb_control #(
   // Fabric domain
   input  logic                  hclk,
   input  logic                  hrst_n,
-  input  logic                  hrst_early_n,
+  input  logic                  hrst_sync_n,
   input  logic                  ahb_hsel,
   input  logic [11:0]           ahb_haddr,
   input  logic [1:0]            ahb_htrans,
@@ -133,6 +133,7 @@ module ahb_control #(
   logic [31:0] hrdata_q;
 
   logic       live;
+  logic       live_q;
   logic       transfer;
   logic       transfer_write;
   logic [9:0] transfer_address;
@@ -239,8 +240,15 @@ module ahb_control #(
     end
   end
 
-  // Masters are idle while hresetn is low, which clears a held flag of unknown value
-  assign held_next = live | (held_q & hrst_early_n);
+  // Keep a capture through the reset's release
+  // Masters are idle while hresetn is low, which clears a held flag of unknown value. The
+  // synchronizer's output still shows the reset one edge after a capture at the first edge
+  // after hresetn rises, so the capture of the previous cycle also keeps the flag.
+  always_ff @(posedge hclk) begin
+    live_q <= live;
+  end
+
+  assign held_next = live | (held_q & (hrst_sync_n | live_q));
 
   // Slave state and registered outputs
   always_ff @(posedge hclk) begin

@@ -46,14 +46,12 @@ module belfry_cpd #(
 
   // Reset synchronizers
   logic core_rst_sync_n;
-  logic fabric_rst_early_n;
   logic fabric_rst_sync_n;
 
   reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .rst_in_n    (core_rst_n),
     .test_mode   (test_mode),
-    .rst_early_n (),
     .rst_out_n   (core_rst_sync_n)
   );
 
@@ -61,7 +59,6 @@ module belfry_cpd #(
     .clk         (hclk),
     .rst_in_n    (hresetn),
     .test_mode   (test_mode),
-    .rst_early_n (fabric_rst_early_n),
     .rst_out_n   (fabric_rst_sync_n)
   );
 
@@ -307,7 +304,7 @@ module belfry_cpd #(
   ) u_control (
     .hclk            (hclk),
     .hrst_n          (rst_fabric_n),
-    .hrst_early_n    (fabric_rst_early_n),
+    .hrst_sync_n     (fabric_rst_sync_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
