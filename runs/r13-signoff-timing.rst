@@ -1,5 +1,5 @@
-r13: sign-off timing and electrical on the routed block
-=======================================================
+r13 to r15: sign-off timing and electrical on the routed block
+=============================================================
 
 The routed block of r12 went through the sign-off groups slack, clocks and
 electrical, with both modes and parasitics extracted afresh. Slack and
@@ -34,15 +34,19 @@ shift hold repair's 10 ps margin. That repair now keeps 25 ps.
 
    * - check
      - r12
-     - with port buffers and the scan_en tree
+     - port buffers and the scan_en tree
+     - and 25 ps of shift hold margin (r15)
    * - electrical
      - 6 of 13, 660 pins over the slew limit, 122 ports unbuffered
+     - 13 of 13
      - 13 of 13
    * - slack
      - 36 of 36 (setup +74.5 ps, hold +4.4 ps)
      - 35 of 36 (setup +89.6 ps, hold -1.1 ps in shift at FF)
+     - 36 of 36 (setup +62.7 ps, hold +10.9 ps)
    * - clocks
      - 16 of 16
      - not run
+     - 16 of 16 (insertion 287 ps at SS, skew 29.5 ps, port skew 9.0 ps)
 
-The clocks group took 23 minutes of the 24-minute run.
+The clocks group took about 20 minutes of each 25-minute run.
