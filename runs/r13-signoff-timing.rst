@@ -1,5 +1,5 @@
 r13 to r15: sign-off timing and electrical on the routed block
-=============================================================
+==============================================================
 
 The routed block of r12 went through the sign-off groups slack, clocks and
 electrical, with both modes and parasitics extracted afresh. Slack and
