@@ -17,7 +17,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench checks eqcheck early picture cts hold scan_hold route final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks eqcheck early picture cts hold scan_hold route final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -160,11 +160,27 @@ check-scripts:
 # Continuous integration part of the flow
 ci-flow: place eqcheck early checks
 
+# Reference model self-tests
+model-tests:
+	python3 -m pytest model -q
+
 # Sign-off groups that need only the sources
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
-ci: check-scripts ci-bench ci-flow
+ci: model-tests check-scripts ci-bench ci-flow
+
+# Whole sign-off from a clean build
+signoff: clean-flow
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
+
+# Project checks of the routed block
+own-checks: final
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
+	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt
 
 # Layout picture
 picture: $(FLOW)/place/$(DESIGN).def
