@@ -14,3 +14,4 @@ r12,2026-12-21,52e7d7c,final,0,0,4.0,,0,,,clean build from the committed RTL: sy
 r13,2026-12-21,52e7d7c,signoff timing,0,0,4.4,,0,,,sign-off slack and clocks pass on r12 (setup +74.5 ps; hold +4.4 ps); electrical fails: 660 pins over the slew limit on scan_en; 122 ports without a buffer
 r14,2026-12-21,f1b51b9,final,0,0,11.0,,0,22166,96996,ports buffered and scan_en tree built; placed worst +60.6 ps at SS (72801 instances); routed SS setup +64.0 ps and hold +32.2 ps; FF hold +11.0 ps; shift hold +41.4 ps at SS and +16.0 ps at FF; insertion 286/211/168 ps at SS/TT/FF; macro leads 82 to 150 ps at SS and 44 to 85 ps at FF; 0.6 % SLVT; 64.4 % without fill
 r15,2026-12-21,f1b51b9,signoff timing,0,0,10.9,,0,,,sign-off slack; clocks and electrical pass on r14: setup +62.7 ps at SS; hold +10.9 ps (func FF) and +14.1 ps (shift FF); core insertion 287/212/169 ps at SS/TT/FF; clock skew 29.5 ps; port skew 9.0 ps; clock slew 25.1 ps at TT
+r16,2026-12-21,f1b51b9,signoff layout,,,,,0,,,sign-off placement; grid; macros and routing pass on r14 (die 36069 um2; core 34415 um2; wire 475310 um); the kit has no antenna rules
