@@ -72,15 +72,24 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # Keep synchronizer first stages off the chain ends
 # A chain that ends on a synchronizer's first stage would put scan_out behind a metastable flop.
+# Synchronizers sit side by side, so the nearest flop that is no first stage moves to the end.
+proc is_first_stage {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
 foreach range $chains {
     lassign $range first last
-    set end [lindex $order $last]
-    foreach pattern $sync_first_stages {
-        if {[string match $pattern [$end getName]]} {
-            set order [lreplace $order [expr {$last - 1}] $last $end [lindex $order [expr {$last - 1}]]]
-            set domain_of [lreplace $domain_of [expr {$last - 1}] $last [lindex $domain_of $last] [lindex $domain_of [expr {$last - 1}]]]
-            break
-        }
+    set swap $last
+    while {$swap > $first && [is_first_stage [lindex $order $swap] $sync_first_stages]} {
+        incr swap -1
+    }
+    if {$swap != $last} {
+        set end [lindex $order $last]
+        set order [lreplace [lreplace $order $last $last [lindex $order $swap]] $swap $swap $end]
+        set end_domain [lindex $domain_of $last]
+        set domain_of [lreplace [lreplace $domain_of $last $last [lindex $domain_of $swap]] $swap $swap $end_domain]
     }
 }
 
