@@ -88,7 +88,7 @@ module row_crossbar #(
   logic [7:0][1:0]             count_q;
   logic [7:0][1:0]             count_next;
   logic [7:0][67:0]            head;
-  logic [7:0][5:0]             pair_index_q;
+  logic [7:0][6:0]             pair_index_q;
 
   for (genvar c = 0; c < 8; c++) begin : g_queue
     // Route the lane of this column
@@ -132,12 +132,14 @@ module row_crossbar #(
       assign queue_q[c][e] = entry_q;
     end
 
-    // Pair index in the bank window
+    // Pair index of the column
+    // The index keeps a bit above the bank address. The window credits hold the heads of a bank's
+    // two columns within 63 pairs of each other, so the 7-bit difference orders them exactly.
     always_ff @(posedge clk) begin
       if (!rst_n || cfg_load) begin
         pair_index_q[c] <= '0;
       end else if (grant[c]) begin
-        pair_index_q[c] <= pair_index_q[c] + 6'd1;
+        pair_index_q[c] <= pair_index_q[c] + 7'd1;
       end
     end
   end
@@ -161,29 +163,36 @@ module row_crossbar #(
   // Bank write arbiters
   //--------------------------------------------------------------------------
 
-  logic [3:0] prefer_odd_q;
+  logic [3:0] odd_first_q;
 
   for (genvar b = 0; b < 4; b++) begin : g_arbiter
-    logic even_waiting;
-    logic odd_waiting;
+    logic       even_waiting;
+    logic       odd_waiting;
+    logic [6:0] lead;
+    logic [6:0] lead_next;
 
     assign even_waiting = count_q[2 * b] != 2'd0;
     assign odd_waiting = count_q[2 * b + 1] != 2'd0;
 
-    // Alternate when both columns wait
-    assign grant[2 * b] = even_waiting & (~odd_waiting | ~prefer_odd_q[b]);
-    assign grant[2 * b + 1] = odd_waiting & (~even_waiting | prefer_odd_q[b]);
+    // Serve the lower pair index, the even column on a tie
+    assign grant[2 * b] = even_waiting & (~odd_waiting | ~odd_first_q[b]);
+    assign grant[2 * b + 1] = odd_waiting & (~even_waiting | odd_first_q[b]);
+
+    // Register the order for the next cycle
+    // The order is taken from the indices after this cycle's grant, so the grant sees only flops.
+    assign lead = pair_index_q[2 * b] - pair_index_q[2 * b + 1];
+    assign lead_next = lead + 7'(grant[2 * b]) - 7'(grant[2 * b + 1]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        prefer_odd_q[b] <= 1'b0;
-      end else if (even_waiting && odd_waiting) begin
-        prefer_odd_q[b] <= grant[2 * b];
+      if (!rst_n || cfg_load) begin
+        odd_first_q[b] <= 1'b0;
+      end else begin
+        odd_first_q[b] <= ~lead_next[6] & (lead_next != 7'd0);
       end
     end
 
     assign bank_write_enable[b] = grant[2 * b] | grant[2 * b + 1];
-    assign bank_write_address[b] = grant[2 * b + 1] ? {1'b1, pair_index_q[2 * b + 1]} : {1'b0, pair_index_q[2 * b]};
+    assign bank_write_address[b] = grant[2 * b + 1] ? {1'b1, pair_index_q[2 * b + 1][5:0]} : {1'b0, pair_index_q[2 * b][5:0]};
     assign bank_write_data[b] = grant[2 * b + 1] ? head[2 * b + 1][63:0] : head[2 * b][63:0];
   end
 
@@ -199,7 +208,7 @@ module row_crossbar #(
   for (genvar c = 0; c < 8; c++) begin : g_note
     always_ff @(posedge clk) begin
       if (grant[c]) begin
-        note_address[c] <= pair_index_q[c];
+        note_address[c] <= pair_index_q[c][5:0];
         note_flags[c] <= head[c][67:64];
       end
     end
@@ -227,5 +236,52 @@ module row_crossbar #(
   end
 
   assign idle = idle_q;
+
+`ifndef SYNTHESIS
+  // Note a reset copy seen low, so that a random start does not fire the checks
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check the order of each bank write port
+  for (genvar b = 0; b < 4; b++) begin : g_order_check
+    logic signed [6:0] lead;
+
+    assign lead = pair_index_q[2 * b] - pair_index_q[2 * b + 1];
+
+    lower_index_first: assert property (
+      @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      (count_q[2 * b] != 2'd0 && count_q[2 * b + 1] != 2'd0) |-> (grant[2 * b] == (lead <= 7'sd0))
+    );
+  end
+
+  // Check each queue for room and each waiting column for a grant
+  // While the lanes keep to their ready flags, a waiting column is granted within two cycles.
+  for (genvar c = 0; c < 8; c++) begin : g_queue_check
+    logic [1:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (rst_n !== 1'b1 || count_q[c] == 2'd0 || grant[c]) begin
+        waited <= '0;
+      end else begin
+        waited <= waited + 2'd1;
+      end
+    end
+
+    queue_room: assert property (
+      @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      count_next[c] <= 2'(DEPTH)
+    );
+
+    column_served: assert property (
+      @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      waited <= 2'd2
+    );
+  end
+`endif
 
 endmodule
