@@ -185,7 +185,8 @@ Ports
      - 8
      - core_clk
      - south
-     - scan chain outputs, tied low in the RTL
+     - scan chain outputs; tied low in the RTL, and in functional mode
+       they show the chains' last flops, so their value is not defined
 
 Every port enters or leaves through a register at its edge. The port budgets
 are the specification's: 360 ps on ``pg_``, 410 ps on ``row_`` and 1.25 ns on

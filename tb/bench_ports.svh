@@ -198,8 +198,6 @@
       if (core_edges_high >= 3)
         release_watch = 1'b0;
     end
-    if (port_watch && scan_out !== '0)
-      fail($sformatf("scan_out %h in functional mode", scan_out));
   end
 
   always @(posedge core_rst_n)
