@@ -15,3 +15,5 @@ r13,2026-12-21,52e7d7c,signoff timing,0,0,4.4,,0,,,sign-off slack and clocks pas
 r14,2026-12-21,f1b51b9,final,0,0,11.0,,0,22166,96996,ports buffered and scan_en tree built; placed worst +60.6 ps at SS (72801 instances); routed SS setup +64.0 ps and hold +32.2 ps; FF hold +11.0 ps; shift hold +41.4 ps at SS and +16.0 ps at FF; insertion 286/211/168 ps at SS/TT/FF; macro leads 82 to 150 ps at SS and 44 to 85 ps at FF; 0.6 % SLVT; 64.4 % without fill
 r15,2026-12-21,f1b51b9,signoff timing,0,0,10.9,,0,,,sign-off slack; clocks and electrical pass on r14: setup +62.7 ps at SS; hold +10.9 ps (func FF) and +14.1 ps (shift FF); core insertion 287/212/169 ps at SS/TT/FF; clock skew 29.5 ps; port skew 9.0 ps; clock slew 25.1 ps at TT
 r16,2026-12-21,f1b51b9,signoff layout,,,,,0,,,sign-off placement; grid; macros and routing pass on r14 (die 36069 um2; core 34415 um2; wire 475310 um); the kit has no antenna rules
+r17,2026-12-21,c38294d*,signoff,0,0,10.9,,0,,,whole sign-off on the flow of c38294d with an earlier crossbar: slack 36/36; electrical 13/13; routing; lvs; equiv; rtl; structure; macros; grid; placement; bench and coverage pass; crossings 4/7 (chain 7 ended on a synchronizer first stage); power and ir stopped on a bench check of scan_out
+r18,2026-12-21,6c8370a,final,0,0,32.3,,0,17522,222068,rebuild with the stitch fix: routed SS setup +36.9 ps; hold +32.3 ps at SS; insertion 286/210/168 ps at SS/TT/FF; 1.1 % SLVT; 55824 cells at synthesis; sign-off crossings 7/7 and structure 7/7
