@@ -14,9 +14,9 @@ The block is one flat level, ``belfry_cpd``, on ASAP7 at 1.1 GHz. It holds
 four row banks (``fakeregfile_128x64``). ``LANES`` may be 6 to 8. The first
 synthesis set it to 6, the count whose size comes nearest the planned one,
 so the block has ten macros, and any six of the eight columns can be
-enabled at once. At six lanes it synthesizes to about 49,000 cells, of which
-about 13,200 are flops, against the earlier plan of 50,000 instances and
-12,600 flops (see the run record of the lane count). The ports,
+enabled at once. At six lanes it synthesizes to about 56,000 cells, of which
+about 13,600 are flops, against the earlier plan of 50,000 instances and
+12,600 flops (see the run records of the lane count and of r18). The ports,
 registers and handshakes are in :doc:`interface`, which is written to be
 verified from. This document describes how the block works and derives its
 sizes and budgets.

@@ -48,3 +48,8 @@ at least three bits, not behind an RTL gate in the same module) took the
 adopted here. The clock plan keeps gating to the RTL's wrappers, so that every
 gated net is known to the tree builder from the RTL. Whether inferred gates
 can replace the hold multiplexers without a second level of gating is open.
+
+The lane's bubble-free page change and the crossbar's arbitration by pair
+index later took the six-lane netlist to 55,824 cells and 13,561 registers
+(r18, commit 6c8370a). Seven lanes would add about 6,000 cells more, so six
+remain nearest the plan.
