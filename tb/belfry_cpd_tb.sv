@@ -106,6 +106,7 @@ module belfry_cpd_tb;
   `include "bench_ports.svh"
   `include "bench_ahb.svh"
   `include "bench_cases.svh"
+  `include "bench_pages.svh"
   `include "bench_tests.svh"
 
   // Clocks
@@ -152,7 +153,10 @@ module belfry_cpd_tb;
 
     power_on();
     case (test_name)
-      "widths": test_case_stream("widths", 15, READY_RANDOM, 85);
+      "widths": begin
+        test_case_stream("widths", 15, READY_RANDOM, 85);
+        test_width_sweep(64);
+      end
       "groups": test_case_stream("groups", 10, READY_RANDOM, 70);
       "interleave": test_case_stream("interleave", 5, READY_RANDOM, 60);
       "short": test_case_stream("short", 20, READY_RANDOM, 50);

@@ -122,6 +122,41 @@
     stream_case(gap, mode, percent, name);
   endtask
 
+  // Every width in both encodings on every lane, from pages built by the bench. Lane l takes
+  // width 1 + (pass + 11 l) mod 32, so 64 passes give each lane each width and encoding once.
+  task automatic test_width_sweep(int passes);
+    int short_runs;
+    short_runs = 0;
+    for (int pass = 0; pass < passes; pass++) begin
+      string what;
+      what = $sformatf("width sweep pass %0d", pass);
+      for (int c = 0; c < 8; c++)
+        case_schema[c] = 32'(c) << 8;
+      for (int lane = 0; lane < lanes; lane++) begin
+        int c;
+        int width;
+        bit hybrid;
+        c = (lane + pass) % 8;
+        width = 1 + (pass + 11 * lane) % 32;
+        hybrid = ((pass / 32) + lane) % 2;
+        case_schema[c] = {21'd0, 3'(lane), chance(40), hybrid, 5'(width - 1), 1'b1};
+      end
+      build_case(what, 20, 160);
+      short_runs += built_short_runs;
+      apply_case(what);
+      counters_as_base();
+      start_stream(random_range(0, 10), READY_RANDOM, random_range(60, 100));
+      finish_stream(100, what);
+      check_case_end(0, what);
+      if (errors > 0) begin
+        for (int c = 0; c < 8; c++)
+          $display("[bench] %s: COLUMN %0d %03h", what, c, case_schema[c][10:0]);
+        return;
+      end
+    end
+    $display("[bench] width sweep: %0d passes, %0d runs of fewer than two values", passes, short_runs);
+  endtask
+
   // Error cases, each after a core reset and a fresh apply
   task automatic test_errors();
     string names [4];
@@ -149,6 +184,17 @@
     // Hold the row port for long enough that every lane fills its window
     core_reset_pulse("stall");
     apply_case("stall");
+    hold_full_window("interleave");
+
+    // Fill the window of every even column, so that a bank written with no pair to write
+    // overwrites a pair that the merge has yet to read
+    load_case("groups");
+    core_reset_pulse("stall");
+    apply_case("stall");
+    hold_full_window("groups");
+  endtask
+
+  task automatic hold_full_window(string name);
     start_stream(0, READY_ALWAYS, 100);
     wait_rows(case_row_count / 5, "stall");
     row_hold = 1'b1;
@@ -158,8 +204,8 @@
              row_index, send_next, pg_tready);
     row_hold = 1'b0;
     ready_mode = READY_LONG;
-    finish_stream(1500, "stall: interleave after a full window");
-    check_case_end(0, "stall: interleave after a full window");
+    finish_stream(1500, $sformatf("stall: %s after a full window", name));
+    check_case_end(0, $sformatf("stall: %s after a full window", name));
   endtask
 
   // Core reset alone in mid-traffic
@@ -534,29 +580,60 @@
   endtask
 
   // Sustained workload and the throughput figure
+  // Rows per 1000 cycles in the window of the Throughput section, or -1 when the window is empty
+  function automatic longint window_rate();
+    if (window_first < 0 || window_rows == 0)
+      return -1;
+    return window_rows * 1000 / (window_last - window_first + 1);
+  endfunction
+
+  // Move every enabled column of the loaded case to the lane k places on
+  task automatic apply_rotated(int k, string what);
+    bit [31:0] values [8];
+    schema_of_case(values);
+    for (int c = 0; c < 8; c++)
+      if (values[c][0])
+        values[c][10:8] = 3'((int'(values[c][10:8]) + k) % lanes);
+    write_table(values);
+    apply_table(what);
+  endtask
+
   task automatic test_workload();
-    longint cycles;
     longint rate;
     load_case("workload");
     apply_case("workload");
     start_stream(0, READY_ALWAYS, 100);
     finish_stream(1000, "workload");
     check_case_end(0, "workload");
-    cycles = window_last - window_first + 1;
-    if (window_first < 0 || window_rows == 0) begin
+    rate = window_rate();
+    if (rate < 0) begin
       fail("workload: no row was accepted after every lane held a staged page");
       return;
     end
-    rate = window_rows * 1000 / cycles;
     $display("[bench] workload: every lane staged at cycle %0d, %0d rows from cycle %0d to %0d",
              staged_cycle, window_rows, window_first, window_last);
     $display("FIGURE rows_per_kcycle %0d", rate);
 
-    // Fail a rate far below the goal
-    // The goal itself is judged by sign-off; this floor catches a lane or merge that
-    // stalls for whole cycles at every run or page change.
-    if (rate < 990)
-      fail($sformatf("workload: %0d rows per 1000 cycles is below the floor of 990", rate));
+    // Hold the goal of one row a cycle
+    // The workload has no RLE run of one value and no padded pair, so every cycle of the
+    // window must carry a row. The figure is rounded down, and any lost cycle shows as 999.
+    if (rate < 1000)
+      fail($sformatf("workload: %0d rows per 1000 cycles, below one row a cycle", rate));
+
+    // Repeat with each column on every other lane
+    for (int k = 1; k < lanes; k++) begin
+      string what;
+      what = $sformatf("workload on lanes rotated by %0d", k);
+      apply_rotated(k, what);
+      counters_as_base();
+      start_stream(0, READY_ALWAYS, 100);
+      finish_stream(1000, what);
+      check_case_end(0, what);
+      rate = window_rate();
+      $display("[bench] %s: %0d rows per 1000 cycles", what, rate);
+      if (rate < 1000)
+        fail($sformatf("%s: %0d rows per 1000 cycles, below one row a cycle", what, rate));
+    end
   endtask
 
   // Drive IDLE or BUSY cycles and check the zero-wait OKAY response
