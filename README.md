@@ -70,13 +70,13 @@ checks of the floorplan, scan, Vt mix, utilization and clock trunk layers.
 
 Open:
 
-- The mutation score of the bench (24 of 30 over all modules, 11 of 20 in
-  control logic, against 26 and 14). The survivors are mostly look-ahead
-  paths of the lane decoder that cost cycles only.
-- Power and static IR drop: the first whole sign-off stopped its power run on
-  a testbench check of `scan_out` that does not hold for a stitched netlist.
-  The check is gone; the power, IR drop and gate-level runs have not yet
-  been repeated.
+- The mutation score of the bench over all modules: 24 of 30 against a bar
+  of 26 (control logic meets its bar at 14 of 20), from the bench of commit
+  9191828. The survivors are named in `signoff/pending`.
+- Power, static IR drop and gate-level simulation of the routed netlist: the
+  first whole sign-off stopped these runs on a testbench check of `scan_out`
+  that does not hold for a stitched netlist. The check is gone, and they
+  have not yet passed on one layout.
 - The whole sign-off has not yet run in one piece on one commit: r17 ran on
   the flow of c38294d with an earlier version of the crossbar, and r18 repeated
   the groups that the later changes touch.
