@@ -278,7 +278,11 @@ return of the pop, rounded up to whole pairs.
 Row banks and the window
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Column *c* lives in bank c / 2, slot c mod 2. Pair *p* of a column is stored
+Column *c* lives in bank c / 2, slot c mod 2. When both columns of a bank
+have a pair waiting, the bank write port takes the pair with the lower pair
+index, which the merge needs first, and takes the even column's pair when the
+indices are equal. While the lanes keep to their ready flags, a waiting pair
+is therefore written within two cycles. Pair *p* of a column is stored
 at address slot * 64 + p mod 64, so a bank holds a window of 64 pairs (128
 rows) of each of its two columns. Each lane holds 64 window credits. It
 spends one for each pair it sends and gets one back with each pop. A
