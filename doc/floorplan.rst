@@ -161,7 +161,7 @@ Power grid
      - 0.288
      - 10.8
    * - M7
-     - via landings between M6 and M8 only
+     - via landings of the M5 to M8 stacks only
      -
      -
    * - M8
@@ -173,12 +173,14 @@ Power grid
      - 1.6
      - 25.0
 
-The vias from M6 to M8 and from M8 to M9 are arrays at a cut pitch of
-0.114 um, because the default arrays break the kit's V6 and V8 spacing. M7
-carries nothing else of the grid, so the clock trunk keeps it. M8 and M9 get
-a resistance of 8.4e-3 and 8.9e-3 kohm/um in the flow, because the kit gives
-them none and the grid analysis stops without it. The chip feeds the grid on
-the M9 straps, under 16 um bumps 50 um apart for each rail.
+M6 and M8 both run east-west, so the mesh joins the grid where the vertical
+M5 straps cross M8, through via stacks whose M6 and M7 shapes are landings
+only. M7 carries nothing else of the grid, so the clock trunk keeps it. The
+stacks from M5 to M8 and the vias from M8 to M9 are arrays at a cut pitch of
+0.114 um, because the default arrays break the kit's via spacing. M8 and M9
+get a resistance of 8.4e-3 and 8.9e-3 kohm/um in the flow, because the kit
+gives them none and the grid analysis stops without it. The chip feeds the
+grid on the M9 straps, under 16 um bumps 50 um apart for each rail.
 
 Clock tree
 ----------

@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2, sparse M5 and M6 straps, and the M8/M9 mesh whose M9 straps are the
-# block's supply pins. M7 holds only the via landings between M6 and M8, so the clock trunk keeps it.
+# block's supply pins. M6 and M8 both run east-west, so the mesh joins the vertical M5 straps
+# where they cross M8, and M7 holds only the via landings of those stacks; the clock trunk
+# keeps the rest of M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -19,8 +21,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [e
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the cuts of the upper vias as the kit's rules need; the tool's default arrays break V6 and V8 spacing.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.114
+# Space the cuts of the upper vias as the kit's rules need; the default arrays break V6 and V8
+# spacing. The stacks keep four rows, so their M6 landings stay within M6's 640 nm width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
