@@ -17,7 +17,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks eqcheck early picture cts hold scan_hold route final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -138,7 +138,7 @@ $(EQUIV)/passed: $(EQUIV)/inputs.sha256
 	$(call RUN_EQUIV,$(EQUIV),$(LIBERTY))
 	@tail -3 $(EQUIV)/log.txt
 	touch $@
-eqcheck: $(EQUIV)/passed
+equivalence: $(EQUIV)/passed
 
 # Early sign-off of the placed layout
 early: $(FLOW)/place/$(DESIGN).def
@@ -158,7 +158,7 @@ check-scripts:
 	python3 scripts/report_clock_trunk.py --self-test
 
 # Continuous integration part of the flow
-ci-flow: place eqcheck early checks
+ci-flow: place equivalence early checks
 
 # Reference model self-tests
 model-tests:
