@@ -1,4 +1,4 @@
-r17: DRC of the power grid
+r19: DRC of the power grid
 ==========================
 
 The first sign-off DRC of the routed block found three rules broken that a
@@ -33,11 +33,11 @@ cuts, and the widest M6 landing is 0.396 um.
 
    * - grid join
      - DRC rules broken beyond a stock block
-   * - M6 to M8 along overlaps (r14)
+   * - M6 to M8 along overlaps (r14, r17)
      - M7.W.2 (3), V6.S.1-2-3 (270)
    * - M5 to M8 at crossings
      - M6.W.2 (52)
-   * - M5 to M8 at crossings, four rows (r17)
+   * - M5 to M8 at crossings, four rows (r19)
      - none
 
 The deck ran on 77 of the die's 384 windows, so most of the die is still
