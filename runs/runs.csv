@@ -18,3 +18,4 @@ r16,2026-12-21,f1b51b9,signoff layout,,,,,0,,,sign-off placement; grid; macros a
 r17,2026-12-21,c38294d*,signoff,0,0,10.9,,0,,,whole sign-off on the flow of c38294d with an earlier crossbar: slack 36/36; electrical 13/13; routing; lvs; equiv; rtl; structure; macros; grid; placement; bench and coverage pass; crossings 4/7 (chain 7 ended on a synchronizer first stage); power and ir stopped on a bench check of scan_out
 r18,2026-12-21,6c8370a,final,0,0,32.3,,0,17522,222068,rebuild with the stitch fix: routed SS setup +36.9 ps; hold +32.3 ps at SS; insertion 286/210/168 ps at SS/TT/FF; 1.1 % SLVT; 55824 cells at synthesis; sign-off crossings 7/7 and structure 7/7
 r19,2026-12-21,c2f6886,signoff drc,0,0,11.0,,0,,,sign-off DRC passes on 77 of 384 windows after the grid joins M8 at the M5 straps with four-row stacks (before: M7.W.2; V6.S.1-2-3; then M6.W.2); sign-off slack and electrical pass again: setup +67.9 ps; hold +11.0 ps
+r20,2026-12-21,255d76f,place,0,0,,,,,83275,latest RTL: 55824 cells and 13561 flops at synthesis; core_clk and hclk met at SS with all derates (worst +88.4 ps in the lane decoder's head_pos; hclk worst +460.4 ps into hrdata_q); placement checks clean
