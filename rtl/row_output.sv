@@ -103,19 +103,26 @@ module row_output (
   logic         push;
   logic         slice_room_q;
 
+  // The pointers wrap at ENTRIES - 1 and never reach 3. The head index maps 3 to entry 0, so
+  // that no read of the three-entry arrays lies outside them, and simulation and synthesis
+  // agree on every pointer value.
+  logic [1:0] head_index;
+
+  assign head_index = (head_pointer_q == 2'd3) ? 2'd0 : head_pointer_q;
+
   // Column c is in bank c / 2, slot c mod 2; even row in the low half of a word
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic [63:0] word;
-      word = (c % 2 == 0) ? slot0_q[head_pointer_q][64 * (c / 2) +: 64] : slot1_q[head_pointer_q][64 * (c / 2) +: 64];
+      word = (c % 2 == 0) ? slot0_q[head_index][64 * (c / 2) +: 64] : slot1_q[head_index][64 * (c / 2) +: 64];
       row_data[32 * c +: 32] = col_active[c] ? (odd_row_q ? word[63:32] : word[31:0]) : 32'd0;
-      row_user[c] = ~col_active[c] | null_q[head_pointer_q][2 * c + 32'(odd_row_q)];
+      row_user[c] = ~col_active[c] | null_q[head_index][2 * c + 32'(odd_row_q)];
     end
   end
 
-  assign row_end = odd_row_q | pad_q[head_pointer_q];
-  assign row_last = row_end & last_q[head_pointer_q];
-  assign push = valid_q[head_pointer_q] & slice_room_q;
+  assign row_end = odd_row_q | pad_q[head_index];
+  assign row_last = row_end & last_q[head_index];
+  assign push = valid_q[head_index] & slice_room_q;
 
   // Free the entry to the merge in the cycle of its last row, to keep the credit loop at three entries
   assign entry_free = push & row_end;
@@ -135,7 +142,7 @@ module row_output (
         fill_pointer_q <= fill_pointer_next;
       end
       if (push && row_end) begin
-        valid_q[head_pointer_q] <= 1'b0;
+        valid_q[head_index] <= 1'b0;
         head_pointer_q <= head_pointer_next;
         odd_row_q <= 1'b0;
       end else if (push) begin
