@@ -34,3 +34,9 @@ RUN_LAYOUT_SCRIPT = klayout -zz -r
 
 # Simulation
 RUN_SIM = poppy sim
+# The gate-level checks fill in their file list, top module and seed. Four threads are enough
+# for the routed netlist.
+SIM_THREADS := 4
+SIM_ARGUMENTS = --threads $(SIM_THREADS) -f {files} --top {top} --seed {seed}
+# Netlists run from X with the kit's cell models and without their specify blocks.
+SIM_NETLIST_OPTIONS = -nospecify
