@@ -156,6 +156,7 @@ check-scripts:
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
+	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
 ci-flow: place equivalence early checks
@@ -177,10 +178,54 @@ signoff: clean-flow
 	$(MAKE) own-checks
 
 # Project checks of the routed block
-own-checks: final
+own-checks: final scan-shift reset-check netlist-self-tests
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
 	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt
+
+# Gate-level checks: scan shift through every chain of the routed netlist, and no unknown
+# control output after a reset from X, on the RTL and the routed netlist
+DFT := build/dft
+ROUTED_NETLIST := $(FLOW)/route/$(DESIGN).v
+SCAN_CHAINS := $(FLOW)/place/scan_chains.txt
+SIM_SEED := 1
+SIM_ENV = SIM_RUN='$(RUN_SIM)' SIM_ARGUMENTS='$(SIM_ARGUMENTS)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)'
+SIM_COMMON := scripts/netlist_sim.py tools/tools.mk rtl/models/fakeregfile_128x64.sv
+.PHONY: scan-shift reset-check reset-check-rtl netlist-self-tests
+
+# The router writes the netlist together with its DEF
+$(ROUTED_NETLIST): $(FLOW)/route/$(DESIGN).def ;
+
+$(DFT)/scan_shift/inputs.sha256: $(ROUTED_NETLIST) FORCE
+	$(call content_stamp,$(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py $(SIM_COMMON))
+$(DFT)/scan_shift/passed: $(DFT)/scan_shift/inputs.sha256
+	$(SIM_ENV) python3 scripts/scan_shift.py $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --work $(@D)/run --seed $(SIM_SEED)
+	touch $@
+scan-shift: $(DFT)/scan_shift/passed
+
+$(DFT)/reset_rtl/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) scripts/reset_check.py $(SIM_COMMON))
+$(DFT)/reset_rtl/passed: $(DFT)/reset_rtl/inputs.sha256
+	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --work $(@D) --seed $(SIM_SEED)
+	touch $@
+reset-check-rtl: $(DFT)/reset_rtl/passed
+
+$(DFT)/reset_netlist/inputs.sha256: $(ROUTED_NETLIST) FORCE
+	$(call content_stamp,$(ROUTED_NETLIST) scripts/reset_check.py $(SIM_COMMON))
+$(DFT)/reset_netlist/passed: $(DFT)/reset_netlist/inputs.sha256
+	$(SIM_ENV) python3 scripts/reset_check.py --netlist $(ROUTED_NETLIST) --work $(@D) --seed $(SIM_SEED)
+	touch $@
+reset-check: reset-check-rtl $(DFT)/reset_netlist/passed
+
+# Cut a chain and take a reset away in copies of the routed netlist; both checks must fail
+$(DFT)/self_tests/inputs.sha256: $(ROUTED_NETLIST) FORCE
+	$(call content_stamp,$(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py scripts/reset_check.py $(SIM_COMMON))
+$(DFT)/self_tests/passed: $(DFT)/self_tests/inputs.sha256
+	$(SIM_ENV) python3 scripts/scan_shift.py $(ROUTED_NETLIST) --chains $(SCAN_CHAINS) --work $(@D)/scan \
+		--seed $(SIM_SEED) --self-test
+	$(SIM_ENV) python3 scripts/reset_check.py --netlist $(ROUTED_NETLIST) --work $(@D)/reset --seed $(SIM_SEED) --self-test
+	touch $@
+netlist-self-tests: $(DFT)/self_tests/passed
 
 # Layout picture
 picture: $(FLOW)/place/$(DESIGN).def
