@@ -156,6 +156,7 @@ check-scripts:
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
+	python3 scripts/check_insertion.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
@@ -165,23 +166,38 @@ ci-flow: place equivalence early checks
 model-tests:
 	python3 -m pytest model -q
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources; coverage joined at RTL freeze
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 ci: model-tests check-scripts ci-bench ci-flow
 
 # Whole sign-off from a clean build
+# The project's checks run even when the sign-off fails, and either failure fails the target.
 signoff: clean-flow
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # Project checks of the routed block
-own-checks: final scan-shift reset-check netlist-self-tests
-	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
-	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def
-	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := scan-shift reset-check netlist-self-tests clock-stages
+own-checks: final
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def || status=1; \
+	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def || status=1; \
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt || status=1; \
+	exit $$status
+
+# Clock tree stages at SS, TT and FF, and the insertion check
+CLOCK_STAGES := $(foreach corner,slow typical fast,$(FINAL)/$(corner)_clock_stages.txt)
+$(FINAL)/%_clock_stages.txt: $(FLOW)/route/$(DESIGN).def flow/report_clock_stages.tcl
+	mkdir -p $(@D)
+	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_clock_stages.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	mv $(@D)/log.txt $(@D)/$*_stages_log.txt
+clock-stages: $(CLOCK_STAGES)
+	status=0; python3 scripts/check_insertion.py $(CLOCK_STAGES) > $(FINAL)/insertion.txt || status=1; \
+		cat $(FINAL)/insertion.txt; exit $$status
 
 # Gate-level checks: scan shift through every chain of the routed netlist, and no unknown
 # control output after a reset from X, on the RTL and the routed netlist
@@ -191,7 +207,7 @@ SCAN_CHAINS := $(FLOW)/place/scan_chains.txt
 SIM_SEED := 1
 SIM_ENV = SIM_RUN='$(RUN_SIM)' SIM_ARGUMENTS='$(SIM_ARGUMENTS)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)'
 SIM_COMMON := scripts/netlist_sim.py tools/tools.mk rtl/models/fakeregfile_128x64.sv
-.PHONY: scan-shift reset-check reset-check-rtl netlist-self-tests
+.PHONY: scan-shift reset-check reset-check-rtl netlist-self-tests clock-stages
 
 # The router writes the netlist together with its DEF
 $(ROUTED_NETLIST): $(FLOW)/route/$(DESIGN).def ;
