@@ -53,6 +53,22 @@ foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} { lappend failures "$net grid: $message" }
 }
 
+# Check the port buffers
+# Every functional port meets a buffer and nothing else. The clocks get their tree, the test
+# controls are constant in this mode, and the scan ports join the chains after the buffers.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {core_clk hclk scan_en test_mode} || [string match scan_* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            lappend failures "port $name meets $master with no buffer between"
+        }
+    }
+}
+
 # Report
 set file [open $stage_dir/checks.txt w]
 foreach failure $failures { puts $file "FAIL $failure" }

@@ -11,6 +11,20 @@ set block [ord::get_db_block]
 # A buffer at every port that switches keeps the outside load and wire off the logic.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers
+# Setup repair takes out buffers it finds of no use, and took the buffers of three inputs in
+# run r21, so each net between a port and its buffer is left as it is. The scan ports are left
+# free, because the chains are stitched to them later.
+foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    $net setDoNotTouch 1
+}
+
 # Place
 # The first placement, timed on the functional paths, gives the flops the places that the
 # chains follow.
