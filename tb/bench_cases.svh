@@ -60,6 +60,8 @@
     window_first = -1;
     window_last = -1;
     window_rows = 0;
+    window_gaps = 0;
+    window_longest = 1;
     mismatches_shown = 0;
     row_index = 0;
     rows_expected = case_row_count;

@@ -259,3 +259,117 @@
     case_counts[4] = 0;
     case_counts[5] = 0;
   endtask
+
+  // Build a case of one page of column c, with its value stream stretched over three words
+  // or more, so that the page takes at least two beats
+  task automatic build_single_page(string name, int c, int rows);
+    int bitmap_words;
+    case_name = name;
+    built_set_count = 1;
+    built_set_first[0] = 0;
+    built_set_first[1] = rows;
+    built_set_last[0] = 1'b1;
+    case_row_count = rows;
+    for (int r = 0; r < rows; r++)
+      case_rows[r] = {3'd0, r == rows - 1, 8'hFF, 256'd0};
+    build_page(c, 0, 0, rows, 1'b1);
+    bitmap_words = case_schema[c][7] ? (rows + 127) / 128 : 0;
+    if (built_words[c][0][0][31:16] < 16'd33)
+      built_words[c][0][0][31:16] = 16'd33;
+    built_length[c][0] = 1 + bitmap_words + (int'(built_words[c][0][0][31:16]) + 15) / 16;
+    schedule_built();
+    case_counts[0] = case_beat_count;
+    case_counts[1] = case_row_count;
+    case_counts[2] = 1;
+    case_counts[3] = 0;
+    case_counts[4] = 0;
+    case_counts[5] = 0;
+  endtask
+
+  // Build a page of column c that is not nullable, in one bit-packed run when the column is
+  // hybrid, so that its run is long and every value costs a cycle at most
+  function automatic void build_packed_page(int c, int page_set, int first, int count, bit group_last);
+    bit [31:0] config_word;
+    int width;
+    int offset;
+    int value_bytes;
+    int length;
+    config_word = case_schema[c];
+    width = int'(config_word[5:1]) + 1;
+    stream_length = 0;
+    for (int i = 0; i < 2048; i++)
+      stream_bytes[i] = '0;
+    offset = 0;
+    if (config_word[6]) begin
+      stream_put_byte(8'(((count + 7) / 8) << 1 | 1));
+      offset = 8;
+    end
+    for (int r = 0; r < count; r++) begin
+      bit [31:0] value;
+      value = random_value(width);
+      stream_put_bits(offset + r * width, value, width);
+      case_rows[first + r][256 + c] = 1'b0;
+      case_rows[first + r][32 * c +: 32] = value;
+    end
+    value_bytes = config_word[6] ? 1 + width * ((count + 7) / 8) : (count * width + 7) / 8;
+    length = 1 + (value_bytes + 15) / 16;
+    built_words[c][page_set][0] = {95'd0, group_last, 16'(value_bytes), 16'(count)};
+    for (int k = 0; k < value_bytes; k++)
+      built_words[c][page_set][1 + k / 16][8 * (k % 16) +: 8] = stream_bytes[k];
+    for (int w = 1 + (value_bytes + 15) / 16; w < 128; w++)
+      built_words[c][page_set][w] = {random_word(), random_word(), random_word(), random_word()};
+    built_length[c][page_set] = length;
+  endfunction
+
+  // Build a hybrid page of column c that is not nullable: bit-packed runs of 16 values, with an
+  // RLE run of one value after every singles_after values when singles_after is not 0. Returns
+  // the number of one-value runs.
+  function automatic int build_run_page(int c, int first, int count, int singles_after, int value_bytes);
+    bit [31:0] config_word;
+    int width;
+    int done;
+    int singles;
+    int length;
+    config_word = case_schema[c];
+    width = int'(config_word[5:1]) + 1;
+    stream_length = 0;
+    for (int i = 0; i < 2048; i++)
+      stream_bytes[i] = '0;
+    done = 0;
+    singles = 0;
+    while (done < count) begin
+      if (singles_after > 0 && done > 0 && done % (singles_after + 1) == singles_after && count - done > 16) begin
+        bit [31:0] value;
+        value = random_value(width);
+        stream_put_byte(8'd2);
+        for (int i = 0; i < (width + 7) / 8; i++)
+          stream_put_byte(value[8 * i +: 8]);
+        case_rows[first + done][32 * c +: 32] = value;
+        done++;
+        singles++;
+      end else begin
+        int values;
+        values = count - done < 24 ? count - done : 16;
+        stream_put_byte(8'(((values + 7) / 8) << 1 | 1));
+        for (int i = 0; i < 8 * ((values + 7) / 8); i++) begin
+          bit [31:0] value;
+          value = random_value(width);
+          stream_put_bits(8 * stream_length + i * width, value, width);
+          if (i < values)
+            case_rows[first + done + i][32 * c +: 32] = value;
+        end
+        stream_length += width * ((values + 7) / 8);
+        done += values;
+      end
+    end
+    for (int r = 0; r < count; r++)
+      case_rows[first + r][256 + c] = 1'b0;
+    if (value_bytes < stream_length)
+      value_bytes = stream_length;
+    length = 1 + (value_bytes + 15) / 16;
+    built_words[c][0][0] = {95'd0, 1'b1, 16'(value_bytes), 16'(count)};
+    for (int k = 0; k < value_bytes; k++)
+      built_words[c][0][1 + k / 16][8 * (k % 16) +: 8] = k < stream_length ? stream_bytes[k] : 8'(random_word());
+    built_length[c][0] = length;
+    return singles;
+  endfunction

@@ -46,6 +46,11 @@
   longint window_first = -1;
   longint window_last = -1;
   longint window_rows = 0;
+  int window_gaps = 0;
+  int window_longest = 1;
+  int gap_row [4];
+  longint gap_cycle [4];
+  int gap_length [4];
 
   function automatic bit [7:0] enabled_columns();
     bit [7:0] enabled;
@@ -71,6 +76,18 @@
     if (staged_cycle >= 0 && core_cycle > staged_cycle) begin
       if (window_first < 0)
         window_first = core_cycle;
+
+      // Note the first rows that come later than one a cycle
+      if (window_last >= 0 && core_cycle != window_last + 1) begin
+        if (window_gaps < 4) begin
+          gap_row[window_gaps] = row_index;
+          gap_cycle[window_gaps] = core_cycle;
+          gap_length[window_gaps] = int'(core_cycle - window_last);
+        end
+        window_gaps++;
+        if (core_cycle - window_last > window_longest)
+          window_longest = int'(core_cycle - window_last);
+      end
       window_last = core_cycle;
       window_rows++;
     end

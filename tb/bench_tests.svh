@@ -577,6 +577,126 @@
       counters_as_base();
       stream_case(0, READY_ALWAYS, 100, $sformatf("%s, next case", what));
     end
+
+    apply_behind_last_pair();
+  endtask
+
+  // An apply written while the last page is in its lane waits until that page's rows have
+  // left the core. The table it loads disables the column, so a load taken while the last
+  // pair is still on its way drops the row.
+  task automatic apply_behind_last_pair();
+    for (int pass = 0; pass < 2; pass++)
+      for (int lane = 0; lane < lanes; lane++) begin
+        string what;
+        bit [31:0] values [8];
+        int c;
+        int other;
+        c = pass == 0 ? lane : 7 - lane;
+        other = (c + 1 + random_range(0, 6)) % 8;
+        what = $sformatf("apply: behind the last pair of column %0d on lane %0d", c, lane);
+        for (int i = 0; i < 8; i++)
+          case_schema[i] = 32'(i) << 8;
+        case_schema[c] = {21'd0, 3'(lane), chance(30), chance(50), 5'(random_range(0, 31)), 1'b1};
+        build_single_page(what, c, random_range(1, 2));
+        apply_case(what);
+        counters_as_base();
+
+        // Hold back the page's last beat while the apply is written
+        start_stream(0, READY_ALWAYS, 100);
+        send_end = case_beat_count - 1;
+        while (send_next < send_end)
+          @(negedge core_clk);
+        schema_of_case(values);
+        values[c][0] = 1'b0;
+        values[other] = {21'd0, 3'((lane + 1) % lanes), 8'h01};
+        write_table(values);
+        ahb_write(ADDR_APPLY, 1);
+        applies++;
+        core_cycles(40);
+        ahb_read_check(ADDR_APPLY, 32'h1, 32'h1, $sformatf("%s: APPLY pending while the page is open", what));
+
+        // Release the last beat and expect the page's rows under the old schema
+        send_end = case_beat_count;
+        finish_stream(100, what);
+        ahb_poll(ADDR_APPLY, 32'h1, 32'h0, 100, $sformatf("%s: pending apply after the rows", what));
+        status_poll(STATUS_VALID, 1'b1, $sformatf("%s: SCHEMA_VALID after the apply", what), 8);
+        check_case_end(0, what);
+        shadow_schema = table_mirror;
+      end
+  endtask
+
+  // Rows of a page whose last values cross into a new lane word. Kind 0 ends the
+  // second-to-last value on a word end or up to 15 bits past it, kind 1 the third-to-last,
+  // and kind 2 lets the last value straddle two words.
+  function automatic int page_end_rows(int width, int offset, int kind);
+    int choices [32];
+    int count;
+    count = 0;
+    for (int rows = 72; rows <= 100; rows++) begin
+      int spill;
+      spill = (offset + (rows - (kind == 2 ? 0 : kind == 1 ? 2 : 1)) * width) % 128;
+      if (kind == 2 ? spill > 0 && spill < width : spill < 16) begin
+        choices[count] = rows;
+        count++;
+      end
+    end
+    return count > 0 ? choices[random_range(0, count - 1)] : random_range(72, 100);
+  endfunction
+
+  // Pages of one column at widths 17 to 32, each staged while the page before it decodes,
+  // whose last values cross lane words in every way. Pages follow each other without a
+  // bubble, so every cycle of the window carries a row.
+  task automatic test_page_ends();
+    for (int width = 17; width <= 32; width++)
+      for (int lane = 0; lane < lanes; lane++) begin
+        string what;
+        int c;
+        bit hybrid;
+        int row;
+        c = (lane + width) % 8;
+        hybrid = (width + lane) % 2;
+        what = $sformatf("page ends at width %0d on lane %0d", width, lane);
+        if (hybrid)
+          what = {what, ", hybrid"};
+        for (int i = 0; i < 8; i++)
+          case_schema[i] = 32'(i) << 8;
+        case_schema[c] = {21'd0, 3'(lane), 1'b0, hybrid, 5'(width - 1), 1'b1};
+
+        // Cut the group into a long first page and six that end on a crossing
+        case_name = what;
+        built_set_count = 7;
+        row = 0;
+        for (int page = 0; page < built_set_count; page++) begin
+          int count;
+          count = page == 0 ? 120 : page_end_rows(width, hybrid ? 8 : 0, page % 3);
+          if (page == built_set_count - 1 && (row + count) % 2 != 0)
+            count++;
+          built_set_first[page] = row;
+          built_set_last[page] = page == built_set_count - 1;
+          row += count;
+        end
+        built_set_first[built_set_count] = row;
+        case_row_count = row;
+        for (int r = 0; r < row; r++)
+          case_rows[r] = {3'd0, r == row - 1, 8'hFF, 256'd0};
+        for (int page = 0; page < built_set_count; page++)
+          build_packed_page(c, page, built_set_first[page], built_set_first[page + 1] - built_set_first[page],
+                            built_set_last[page]);
+        schedule_built();
+        case_counts[0] = case_beat_count;
+        case_counts[1] = case_row_count;
+        case_counts[2] = built_set_count;
+        for (int i = 3; i < 6; i++)
+          case_counts[i] = 0;
+
+        apply_case(what);
+        counters_as_base();
+        start_stream(0, READY_ALWAYS, 100);
+        finish_stream(50, what);
+        check_case_end(0, what);
+        check_row_rate(window_rate(), what);
+      end
+    $display("[bench] page ends: %0d passes of every width from 17 to 32 on every lane", 16 * lanes);
   endtask
 
   // Sustained workload and the throughput figure
@@ -585,6 +705,96 @@
     if (window_first < 0 || window_rows == 0)
       return -1;
     return window_rows * 1000 / (window_last - window_first + 1);
+  endfunction
+
+  // Two columns of one bank, the odd one with an RLE run of one value after every 48 values.
+  // Each such run may cost one cycle and nothing else may, so the rows of the window lose at
+  // most one cycle a run, and never two cycles at once. The odd column's page ends up to
+  // three beats after the even one's, so its lane starts up to a pair behind and falls
+  // further back with each run, which the bank write port must not add to.
+  task automatic test_bank_order();
+    for (int bank = 0; bank < 4; bank++)
+      for (int delay = 0; delay < 4; delay++) begin
+        string what;
+        int even;
+        int odd;
+        int width;
+        int rows;
+        int singles;
+        int beats;
+        int value_bytes;
+        longint lost;
+        even = 2 * bank;
+        odd = even + 1;
+        width = random_range(1, 32);
+        rows = 384 + 2 * random_range(0, 20);
+        what = $sformatf("bank %0d order, odd column %0d beats behind", bank, delay);
+        for (int i = 0; i < 8; i++)
+          case_schema[i] = 32'(i) << 8;
+        case_schema[even] = {21'd0, 3'(even % lanes), 8'h41 | 8'(width - 1) << 1};
+        case_schema[odd] = {21'd0, 3'(odd % lanes), 8'h41 | 8'(width - 1) << 1};
+        case_name = what;
+        case_row_count = rows;
+        for (int r = 0; r < rows; r++)
+          case_rows[r] = {3'd0, r == rows - 1, 8'hFF, 256'd0};
+
+        // Give both pages the longer stream, so that their beats pair up
+        value_bytes = 1 + (rows + 7) / 8 * width + rows / 16 * (1 + (width + 7) / 8);
+        void'(build_run_page(even, 0, rows, 0, value_bytes));
+        singles = build_run_page(odd, 0, rows, 48, value_bytes);
+
+        if (built_length[even][0] != built_length[odd][0]) begin
+          fail($sformatf("%s: the pages take %0d and %0d words", what, built_length[even][0], built_length[odd][0]));
+          return;
+        end
+
+        // Alternate the beats, with beats of a disabled column before the odd column's last
+        beats = (built_length[even][0] + 1) / 2;
+        case_beat_count = 0;
+        for (int k = 0; k < beats; k++)
+          for (int side = 0; side < 2; side++) begin
+            int c;
+            c = side == 0 ? even : odd;
+            if (c == odd && k == beats - 1)
+              for (int i = 0; i < delay; i++) begin
+                case_beats[case_beat_count] = {1'b1, 3'((odd + 1) % 8), random_word(), random_word(), 192'd0};
+                case_beat_count++;
+              end
+            case_beats[case_beat_count] = {k == beats - 1, 3'(c), built_words[c][0][2 * k + 1], built_words[c][0][2 * k]};
+            case_beat_count++;
+          end
+        case_counts[0] = case_beat_count;
+        case_counts[1] = rows;
+        case_counts[2] = 2;
+        case_counts[3] = 0;
+        case_counts[4] = delay;
+        case_counts[5] = 0;
+
+        apply_case(what);
+        counters_as_base();
+        start_stream(0, READY_ALWAYS, 100);
+        finish_stream(50, what);
+        check_case_end(0, what);
+        lost = window_last - window_first + 1 - window_rows;
+        $display("[bench] %s: %0d cycles lost to %0d runs of one value", what, lost, singles);
+        if (window_rows == 0 || lost > singles || window_longest > 2) begin
+          fail($sformatf("%s: %0d cycles lost to %0d runs of one value, up to %0d at once", what, lost, singles,
+                         window_longest - 1));
+          for (int i = 0; i < window_gaps && i < 4; i++)
+            $display("[bench]   row %0d comes %0d cycles after the row before it, at core cycle %0d",
+                     gap_row[i], gap_length[i], gap_cycle[i]);
+        end
+      end
+  endtask
+
+  // Fail below one row a cycle and name the rows that came late
+  function automatic void check_row_rate(longint rate, string what);
+    if (rate >= 1000)
+      return;
+    fail($sformatf("%s: %0d rows per 1000 cycles, below one row a cycle", what, rate));
+    for (int i = 0; i < window_gaps && i < 4; i++)
+      $display("[bench]   row %0d comes %0d cycles after the row before it, at core cycle %0d",
+               gap_row[i], gap_length[i], gap_cycle[i]);
   endfunction
 
   // Move every enabled column of the loaded case to the lane k places on
@@ -617,8 +827,7 @@
     // Hold the goal of one row a cycle
     // The workload has no RLE run of one value and no padded pair, so every cycle of the
     // window must carry a row. The figure is rounded down, and any lost cycle shows as 999.
-    if (rate < 1000)
-      fail($sformatf("workload: %0d rows per 1000 cycles, below one row a cycle", rate));
+    check_row_rate(rate, "workload");
 
     // Repeat with each column on every other lane
     for (int k = 1; k < lanes; k++) begin
@@ -631,9 +840,11 @@
       check_case_end(0, what);
       rate = window_rate();
       $display("[bench] %s: %0d rows per 1000 cycles", what, rate);
-      if (rate < 1000)
-        fail($sformatf("%s: %0d rows per 1000 cycles, below one row a cycle", what, rate));
+      check_row_rate(rate, what);
     end
+
+    test_page_ends();
+    test_bank_order();
   endtask
 
   // Drive IDLE or BUSY cycles and check the zero-wait OKAY response
