@@ -151,27 +151,31 @@ Power grid
    * - M5
      - sparse straps, vertical
      - 0.12
-     - 10.8
-   * - M5 over macros
-     - straps over each macro's M4 supply pins
+     - 5.4
+   * - M5 over SRAMs
+     - straps over each SRAM's M4 supply pins
      - 0.12
      - 4.0
+   * - M5 over banks
+     - straps over each bank's M4 supply pins
+     - 0.12
+     - 2.0
    * - M6
-     - sparse straps, horizontal
+     - sparse straps, horizontal, midway between M8 straps
      - 0.288
-     - 10.8
+     - 10.0
    * - M7
      - via landings of the M5 to M8 stacks only
      -
      -
    * - M8
-     - mesh, horizontal
+     - mesh, horizontal, to the block's edge
      - 1.6
-     - 20.0
+     - 10.0
    * - M9
-     - mesh, vertical, the block's supply pins
+     - mesh, vertical, the block's supply pins, to the block's edge
      - 1.6
-     - 25.0
+     - 12.5
 
 M6 and M8 both run east-west, so the mesh joins the grid where the vertical
 M5 straps cross M8, through via stacks whose M6 and M7 shapes are landings
@@ -179,8 +183,21 @@ only. M7 carries nothing else of the grid, so the clock trunk keeps it. The
 stacks from M5 to M8 and the vias from M8 to M9 are arrays at a cut pitch of
 0.114 um, because the default arrays break the kit's via spacing. M8 and M9
 get a resistance of 8.4e-3 and 8.9e-3 kohm/um in the flow, because the kit
-gives them none and the grid analysis stops without it. The chip feeds the
-grid on the M9 straps, under 16 um bumps 50 um apart for each rail.
+gives them none and the grid analysis stops without it.
+
+Each M6 strap lies midway between two M8 straps, so every crossing of an M5
+strap with M8 has room for its stack. The straps over the SRAMs and banks
+join M8 through stacks of their own, so a macro's current does not cross the
+thin M6 straps. The M5 pitch keeps every cell within 2.7 um of a strap along
+its rails, which matters for the large clock buffers.
+
+The chip feeds the grid on the M9 straps, under 16 um bumps 50 um apart for
+each rail. Each pad lies midway between two M9 straps of its rail, and the
+VSS pads sit in rows midway between the VDD rows, from a row on the
+block's south edge, and 6.25 um east of the VDD pads. A pad that overhangs
+the block's edge feeds only the straps under its part inside the block.
+``scripts/bump_sources.py`` writes the feed points of this plan from the
+routed DEF: three points along each strap under a pad.
 
 Clock tree
 ----------
@@ -193,8 +210,10 @@ wrappers, and each gated net is listed for the tree builder. Port registers
 are not gated.
 
 The insertion budget below holds at SS with the 1.09 late derate and must
-stay within 350 ps at every corner. It is checked at each tree
-(``build/flow/cts/clock.txt``).
+stay within 350 ps at every corner. ``make clock-stages`` traces every
+register's clock path on the routed layout at SS, TT and FF, checks the mean
+and the latest arrival against 350 ps, and compares the latest gated leaf at
+SS with each stage of the budget.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +253,13 @@ upper stage of the ungated branch nearest to it, which clock it at least
 70 ps before the mean register at SS (40 ps at FF). The registers beside the
 macro pins take the setup cost, and skew rather than delay cells meets the
 macros' hold. No macro hangs behind a clock gate.
+
+The built tree of run r21 (commit ddc67d1) meets 350 ps at every corner but
+not the stage budget. Its latest gated leaf at SS compares with the budget
+as follows (built, then budget with the derate, in ps): root 35.5 and 38.2,
+trunk 80.9 and 65.4, branch 85.7 and 43.6, clock gate 16.9 and 54.5, leaf
+buffers 97.6 and 76.3, leaf wire 0.9 and 27.3, total 317.5 and 305.2. The
+tree builder drives the clock gates through four buffer levels below the
+trunk and sizes the gates for little delay, so the time moves from the gate
+to the branch. The mean insertion at SS is 303.4 ps. The stage budget stays
+an open item.

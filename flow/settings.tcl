@@ -57,15 +57,15 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 10.8
 set m8_width 1.6
-set m8_pitch 20.0
+set m8_pitch 10.0
 set m9_width 1.6
-set m9_pitch 25.0
+set m9_pitch 12.5
 set sram_strap_width 0.12
 set sram_strap_pitch 4.0
+set bank_strap_pitch 2.0
 
 # Scan
 set scan_chain_count 8

@@ -5,6 +5,7 @@ import sys
 
 BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
+SOURCE_UM = 1.6
 
 
 def m9_straps(def_text):
@@ -19,16 +20,25 @@ def m9_straps(def_text):
     return straps
 
 
-def feed_points(straps, first_x, first_y):
-    # Take every other strap and a bump every 50 um along it
+def feed_points(straps, first_pad, first_y):
+    # Put a pad every 50 um, midway between two straps of the net where both fit under it, and
+    # feed each strap under it
+    # at three points along its length. Points whose source square would leave the strap are
+    # dropped, because that part of the pad lies outside the block.
+    pitch = straps[1][0] - straps[0][0]
+    step = max(1, round(BUMP_PITCH_UM / pitch))
     points = []
-    chosen = [strap for strap in straps if strap[0] >= first_x][::2]
-    for x, bottom, top in chosen:
-        y = first_y
-        while y - PAD_UM / 2 < top:
-            for offset in (-PAD_UM / 2, 0.0, PAD_UM / 2):
-                points.append((x, min(max(y + offset, bottom), top)))
-            y += BUMP_PITCH_UM
+    for pad in range(first_pad, len(straps), step):
+        pad_x = straps[pad][0] + pitch / 2 if pitch < PAD_UM else straps[pad][0]
+        covered = [strap for strap in straps if abs(strap[0] - pad_x) <= PAD_UM / 2]
+        pad_y = first_y
+        while pad_y - PAD_UM / 2 < max(strap[2] for strap in straps):
+            for x, bottom, top in covered:
+                for offset in (-(PAD_UM - SOURCE_UM) / 2, 0.0, (PAD_UM - SOURCE_UM) / 2):
+                    y = pad_y + offset
+                    if bottom + SOURCE_UM / 2 <= y <= top - SOURCE_UM / 2:
+                        points.append((x, y))
+            pad_y += BUMP_PITCH_UM
     return points
 
 
@@ -36,12 +46,18 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: bump_sources.py ROUTED.def")
     straps = m9_straps(open(sys.argv[1]).read())
-    if not straps.get("VDD") or not straps.get("VSS"):
-        sys.exit("bump_sources: no M9 straps of VDD and VSS in the DEF")
+    if len(straps.get("VDD", [])) < 2 or len(straps.get("VSS", [])) < 2:
+        sys.exit("bump_sources: fewer than two M9 straps of VDD or VSS in the DEF")
 
-    # Offset VSS from VDD by half a bump pitch in both directions
-    vdd = feed_points(straps["VDD"], 0.0, BUMP_PITCH_UM / 2)
-    vss = feed_points(straps["VSS"], straps["VDD"][0][0] + BUMP_PITCH_UM / 4, BUMP_PITCH_UM)
+    # Stagger the VSS pads half a bump pitch from the VDD pads in the same columns, from a row on
+    # the south edge, shifted east by half a strap pitch so that each pad covers two straps of
+    # its own net
+    vdd = feed_points(straps["VDD"], 0, BUMP_PITCH_UM / 2)
+    vss_straps = straps["VSS"]
+    target = (straps["VDD"][0][0] + straps["VDD"][1][0]) / 2 + (straps["VDD"][1][0] - straps["VDD"][0][0]) / 2
+    first = min(range(len(vss_straps) - 1),
+                key=lambda k: abs((vss_straps[k][0] + vss_straps[k + 1][0]) / 2 - target))
+    vss = feed_points(vss_straps, first, 0.0)
     print("[power]")
     for net, points in (("VDD", vdd), ("VSS", vss)):
         cells = ", ".join('["M9", %.2f, %.2f]' % point for point in points)
