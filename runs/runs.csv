@@ -19,3 +19,7 @@ r17,2026-12-21,c38294d*,signoff,0,0,10.9,,0,,,whole sign-off on the flow of c382
 r18,2026-12-21,6c8370a,final,0,0,32.3,,0,17522,222068,rebuild with the stitch fix: routed SS setup +36.9 ps; hold +32.3 ps at SS; insertion 286/210/168 ps at SS/TT/FF; 1.1 % SLVT; 55824 cells at synthesis; sign-off crossings 7/7 and structure 7/7
 r19,2026-12-21,c2f6886,signoff drc,0,0,11.0,,0,,,sign-off DRC passes on 77 of 384 windows after the grid joins M8 at the M5 straps with four-row stacks (before: M7.W.2; V6.S.1-2-3; then M6.W.2); sign-off slack and electrical pass again: setup +67.9 ps; hold +11.0 ps
 r20,2026-12-21,255d76f,place,0,0,,,,,83275,latest RTL: 55824 cells and 13561 flops at synthesis; core_clk and hclk met at SS with all derates (worst +88.4 ps in the lane decoder's head_pos; hclk worst +460.4 ps into hrdata_q); placement checks clean
+r21,2026-12-21,ddc67d1,signoff,0,0,9.0,,0,13314,215304,RTL freeze; whole sign-off of one commit: 24 groups pass; electrical fails on pg_tdest[1] without a port buffer; ir fails: VDD 16.97 % and a VSS feed point off its strap; mutants 24/30 open; setup +41.6 ps; power 87.6 mW
+r22,2026-12-21,a63407e*,final,0,0,,,,,215357,power grid trial: M8 and M9 to the edge at 10 and 12.5 um and macro stacks to M8: ir VDD 12.14 % and VSS 16.71 % (worst at the clock root above the SRAM channels)
+r23,2026-12-21,a63407e*,final,0,0,,,0,,215455,power grid trial: M6 midway between M8 straps: ir VDD 3.23 % and VSS 5.42 % (worst at the banks); sign-off drc passes
+r24,2026-12-21,a63407e*,final,0,0,,,0,,,power grid trial: core M5 at 5.4 um and banks at 2 um: ir VDD 1.96 % (passes) and VSS 5.20 % with no VSS pad column at the east edge; sign-off drc passes
