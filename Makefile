@@ -174,9 +174,11 @@ ci: model-tests check-scripts ci-bench ci-flow
 
 # Whole sign-off from a clean build
 # The project's checks run even when the sign-off fails, and either failure fails the target.
+# SIGNOFF_FLAGS passes options such as --record to the sign-off run.
+SIGNOFF_FLAGS ?=
 signoff: clean-flow
 	$(MAKE) final
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # Project checks of the routed block
 # Every check runs, and the target fails at the end if any of them failed.
