@@ -245,11 +245,11 @@ $(DFT)/self_tests/passed: $(DFT)/self_tests/inputs.sha256
 	touch $@
 netlist-self-tests: $(DFT)/self_tests/passed
 
-# Layout picture
-picture: $(FLOW)/place/$(DESIGN).def
-	PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=$(FLOW)/place/layout.png QT_QPA_PLATFORM=offscreen \
-		$(RUN_PICTURE) flow/picture.tcl > $(FLOW)/place/picture.log 2>&1
-	convert $(FLOW)/place/layout.png -resize 800x -colors 32 doc/layout.png
+# Layout picture of the routed block
+picture: $(FINAL)/$(DESIGN).def
+	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(FINAL)/layout.png QT_QPA_PLATFORM=offscreen \
+		$(RUN_PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
+	convert $(FINAL)/layout.png -resize 800x -colors 64 doc/layout.png
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/route $(FINAL) $(EQUIV)

@@ -6,9 +6,8 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells and macros without wires
+# Draw cells, macros and the signal and clock wires, without the power grid
 # The cells show only at a fine resolution; make shrinks the image afterwards.
 save_image -resolution 0.06 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(PICTURE_PNG)
