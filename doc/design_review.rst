@@ -122,14 +122,16 @@ First review
        leaving 11 ps of hold at the macro inputs.
      - The tap is at least 40 ps at FF, and registers beside the macro pins
        drive every input.
-     - clock tree run (hold at the FF corner)
+     - flow clock report (macro tap lead at FF); sign-off ``slack`` (hold
+       at FF)
    * - R14
      - serious
      - A port register behind two gates, a buffer and a leaf reaches 360 ps
        of insertion with derate, over the 350 ps limit.
      - One level of clock gating, gates sized for 45 ps, and a stage budget
        checked at the first tree.
-     - clock tree run (insertion delay script)
+     - ``make clock-stages`` (insertion at SS, TT and FF, and the stage
+       budget at SS)
    * - R15
      - serious
      - Gated branches under an own trunk are not balanced, so port

@@ -87,7 +87,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_slew 34
 set macro_clock_lead 100
 set macro_tap_delay 40
-set macro_tap_window 20
+set macro_tap_window 10
 set macro_tap_rounds 5
-set macro_tap_spacing 40
+set macro_tap_spacing 60
 set macro_tap_buffer BUFx24_ASAP7_75t_L

@@ -6,6 +6,7 @@ import sys
 import tempfile
 
 LIMIT_PS = 350.0
+MACRO_LEAD_FF_PS = 40.0
 SS_DERATE = 1.09
 MACRO_PINS = ("/clk", "/rclk", "/wclk")
 
@@ -75,6 +76,22 @@ def check(paths):
             if value > LIMIT_PS:
                 print(f"check_insertion: FAIL {corner} {label} insertion {value:.1f} ps over {LIMIT_PS:.0f} ps")
                 failures += 1
+
+        # Hold each macro clock pin ahead of the mean register at FF
+        macros = [sink for sink in sinks if sink[0].endswith(MACRO_PINS)]
+        if macros:
+            leads = sorted((mean - total, name) for name, total, _ in macros)
+            print(f"check_insertion: {corner}: {len(macros)} macro clock pins lead the mean register by "
+                  f"{leads[0][0]:.1f} to {leads[-1][0]:.1f} ps")
+            if corner == "fast":
+                for lead, name in leads:
+                    if lead < MACRO_LEAD_FF_PS:
+                        print(f"check_insertion: FAIL fast: {name} leads by {lead:.1f} ps, under "
+                              f"{MACRO_LEAD_FF_PS:.0f} ps")
+                        failures += 1
+        elif corner == "fast":
+            print("check_insertion: FAIL fast: no macro clock pin traced")
+            failures += 1
         if corner != "slow":
             continue
 
@@ -110,9 +127,12 @@ def self_test():
             "ICGx2:131:180 BUFx8:181:210 BUFx8:211:245\n"
             "sink m/rclk 150.0 BUFx24:0:35.0\n")
     slow_trunk = good.replace("BUFx12:66:95", "BUFx12:66:120")
-    late_corner = "corner fast\nsink a/CLK 351.0 BUFx24:0:100\n"
+    late_corner = "corner fast\nsink a/CLK 351.0 BUFx24:0:100\nsink m/clk 300.0 BUFx24:0:100\n"
+    late_macro = "corner fast\nsink a/CLK 180.0 BUFx24:0:100\nsink m/clk 141.0 BUFx24:0:100\n"
     with tempfile.TemporaryDirectory() as folder:
-        cases = {"good": (good, 0), "slow_trunk": (slow_trunk, 1), "late_corner": (late_corner, 1)}
+        cases = {"good": (good, 0), "slow_trunk": (slow_trunk, 1), "late_corner": (late_corner, 1),
+                 "late_macro": (late_macro, 1),
+                 "early_macro": (late_macro.replace("m/clk 141.0", "m/clk 139.0"), 0)}
         for name, (text, expect_fail) in cases.items():
             path = os.path.join(folder, name)
             with open(path, "w") as handle:
