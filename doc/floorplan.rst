@@ -12,8 +12,9 @@ are in ``scripts/``.
 
 .. figure:: layout.png
 
-   The placed block (``make picture``): lane SRAM pairs along the north edge,
-   the bank column in the east strip, and the cleared channel mouths.
+   The routed block of run r26 (``make picture``): lane SRAM pairs along the
+   north edge, the bank column in the east strip, and the signal and clock
+   wiring without the power grid.
 
 Outline
 -------
@@ -248,18 +249,22 @@ SS with each stage of the budget.
 
 That leaves 45 ps of margin under 350 ps. The fourteen macro clock pins (six
 lanes and two on each bank) are left off the tree while it is built, so they
-do not deepen it. Each macro then gets two buffers of its own, fed from an
-upper stage of the ungated branch nearest to it, which clock it at least
-70 ps before the mean register at SS (40 ps at FF). The registers beside the
+do not deepen it. Each macro then gets a chain of buffers of its own, fed
+from an upper stage of the ungated branch nearest to it, which clocks it at
+least 40 ps before the mean register at FF. The registers beside the
 macro pins take the setup cost, and skew rather than delay cells meets the
 macros' hold. No macro hangs behind a clock gate.
 
-The built tree of run r21 (commit ddc67d1) meets 350 ps at every corner but
+The built tree of run r26 (commit ad16301) meets 350 ps at every corner but
 not the stage budget. Its latest gated leaf at SS compares with the budget
-as follows (built, then budget with the derate, in ps): root 35.5 and 38.2,
-trunk 80.9 and 65.4, branch 85.7 and 43.6, clock gate 16.9 and 54.5, leaf
-buffers 97.6 and 76.3, leaf wire 0.9 and 27.3, total 317.5 and 305.2. The
-tree builder drives the clock gates through four buffer levels below the
-trunk and sizes the gates for little delay, so the time moves from the gate
-to the branch. The mean insertion at SS is 303.4 ps. The stage budget stays
-an open item.
+as follows (built, then budget with the derate, in ps): root 37.1 and 38.2,
+trunk 76.0 and 65.4, branch 69.7 and 43.6, clock gate 17.9 and 54.5, leaf
+buffers 100.0 and 76.3, leaf wire 0.1 and 27.3, total 300.8 and 305.2. The
+tree builder drives the clock gates through more buffer levels than planned
+and sizes the gates for little delay, so time moves from the gate to the
+trunk and branch. The mean insertion at SS is 285.4 ps. The stage budget
+stays an open item.
+
+The macro taps are aimed 100 ps ahead of the mean register at SS, and a tap
+moves up its branch until it is within 10 ps of that aim. Tap buffers stand
+every 60 um. In run r26 the least lead was 50.3 ps at FF (bank 3).

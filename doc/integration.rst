@@ -9,10 +9,12 @@ are still open are marked so.
 Views
 -----
 
-``make`` builds the hand-off views from the repository: the GDS, the LEF
-abstract, Liberty views at the SS, TT and FF corners, the routed netlist, the
-SPEF and the SDC of each mode. They are not kept in the repository. The
-routed database is rebuilt by ``make`` from the committed scripts.
+``make final`` rebuilds the routed database, the routed DEF and netlist and
+the GDS from the committed scripts, and the sign-off run writes the SPEF of
+each corner. The SDC of each mode is in ``constraints/``. The LEF abstract and
+the Liberty views of the block are not yet built by ``make``. Each corner's
+view will be written in a session of its own, so that the fast view does not
+carry the slow corner's clock-to-output.
 
 Placement and pins
 ------------------
@@ -35,8 +37,7 @@ Clocks
      - note
    * - ``core_clk``
      - 1.1 GHz
-     - insertion delay at most 350 ps at every corner; the measured value
-       is published here after the first clock tree (open)
+     - insertion delay at most 350 ps at every corner (see below)
    * - ``hclk``
      - 400 MHz
      - asynchronous to ``core_clk``
@@ -44,6 +45,32 @@ Clocks
 Balance the DMA engine's and the filter engine's clock arrival to the
 published insertion delay of ``core_clk``, because the ``pg_`` and ``row_``
 budgets count from the mean clock arrival at the block's port registers.
+
+The insertion delay below is the clock arrival at the block's registers,
+measured on the routed and extracted layout of run r26 (commit ad16301) with
+the grade's derates, from the clock pins. The mean comes from the sign-off
+run and the spread from ``make clock-stages``. Macro clock pins are tapped
+earlier on purpose and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` mean (ps)
+     - ``core_clk`` earliest to latest (ps)
+     - ``hclk`` mean (ps)
+   * - SS
+     - 287.6
+     - 272.2 to 300.8
+     - 164.5
+   * - TT
+     - 212.8
+     - 200.2 to 221.9
+     - 123.5
+   * - FF
+     - 170.7
+     - 159.4 to 177.7
+     - 100.4
 
 Port budgets
 ------------
@@ -77,13 +104,20 @@ Resets
 Each domain has its own active-low reset, which you may assert at any time
 and independently of the other. Assertion and release are synchronized
 inside the block, so the ``pg_`` and ``row_`` handshake outputs change only
-after a clock edge. The interface document gives the edge counts. Hold
-``test_mode`` and ``scan_en`` low in functional mode.
+after a clock edge. The interface document gives the edge counts. Once both
+resets have been applied for a few cycles, ``pg_tready``, ``row_tvalid``,
+``row_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` are defined, even while the
+data inputs are unknown. Hold ``test_mode`` and ``scan_en`` low in functional
+mode.
 
 Power
 -----
 
-The static IR drop limit of 2 % per rail applies to the block alone. In the
+The block draws 83.9 mW at TT with the workload's activity (run r26), of
+which 61.9 mW are the estimates of the SRAM and bank views. The static IR
+drop limit of 2 % per rail applies to the block alone. Run r26 measured
+2.21 % on VDD and 2.17 % on VSS at the planned bumps, which is an open
+item. In the
 chip the drops of the block and of the chip grid add, so the chip's own
 budget must leave room for the block's figure. The block expects feed
 points on its M9 straps, under 16 um bumps 50 um apart for each rail.

@@ -4,8 +4,8 @@ r21: whole sign-off of one commit, RTL freeze
 r21 built commit ddc67d1, the RTL freeze, from a clean checkout to GDS
 (``make final``, 8 threads) and ran the whole sign-off on it with 8 cores and
 ``--record``. It is the first run in which every group ran on one layout.
-The lock check had nothing to compare in the scratch checkout; the CI run of
-the source groups carries it.
+The lock check had nothing to compare in the scratch checkout it ran from;
+the CI run of the source groups and r26 carry it.
 
 .. code-block:: text
 

@@ -23,3 +23,5 @@ r21,2026-12-21,ddc67d1,signoff,0,0,9.0,,0,13314,215304,RTL freeze; whole sign-of
 r22,2026-12-21,a63407e*,final,0,0,,,,,215357,power grid trial: M8 and M9 to the edge at 10 and 12.5 um and macro stacks to M8: ir VDD 12.14 % and VSS 16.71 % (worst at the clock root above the SRAM channels)
 r23,2026-12-21,a63407e*,final,0,0,,,0,,215455,power grid trial: M6 midway between M8 straps: ir VDD 3.23 % and VSS 5.42 % (worst at the banks); sign-off drc passes
 r24,2026-12-21,a63407e*,final,0,0,,,0,,,power grid trial: core M5 at 5.4 um and banks at 2 um: ir VDD 1.96 % (passes) and VSS 5.20 % with no VSS pad column at the east edge; sign-off drc passes
+r25,2026-12-21,b667e07,final,0,0,26.1,,,,,make signoff stopped during the sign-off: bank 3's clock pins 36.5 ps ahead of the mean register at FF (under 40); routed setup +41.3 ps in the flow
+r26,2026-12-21,ad16301,signoff,0,0,6.9,,0,13369,215336,make signoff of the strengthened grid and earlier macro taps: 27 groups pass; ir fails at 2.21 % VDD and 2.17 % VSS; setup +38.5 ps; power 83.9 mW; mutants 26/30; skew 30.2 ps; port skew 8.7 ps; project checks pass except the clock stage budget
