@@ -94,10 +94,16 @@ wire 0.1 and 27.3, total 300.8 and 305.2.
 Open
 ----
 
-The IR drop is 0.2 points over the limit on each rail, at two local spots.
-The VDD spot is the row of macro clock tap buffers at the top of the channel
-between lanes 2 and 3, which the nearest M8 strap (y = 149.66 um) feeds
-through 3.4 um of 0.12 um M5. The VSS spot is bank 3 at the south-east
-corner, 21 um from the nearest VSS pad row. These are the next fixes; they
-were not tried in this run. The clock tree's stage budget is missed in the
-trunk, the branch and the leaf buffers while the total holds.
+The IR drop is 0.2 points over the limit on each rail, at two kinds of
+spot. The VDD spot is the row of macro clock tap buffers at the top of the
+channel between lanes 2 and 3 (15.5 mV), which the nearest M8 strap
+(y = 149.66 um) feeds through 3.4 um of 0.12 um M5, 25 um north of the top
+VDD pad row. The other spots are the four banks: their supply nodes read
+10.8 to 15.2 mV on both rails whatever their distance to a pad, while the
+2.5 mW lane SRAMs read 4.6 to 6.3 mV. That points to the banks' own
+connection from their M4 pins to the M5 straps rather than to the mesh. The
+next fixes are denser straps over the banks and a shorter M5 run to the top
+row; they were not tried in this run.
+
+The clock tree's stage budget is missed in the trunk, the branch and the
+leaf buffers while the total holds.

@@ -88,9 +88,10 @@ project's own checks, each of which has been seen to fail on a bad input.
 Open:
 
 - Static IR drop: 2.21 % on VDD at the macro clock tap buffers in the top
-  row of the channel between lanes 2 and 3, and 2.17 % on VSS at bank 3 in
-  the south-east corner (r26). Both spots lie far from the nearest M8 strap
-  or pad row of their rail.
+  row of the channel between lanes 2 and 3, and 2.17 % on VSS at bank 3
+  (r26). All four banks read 10.8 to 15.2 mV on both rails, against 4.6 to
+  6.3 mV at the lane SRAMs, which points to the banks' own pin connection
+  (see the r26 record).
 - The clock tree meets 350 ps at every corner but not the stage budget at
   SS: the trunk, the branch to the clock gates and the leaf buffers run over
   their shares while the gates run under (r26).
