@@ -151,7 +151,7 @@ Power grid
      - 0.54
    * - M5
      - sparse straps, vertical
-     - 0.12
+     - 0.216
      - 5.4
    * - M5 over SRAMs
      - straps over each SRAM's M4 supply pins
@@ -160,7 +160,7 @@ Power grid
    * - M5 over banks
      - straps over each bank's M4 supply pins
      - 0.12
-     - 2.0
+     - 1.0
    * - M6
      - sparse straps, horizontal, midway between M8 straps
      - 0.288
@@ -190,7 +190,10 @@ Each M6 strap lies midway between two M8 straps, so every crossing of an M5
 strap with M8 has room for its stack. The straps over the SRAMs and banks
 join M8 through stacks of their own, so a macro's current does not cross the
 thin M6 straps. The M5 pitch keeps every cell within 2.7 um of a strap along
-its rails, which matters for the large clock buffers.
+its rails, and the M5 width halves the run from the nearest stack, which
+matters for the large clock buffers. The banks' supply nodes dropped twice
+as much as the SRAMs' through their own pins, so their straps stand every
+1 um.
 
 The chip feeds the grid on the M9 straps, under 16 um bumps 50 um apart for
 each rail. Each pad lies midway between two M9 straps of its rail, and the

@@ -56,7 +56,7 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 5.4
 set m6_width 0.288
 set m8_width 1.6
@@ -65,7 +65,7 @@ set m9_width 1.6
 set m9_pitch 12.5
 set sram_strap_width 0.12
 set sram_strap_pitch 4.0
-set bank_strap_pitch 2.0
+set bank_strap_pitch 1.0
 
 # Scan
 set scan_chain_count 8
