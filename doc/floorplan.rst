@@ -12,7 +12,7 @@ are in ``scripts/``.
 
 .. figure:: layout.png
 
-   The routed block of run r26 (``make picture``): lane SRAM pairs along the
+   The routed block of run r28 (``make picture``): lane SRAM pairs along the
    north edge, the bank column in the east strip, and the signal and clock
    wiring without the power grid.
 
@@ -258,16 +258,16 @@ least 40 ps before the mean register at FF. The registers beside the
 macro pins take the setup cost, and skew rather than delay cells meets the
 macros' hold. No macro hangs behind a clock gate.
 
-The built tree of run r26 (commit ad16301) meets 350 ps at every corner but
+The built tree of run r28 (commit 1791784) meets 350 ps at every corner but
 not the stage budget. Its latest gated leaf at SS compares with the budget
 as follows (built, then budget with the derate, in ps): root 37.1 and 38.2,
-trunk 76.0 and 65.4, branch 69.7 and 43.6, clock gate 17.9 and 54.5, leaf
-buffers 100.0 and 76.3, leaf wire 0.1 and 27.3, total 300.8 and 305.2. The
+trunk 76.3 and 65.4, branch 69.4 and 43.6, clock gate 18.1 and 54.5, leaf
+buffers 97.7 and 76.3, leaf wire 1.6 and 27.3, total 300.2 and 305.2. The
 tree builder drives the clock gates through more buffer levels than planned
 and sizes the gates for little delay, so time moves from the gate to the
-trunk and branch. The mean insertion at SS is 285.4 ps. The stage budget
+trunk and branch. The mean insertion at SS is 285.8 ps. The stage budget
 stays an open item.
 
 The macro taps are aimed 100 ps ahead of the mean register at SS, and a tap
 moves up its branch until it is within 10 ps of that aim. Tap buffers stand
-every 60 um. In run r26 the least lead was 50.3 ps at FF (bank 3).
+every 60 um. In run r28 the least lead was 50.4 ps at FF.

@@ -47,7 +47,7 @@ published insertion delay of ``core_clk``, because the ``pg_`` and ``row_``
 budgets count from the mean clock arrival at the block's port registers.
 
 The insertion delay below is the clock arrival at the block's registers,
-measured on the routed and extracted layout of run r26 (commit ad16301) with
+measured on the routed and extracted layout of run r28 (commit 1791784) with
 the grade's derates, from the clock pins. The mean comes from the sign-off
 run and the spread from ``make clock-stages``. Macro clock pins are tapped
 earlier on purpose and are not counted.
@@ -60,17 +60,17 @@ earlier on purpose and are not counted.
      - ``core_clk`` earliest to latest (ps)
      - ``hclk`` mean (ps)
    * - SS
-     - 287.6
-     - 272.2 to 300.8
-     - 164.5
+     - 287.4
+     - 272.6 to 300.2
+     - 165.8
    * - TT
-     - 212.8
-     - 200.2 to 221.9
-     - 123.5
+     - 212.5
+     - 200.5 to 221.7
+     - 124.5
    * - FF
-     - 170.7
-     - 159.4 to 177.7
-     - 100.4
+     - 170.4
+     - 159.7 to 177.7
+     - 101.3
 
 Port budgets
 ------------
@@ -113,11 +113,10 @@ mode.
 Power
 -----
 
-The block draws 83.9 mW at TT with the workload's activity (run r26), of
+The block draws 83.9 mW at TT with the workload's activity (run r28), of
 which 61.9 mW are the estimates of the SRAM and bank views. The static IR
-drop limit of 2 % per rail applies to the block alone. Run r26 measured
-2.21 % on VDD and 2.17 % on VSS at the planned bumps, which is an open
-item. In the
+drop limit of 2 % per rail applies to the block alone. Run r28 measured
+1.79 % on VDD and 1.62 % on VSS at the planned bumps. In the
 chip the drops of the block and of the chip grid add, so the chip's own
 budget must leave room for the block's figure. The block expects feed
 points on its M9 straps, under 16 um bumps 50 um apart for each rail.

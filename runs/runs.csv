@@ -25,3 +25,5 @@ r23,2026-12-21,a63407e*,final,0,0,,,0,,215455,power grid trial: M6 midway betwee
 r24,2026-12-21,a63407e*,final,0,0,,,0,,,power grid trial: core M5 at 5.4 um and banks at 2 um: ir VDD 1.96 % (passes) and VSS 5.20 % with no VSS pad column at the east edge; sign-off drc passes
 r25,2026-12-21,b667e07,final,0,0,26.1,,,,,make signoff stopped during the sign-off: bank 3's clock pins 36.5 ps ahead of the mean register at FF (under 40); routed setup +41.3 ps in the flow
 r26,2026-12-21,ad16301,signoff,0,0,6.9,,0,13369,215336,make signoff of the strengthened grid and earlier macro taps: 27 groups pass; ir fails at 2.21 % VDD and 2.17 % VSS; setup +38.5 ps; power 83.9 mW; mutants 26/30; skew 30.2 ps; port skew 8.7 ps; project checks pass except the clock stage budget
+r27,2026-12-21,ba301ae*,final,0,0,,,0,,,power grid trial: core M5 straps 0.216 um and bank straps every 1 um: ir VDD 1.79 % and VSS 1.62 % (both pass); sign-off drc passes; routed setup +33.8 ps in the flow
+r28,2026-12-21,1791784,signoff,0,0,7.8,,0,13369,215331,make signoff: SIGNOFF PASS with 28 groups; setup +38.4 ps; ir 1.79 % VDD and 1.62 % VSS; power 83.9 mW; skew 30.3 ps; port skew 8.5 ps; project checks pass except the clock stage budget

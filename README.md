@@ -9,7 +9,7 @@ with a null bitmap in TUSER. An AHB-Lite slave on the fabric clock holds the
 schema table and counters. It is one flat block, `belfry_cpd`, on ASAP7 at
 1.1 GHz, with six lanes, six lane SRAMs and four row banks.
 
-![Routed layout of run r26](doc/layout.png)
+![Routed layout of run r28](doc/layout.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 ports and registers (`interface.rst`), the floorplan and clocking
@@ -21,40 +21,42 @@ integration notes (`integration.rst`). Runs and their records are in `runs/`.
 Figures come from the runs named in the last column; `runs/runs.csv` lists
 every run with its commit, `runs/signoff.csv` holds the figures of the last
 recorded sign-off, and `runs/*.rst` records the runs that decided something.
-The block is **not signed off**: the whole sign-off of run r26 (commit
-ad16301) passed 27 groups and failed the IR drop, and the open items are in
-`signoff/pending` and below.
+The whole sign-off of run r28 (commit 1791784, `make signoff`) ended in
+**SIGNOFF PASS** with 28 groups passed. One project check is open: the clock
+tree misses the specification's stage budget, though not its 350 ps limit
+(`signoff/pending`).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.1 GHz at SS 0.63 V 100 C with aging derate, setup | +38.5 ps worst setup slack, sign-off | r26, ad16301 |
-| hold met at SS, TT and FF, both modes | +6.9 ps worst (FF), sign-off | r26, ad16301 |
-| fabric clock 400 MHz | met in both modes (slack 36 of 36) | r26, ad16301 |
-| whole sign-off, func and shift at SS, TT and FF, extracted | 27 groups pass; ir fails | r26, ad16301 |
-| max transition 70 ps data, 45 ps clock | electrical 13 of 13; worst clock slew 24.5 ps | r26, ad16301 |
-| DRC with the kit's deck | 0 violations on 77 of 384 windows | r26, ad16301 |
-| LVS, equivalence, crossings | pass (crossings 7 of 7) | r26, ad16301 |
-| static IR drop at most 2 % per rail | **missed**: 2.21 % VDD, 2.17 % VSS at the planned bumps | r26, ad16301 |
-| total power, workload activity | 83.9 mW at TT (61.9 mW macro estimates) | r26, ad16301 |
-| core clock insertion delay at most 350 ps, every corner | mean 287.6 / 212.8 / 170.7 ps at SS / TT / FF | r26, ad16301 |
-| insertion stage budget of the specification | **missed** by stage (trunk, branch, leaf buffers); total 300.8 of 305.2 ps | r26, ad16301 |
-| macro clock pins at least 40 ps early at FF | 50.3 ps least lead | r26, ad16301 |
-| clock skew, port register skew | 30.2 ps, 8.7 ps | r26, ad16301 |
-| clock trunk wire below M5: none but via stacks | 45.4 um of pin stubs on M2 to M4, trunk on M5 to M7 | r26, ad16301 |
-| SLVT at most 25 % of instances | 0.4 % | r26, ad16301 |
-| utilization 53 % starting figure | 53 % at the floorplan; 67.1 % of the core routed, without fill | r26, ad16301 |
-| throughput, rows per 1000 cycles | 1000 | r26, ad16301 |
-| mutation score, all modules and control | 86.7 % and 70.0 % (26 of 30, 14 of 20) | r26, ad16301 |
-| coverage 90 % of lines and branches | 99.0 % lines, 98.6 % branches | r26, ad16301 |
-| about 50,000 instances (planned) | 55,878 cells at synthesis with six lanes | r21, ddc67d1 |
-| 8 balanced scan chains, shift through every chain | 1,694 or 1,695 flops each, one lockup latch; shift simulation passes | r26, ad16301 |
-| no control output unknown after reset | four-state reset check passes on the RTL and the routed netlist | r26, ad16301 |
+| core clock 1.1 GHz at SS 0.63 V 100 C with aging derate, setup | +38.4 ps worst setup slack, sign-off | r28, 1791784 |
+| hold met at SS, TT and FF, both modes | +7.8 ps worst (FF), sign-off | r28, 1791784 |
+| fabric clock 400 MHz | met in both modes (slack 36 of 36) | r28, 1791784 |
+| whole sign-off, func and shift at SS, TT and FF, extracted | SIGNOFF PASS, 28 groups | r28, 1791784 |
+| max transition 70 ps data, 45 ps clock | electrical 13 of 13; worst clock slew 24.6 ps | r28, 1791784 |
+| DRC with the kit's deck | 0 violations on 77 of 384 windows | r28, 1791784 |
+| LVS, equivalence, crossings | pass (crossings 7 of 7) | r28, 1791784 |
+| static IR drop at most 2 % per rail | 1.79 % VDD, 1.62 % VSS at the planned bumps | r28, 1791784 |
+| total power, workload activity | 83.9 mW at TT (61.9 mW macro estimates) | r28, 1791784 |
+| core clock insertion delay at most 350 ps, every corner | mean 287.4 / 212.5 / 170.4 ps at SS / TT / FF | r28, 1791784 |
+| insertion stage budget of the specification | **missed** by stage (trunk, branch, leaf buffers); total 300.2 of 305.2 ps | r28, 1791784 |
+| macro clock pins at least 40 ps early at FF | 50.4 ps least lead | r28, 1791784 |
+| clock skew, port register skew | 30.3 ps, 8.5 ps | r28, 1791784 |
+| clock trunk wire below M5: none but via stacks | 52.8 um of pin stubs on M2 to M4, trunk on M5 to M7 | r28, 1791784 |
+| SLVT at most 25 % of instances | 0.4 % | r28, 1791784 |
+| utilization 53 % starting figure | 53 % at the floorplan; 67.1 % of the core routed, without fill | r28, 1791784 |
+| throughput, rows per 1000 cycles | 1000 | r28, 1791784 |
+| mutation score, all modules and control | 86.7 % and 70.0 % (26 of 30, 14 of 20) | r28, 1791784 |
+| coverage 90 % of lines and branches | 99.0 % lines, 98.6 % branches | r28, 1791784 |
+| about 50,000 instances (planned) | 55,878 cells at synthesis with six lanes, 13,561 registers | r28, 1791784 |
+| 8 balanced scan chains, shift through every chain | 1,694 or 1,695 flops each, one lockup latch; shift simulation passes | r28, 1791784 |
+| no control output unknown after reset | four-state reset check passes on the RTL and the routed netlist | r28, 1791784 |
 
 ## RTL freeze
 
 The RTL is frozen at commit ddc67d1. The floorplan holds the outline of that
 commit: a die of 231.120 x 156.060 um (36,069 um2) and a core of
-226.800 x 151.740 um. Run r21 built and signed off the freeze commit. A
+226.800 x 151.740 um. Run r21 built the freeze commit and ran the whole
+sign-off on it; r28 holds the same RTL and outline. A
 later RTL change needs a reason from a report, a review or a failing test,
 written in its commit message.
 
@@ -87,14 +89,9 @@ project's own checks, each of which has been seen to fail on a bad input.
 
 Open:
 
-- Static IR drop: 2.21 % on VDD at the macro clock tap buffers in the top
-  row of the channel between lanes 2 and 3, and 2.17 % on VSS at bank 3
-  (r26). All four banks read 10.8 to 15.2 mV on both rails, against 4.6 to
-  6.3 mV at the lane SRAMs, which points to the banks' own pin connection
-  (see the r26 record).
 - The clock tree meets 350 ps at every corner but not the stage budget at
   SS: the trunk, the branch to the clock gates and the leaf buffers run over
-  their shares while the gates run under (r26).
+  their shares while the gates run under (r28).
 - Four mutants survive the bench: an AHB read data bit that only a counter
   past 2^21 sets (over two million cycles, beyond the bench's time limit), a
   value-mask term of the decoder that is equivalent to the original, a
