@@ -79,3 +79,9 @@ macro_mw.fakeregfile_128x64 = 1.0
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min = 1000
+
+# Outline held since RTL freeze: 53 % of the core at the frozen synthesis,
+# 1.5:1, with its pin margin (231.120 x 156.060 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36069
