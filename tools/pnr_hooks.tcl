@@ -7,3 +7,10 @@ proc set_clock_trunk_layers {nets layers} {
     if {![llength $nets]} return
     set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Repair hold on the routed block
+# laypnr's routed repair buffers against extracted parasitics, routes the touched nets and
+# extracts again; slew and capacitance repair is left out, since routing met both.
+proc repair_routed_hold {margin extraction_rules} {
+    repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $extraction_rules] -skip_design
+}
