@@ -17,7 +17,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -103,25 +103,35 @@ $(FLOW)/route/$(DESIGN).def: $(FLOW)/route/inputs.sha256
 	@cat $(@D)/timing.txt $(@D)/clock.txt
 route: $(FLOW)/route/$(DESIGN).def
 
-# Final views: routed DEF and GDS, functional timing at FF and TT, scan shift at SS and FF,
+# Hold ECO at FF on the routed block
+ECO_INPUTS := $(FLOW)/route/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
+	flow/eco.tcl flow/report_timing.tcl
+$(FLOW)/eco/inputs.sha256: $(FLOW)/route/$(DESIGN).def FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+$(FLOW)/eco/$(DESIGN).def: $(FLOW)/eco/inputs.sha256
+	BELFRY_CORNER=fast $(call RUN_PNR,$(@D),flow/eco.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/timing.txt
+eco: $(FLOW)/eco/$(DESIGN).def
+
+# Final views: routed DEF and GDS, functional timing at SS, TT and FF, scan shift at SS and FF,
 # the clock trunk and Vt reports
 FINAL := $(FLOW)/final
-$(FINAL)/$(DESIGN).def: $(FLOW)/route/$(DESIGN).def
+$(FINAL)/$(DESIGN).def: $(FLOW)/eco/$(DESIGN).def
 	mkdir -p $(@D)
 	cp $< $@
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/gds.py
 	GDS_DEF=$< GDS_OUT=$@ $(RUN_LAYOUT_SCRIPT) flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -5 $(FINAL)/gds.log; exit 1; }
-$(FINAL)/%_timing.txt: $(FLOW)/route/$(DESIGN).def flow/report_corner.tcl
+$(FINAL)/%_timing.txt: $(FLOW)/eco/$(DESIGN).def flow/report_corner.tcl
 	mkdir -p $(@D)
 	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/$*_log.txt
-$(FINAL)/shift_%_timing.txt: $(FLOW)/route/$(DESIGN).def flow/report_corner.tcl
+$(FINAL)/shift_%_timing.txt: $(FLOW)/eco/$(DESIGN).def flow/report_corner.tcl
 	mkdir -p $(@D)
 	BELFRY_MODE=shift BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/shift_$*_log.txt
-final: $(FINAL)/$(DESIGN).gds $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.txt \
+final: $(FINAL)/$(DESIGN).gds $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.txt \
 	$(FINAL)/shift_slow_timing.txt $(FINAL)/shift_fast_timing.txt
-	cat $(FINAL)/fast_timing.txt
+	cat $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt | tee $(FINAL)/clock_trunk.txt
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
 
@@ -193,7 +203,7 @@ own-checks: final
 
 # Clock tree stages at SS, TT and FF, and the insertion check
 CLOCK_STAGES := $(foreach corner,slow typical fast,$(FINAL)/$(corner)_clock_stages.txt)
-$(FINAL)/%_clock_stages.txt: $(FLOW)/route/$(DESIGN).def flow/report_clock_stages.tcl
+$(FINAL)/%_clock_stages.txt: $(FLOW)/eco/$(DESIGN).def flow/report_clock_stages.tcl
 	mkdir -p $(@D)
 	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_clock_stages.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/$*_stages_log.txt
@@ -204,7 +214,7 @@ clock-stages: $(CLOCK_STAGES)
 # Gate-level checks: scan shift through every chain of the routed netlist, and no unknown
 # control output after a reset from X, on the RTL and the routed netlist
 DFT := build/dft
-ROUTED_NETLIST := $(FLOW)/route/$(DESIGN).v
+ROUTED_NETLIST := $(FLOW)/eco/$(DESIGN).v
 SCAN_CHAINS := $(FLOW)/place/scan_chains.txt
 SIM_SEED := 1
 SIM_ENV = SIM_RUN='$(RUN_SIM)' SIM_ARGUMENTS='$(SIM_ARGUMENTS)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)'
@@ -212,7 +222,7 @@ SIM_COMMON := scripts/netlist_sim.py tools/tools.mk rtl/models/fakeregfile_128x6
 .PHONY: scan-shift reset-check reset-check-rtl netlist-self-tests clock-stages
 
 # The router writes the netlist together with its DEF
-$(ROUTED_NETLIST): $(FLOW)/route/$(DESIGN).def ;
+$(ROUTED_NETLIST): $(FLOW)/eco/$(DESIGN).def ;
 
 $(DFT)/scan_shift/inputs.sha256: $(ROUTED_NETLIST) FORCE
 	$(call content_stamp,$(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py $(SIM_COMMON))
@@ -252,7 +262,7 @@ picture: $(FINAL)/$(DESIGN).def
 	convert $(FINAL)/layout.png -resize 800x -colors 64 doc/layout.png
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/route $(FINAL) $(EQUIV)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV)
 
 .DELETE_ON_ERROR:
 

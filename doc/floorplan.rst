@@ -206,18 +206,24 @@ routed DEF: three points along each strap under a pad.
 Clock tree
 ----------
 
-Both clock pins sit at the north midpoint. The core tree runs on M7 south
-over the SRAM row to a root in the band, branches on M6, and ends in leaf
-buffers that the tree builder places. Only the nets below the leaf buffers
-use M2 to M4. There is one level of clock gating, by the ``clock_gate``
-wrappers, and each gated net is listed for the tree builder. Port registers
-are not gated.
+Both clock pins sit at the north midpoint. The core root buffer stands
+beside its pin, and its net runs on M7 south over the SRAM row to the first
+level in the band. The tree branches on M5 to M7 and ends in leaf buffers
+that the tree builder places. Only the nets below the leaf buffers use M2
+to M4. There is one level of clock gating, by the ``clock_gate`` wrappers.
+Port registers are not gated.
 
-The insertion budget below holds at SS with the 1.09 late derate and must
-stay within 350 ps at every corner. ``make clock-stages`` traces every
-register's clock path on the routed layout at SS, TT and FF, checks the mean
-and the latest arrival against 350 ps, and compares the latest gated leaf at
-SS with each stage of the budget.
+The tree is built by the tree builder from a BUFx24 root at the port, with
+BUFx4 to BUFx12 buffers and a slew aim of 34 ps at the registers. The
+budget follows from the structure that these settings give. Each leaf
+buffer drives up to 64 sinks, so the 13,394 register clock pins need about
+800 leaves. Above them each level fans out three to six ways at the slew
+aim, which takes six or seven levels from the root down to the registers.
+A clock gate takes the place of one level, because the tree builder
+balances a gated branch against the free ones. The plan therefore allows
+at most eight levels below the root, and each level, a clock gate
+included, costs about its output transition, 35 ps at SS with the wire to
+the next level. The table gives the budget of the deepest path.
 
 .. list-table::
    :header-rows: 1
@@ -225,48 +231,52 @@ SS with each stage of the budget.
    * - stage
      - cells
      - budget at SS (ps)
-   * - port to root buffer, M7 trunk of about 90 um
+   * - port to root buffer
      - BUFx24
      - 35
-   * - trunk, two levels on M6
-     - BUFx12
-     - 60
-   * - branch to a region of about 60 um
-     - BUFx12
-     - 40
-   * - clock gate
-     - ICGx2, sized for 45 ps
-     - 50
-   * - leaf buffers, two levels
-     - BUFx8 or smaller
-     - 70
+   * - eight levels, a clock gate in place of one of them
+     - BUFx4 to BUFx24, ICGx2 to ICGx5
+     - 280
    * - leaf wire and pin
      -
-     - 25
+     - 5
    * - total, raw
      -
-     - 280
+     - 320
    * - total with the 1.09 derate
      -
-     - 305
+     - 349
 
-That leaves 45 ps of margin under 350 ps. The fourteen macro clock pins (six
-lanes and two on each bank) are left off the tree while it is built, so they
-do not deepen it. Each macro then gets a chain of buffers of its own, fed
-from an upper stage of the ungated branch nearest to it, which clocks it at
-least 40 ps before the mean register at FF. The registers beside the
-macro pins take the setup cost, and skew rather than delay cells meets the
-macros' hold. No macro hangs behind a clock gate.
+``make clock-stages`` traces every register's clock path on the routed
+layout at SS, TT and FF. It fails when a register sits more than eight
+levels below the root, or when the mean or the latest arrival exceeds
+350 ps at any corner. At SS it splits the latest gated path into the root,
+the levels above the gate, the gate, the levels below it and the leaf wire,
+and holds each part to its share of the budget with the derate. In run r28
+(commit 1791784) the registers sat seven or eight levels below the root at
+every corner. Its latest gated path at SS came in as follows (built, then
+budget with the derate, in ps): root 37.1 and 38.2, four levels above the
+gate 145.7 and 152.6, the gate 18.1 and 38.2, three levels below the gate
+97.7 and 114.5, leaf wire 1.6 and 5.5, total 300.2 and 348.8. The mean
+insertion at SS was 285.8 ps.
 
-The built tree of run r28 (commit 1791784) meets 350 ps at every corner but
-not the stage budget. Its latest gated leaf at SS compares with the budget
-as follows (built, then budget with the derate, in ps): root 37.1 and 38.2,
-trunk 76.3 and 65.4, branch 69.4 and 43.6, clock gate 18.1 and 54.5, leaf
-buffers 97.7 and 76.3, leaf wire 1.6 and 27.3, total 300.2 and 305.2. The
-tree builder drives the clock gates through more buffer levels than planned
-and sizes the gates for little delay, so time moves from the gate to the
-trunk and branch. The mean insertion at SS is 285.8 ps. The stage budget
-stays an open item.
+A trunk of the plan's own was tried at the clock tree stage on the r28
+placement: a root and two levels of BUFx12 placed by query at the centroids
+of four equal groups of sinks, with the tree builder working below the four
+taps. Built as separate trees, the taps and the gated branches were not
+balanced against each other (setup skew 320 ps). Built in two passes, gated
+nets first, each tap balanced its own registers, but the taps arrived 50 ps
+apart and the mean insertion at the tree stage rose to 370 ps, over the
+350 ps limit, because the tree builder still needed four to nine levels
+below each tap (run r29). The tree builder's own top was kept.
+
+The fourteen macro clock pins (six lanes and two on each bank) are left off
+the tree while it is built, so they do not deepen it. Each macro then gets
+a chain of buffers of its own, fed from an upper stage of the ungated
+branch nearest to it, which clocks it at least 40 ps before the mean
+register at FF. The registers beside the macro pins take the setup cost,
+and skew rather than delay cells meets the macros' hold. No macro hangs
+behind a clock gate.
 
 The macro taps are aimed 100 ps ahead of the mean register at SS, and a tap
 moves up its branch until it is within 10 ps of that aim. Tap buffers stand

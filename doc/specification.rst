@@ -461,3 +461,16 @@ each get a register at both ends or a copy for each lane: the lane SRAM read
 (249 ps clock-to-output after derates), the crossbar buses of up to 200 um,
 the row-complete decision with its pop, and the reset and ``scan_en``
 fan-out.
+
+Hold must show at least 10 ps of slack at FF in both modes at sign-off,
+beyond the 8 ps hold uncertainty. The chip carries four copies of the
+block and times them flat. There the block's clock arrives through the
+chip's tree with its own transition, and the common part of the clock path
+whose pessimism is removed ends at the chip's root rather than at the
+block's port. Both make a hold path inside the block a few picoseconds
+worse than in the block alone, and the 10 ps cover that. The flow repairs
+hold at FF to 16 ps on the placement estimate, and again to 14 ps on the
+extracted routed layout. The second repair is needed because routing moves
+the clock arrival of the gated branches by up to 9 ps, which the placement
+estimate cannot see (run r30: 16.0 ps at the hold stage, 7.6 ps routed, on
+a ``scan_in`` path into a crossbar bus register behind its clock gate).

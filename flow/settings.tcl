@@ -78,8 +78,13 @@ set sync_first_stages {*_sync.first_stage*}
 set place_density 0.62
 set repair_slew_margin 10
 set repair_setup_margin 0
-set hold_margin 10
+# Hold is repaired past the specification's 10 ps at FF, because routing takes a few ps back
+# from the placement estimate; the routed ECO mends what it takes beyond that.
+set hold_margin 16
 set scan_hold_margin 25
+
+# Routed hold ECO
+set routed_hold_margin 14
 
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -11,14 +11,12 @@ SS_DERATE = 1.09
 MACRO_PINS = ("/clk", "/rclk", "/wclk")
 
 # Stage budget at SS before the derate, from the floorplan document's clock tree section
-BUDGET_PS = [
-    ("port to root buffer", 35.0),
-    ("trunk, two levels", 60.0),
-    ("branch to the gate", 40.0),
-    ("clock gate", 50.0),
-    ("leaf buffers", 70.0),
-    ("leaf wire and pin", 25.0),
-]
+# The root buffer stands at the port, and below it every register sits at most MAX_LEVELS levels
+# deep, a clock gate taking the place of one level.
+ROOT_PS = 35.0
+LEVEL_PS = 35.0
+WIRE_PS = 5.0
+MAX_LEVELS = 8
 
 
 def read_stages(path):
@@ -45,18 +43,24 @@ def read_stages(path):
 
 
 def split_stages(total, stages):
-    # Map the built path onto the budget's stages: the first buffer is the root, the next two the
-    # trunk, the rest above the gate the branch, and everything below the gate the leaf stages.
+    # Map a gated path onto the budget: the root, the levels above the gate, the gate, the levels
+    # below it and the wire to the register.
     gates = [index for index, stage in enumerate(stages) if stage[0].startswith("ICG")]
-    if len(gates) != 1 or gates[0] < 3:
+    if len(gates) != 1 or gates[0] < 1:
         return None
     gate = gates[0]
+    above = gate - 1
+    below = len(stages) - 1 - gate
     root_out = stages[0][2]
-    trunk_out = stages[2][2]
     gate_in, gate_out = stages[gate][1], stages[gate][2]
-    leaf_out = stages[-1][2] if gate < len(stages) - 1 else gate_out
-    return [root_out, trunk_out - root_out, gate_in - trunk_out, gate_out - gate_in,
-            leaf_out - gate_out, total - leaf_out]
+    leaf_out = stages[-1][2]
+    return [
+        ("port to root buffer", root_out, ROOT_PS),
+        (f"{above} levels above the gate", gate_in - root_out, above * LEVEL_PS),
+        ("clock gate", gate_out - gate_in, LEVEL_PS),
+        (f"{below} levels below the gate", leaf_out - gate_out, below * LEVEL_PS),
+        ("leaf wire and pin", total - leaf_out, WIRE_PS),
+    ]
 
 
 def check(paths):
@@ -76,6 +80,15 @@ def check(paths):
             if value > LIMIT_PS:
                 print(f"check_insertion: FAIL {corner} {label} insertion {value:.1f} ps over {LIMIT_PS:.0f} ps")
                 failures += 1
+
+        # Hold every register within the planned depth
+        deep = [sink for sink in registers if len(sink[2]) - 1 > MAX_LEVELS]
+        depths = [len(sink[2]) - 1 for sink in registers]
+        print(f"check_insertion: {corner}: registers sit {min(depths)} to {max(depths)} levels below the root")
+        if deep:
+            print(f"check_insertion: FAIL {corner}: {len(deep)} registers deeper than {MAX_LEVELS} levels, "
+                  f"such as {deep[0][0]}")
+            failures += 1
 
         # Hold each macro clock pin ahead of the mean register at FF
         macros = [sink for sink in sinks if sink[0].endswith(MACRO_PINS)]
@@ -104,34 +117,39 @@ def check(paths):
         name, total, stages = max(gated, key=lambda sink: sink[1])
         parts = split_stages(total, stages)
         print(f"check_insertion: slow: stage budget against the latest gated leaf {name}")
-        print(f"  {'stage':24} {'built ps':>9} {'budget ps':>10}")
-        for (label, budget), built in zip(BUDGET_PS, parts):
+        print(f"  {'stage':28} {'built ps':>9} {'budget ps':>10}")
+        missed = 0
+        for label, built, budget in parts:
             limit = budget * SS_DERATE
-            mark = "" if built <= limit else "  over"
-            print(f"  {label:24} {built:9.1f} {limit:10.1f}{mark}")
+            print(f"  {label:28} {built:9.1f} {limit:10.1f}{'' if built <= limit else '  over'}")
             if built > limit:
-                failures += 1
-        limit = sum(budget for _, budget in BUDGET_PS) * SS_DERATE
-        print(f"  {'total':24} {total:9.1f} {limit:10.1f}{'' if total <= limit else '  over'}")
+                missed += 1
+        limit = sum(budget for _, _, budget in parts) * SS_DERATE
+        print(f"  {'total':28} {total:9.1f} {limit:10.1f}{'' if total <= limit else '  over'}")
         if total > limit:
-            failures += 1
-        if failures:
+            missed += 1
+        if missed:
             print(f"check_insertion: FAIL slow: the built tree misses the stage budget")
+            failures += missed
     return failures
 
 
 def self_test():
-    # A tree inside every stage budget passes; a trunk too slow and a corner over 350 ps fail
+    # A tree inside the budget passes; a slow level, a deep path, a late corner and a late macro fail
     good = ("corner slow\n"
-            "sink a/CLK 265.0 BUFx24:0:35.0 BUFx24:36:65 BUFx12:66:95 BUFx12:96:130 "
-            "ICGx2:131:180 BUFx8:181:210 BUFx8:211:245\n"
+            "sink a/CLK 230.0 BUFx24:0:35.0 BUFx24:36:65 BUFx12:66:95 BUFx12:96:130 "
+            "ICGx2:131:160 BUFx8:161:190 BUFx8:191:228\n"
+            "sink b/CLK 270.0 BUFx24:0:35.0 BUFx24:36:65 BUFx12:66:95 BUFx12:96:130 BUFx8:131:170 "
+            "BUFx8:171:200 BUFx8:201:230 BUFx8:231:265\n"
             "sink m/rclk 150.0 BUFx24:0:35.0\n")
-    slow_trunk = good.replace("BUFx12:66:95", "BUFx12:66:120")
+    slow_level = good.replace("BUFx12:66:95 BUFx12:96:130 ICGx2:131:160 BUFx8:161:190 BUFx8:191:228",
+                              "BUFx12:66:120 BUFx12:121:170 ICGx2:171:200 BUFx8:201:215 BUFx8:216:228")
+    deep = good.replace("BUFx8:231:265", "BUFx8:231:245 BUFx8:246:255 BUFx8:256:265")
     late_corner = "corner fast\nsink a/CLK 351.0 BUFx24:0:100\nsink m/clk 300.0 BUFx24:0:100\n"
     late_macro = "corner fast\nsink a/CLK 180.0 BUFx24:0:100\nsink m/clk 141.0 BUFx24:0:100\n"
     with tempfile.TemporaryDirectory() as folder:
-        cases = {"good": (good, 0), "slow_trunk": (slow_trunk, 1), "late_corner": (late_corner, 1),
-                 "late_macro": (late_macro, 1),
+        cases = {"good": (good, 0), "slow_level": (slow_level, 1), "deep": (deep, 1),
+                 "late_corner": (late_corner, 1), "late_macro": (late_macro, 1),
                  "early_macro": (late_macro.replace("m/clk 141.0", "m/clk 139.0"), 0)}
         for name, (text, expect_fail) in cases.items():
             path = os.path.join(folder, name)
