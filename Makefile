@@ -158,6 +158,7 @@ check-scripts:
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/worst_paths.py --self-test
+	python3 scripts/macro_power.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
