@@ -27,3 +27,6 @@ r25,2026-12-21,b667e07,final,0,0,26.1,,,,,make signoff stopped during the sign-o
 r26,2026-12-21,ad16301,signoff,0,0,6.9,,0,13369,215336,make signoff of the strengthened grid and earlier macro taps: 27 groups pass; ir fails at 2.21 % VDD and 2.17 % VSS; setup +38.5 ps; power 83.9 mW; mutants 26/30; skew 30.2 ps; port skew 8.7 ps; project checks pass except the clock stage budget
 r27,2026-12-21,ba301ae*,final,0,0,,,0,,,power grid trial: core M5 straps 0.216 um and bank straps every 1 um: ir VDD 1.79 % and VSS 1.62 % (both pass); sign-off drc passes; routed setup +33.8 ps in the flow
 r28,2026-12-21,1791784,signoff,0,0,7.8,,0,13369,215331,make signoff: SIGNOFF PASS with 28 groups; setup +38.4 ps; ir 1.79 % VDD and 1.62 % VSS; power 83.9 mW; skew 30.3 ps; port skew 8.5 ps; project checks pass except the clock stage budget
+r29,2026-12-21,301590c*,cts,,,,,,,,own clock trunk trials at the tree stage on the r28 placement: root and two BUFx12 levels placed at the centroids of four equal sink groups; built as separate trees the taps and gated branches were not balanced (setup skew 320 ps); built gated nets first the taps arrived 50 ps apart and the mean insertion rose to 370 ps; not kept
+r30,2026-12-21,301590c*,final,0,0,7.6,,,,216310,hold repaired to 16 ps at FF at the hold stage (16.0 ps there); routed FF hold 7.6 ps in the flow on scan_in[5] into a crossbar bus register behind its clock gate; setup +33.4 ps in the flow
+r31,2026-12-21,5827952,final,0,0,16.8,,,,217322,routed hold ECO at FF to 14 ps: 1636 hold buffers; flow FF hold 17.5 ps and SS setup +33.4 ps; sign-off --only slack electrical clocks: setup +38.0 ps and hold +16.8 ps; clock stage check passes at 301.1 of 348.8 ps
