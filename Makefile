@@ -251,6 +251,73 @@ picture: $(FINAL)/$(DESIGN).def
 		$(RUN_PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
 	convert $(FINAL)/layout.png -resize 800x -colors 64 doc/layout.png
 
+# Block views for chip integration
+# The views come from the routed, filled database and the sign-off extraction. Each corner's
+# timing view is written in a session of its own, because with several corners loaded the
+# fast view took the slow clock-to-output, which hides hold at the top.
+VIEWS := build/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+ROUTED_DB := $(FLOW)/route/$(DESIGN).odb
+view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
+.PHONY: views
+
+# Set the view threads
+# THREADS is part of the stage stamps, so it changes for these targets alone and the routed
+# stages are reused as they stand.
+VIEW_THREADS := 4
+$(VIEWS)/%: private THREADS = $(VIEW_THREADS)
+
+# The router writes the database together with its DEF
+$(ROUTED_DB): $(FLOW)/route/$(DESIGN).def ;
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).odb: $(ROUTED_DB)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract and netlists
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(ROUTED_DB) flow/write_abstract.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEW_WORK)/abstract
+	VIEWS_DIR=$(VIEWS) $(call RUN_PNR,$(VIEW_WORK)/abstract,flow/write_abstract.tcl) || \
+		{ tail -20 $(VIEW_WORK)/abstract/log.txt; exit 1; }
+
+# Sign-off extraction
+# The views take the sign-off's own SPEF. A missing one stops the build, as no other
+# extraction may stand in for it.
+$(SIGNOFF_SPEF)/%.spef:
+	@echo "views: $@ is missing; the timing group of sign-off extracts it (signoff run $(SIGNOFF_CONFIG) --only parasitics -j 4 --out DIR, then make views SIGNOFF_OUT=DIR)"
+	@exit 1
+$(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_SPEF)/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Timing views, one corner to a session
+$(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/write_liberty.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(VIEW_WORK)/liberty_$*
+	BELFRY_CORNER=$(call view_corner,$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$*.spef VIEWS_DIR=$(VIEWS) \
+		$(call RUN_PNR,$(VIEW_WORK)/liberty_$*,flow/write_liberty.tcl) || { tail -20 $(VIEW_WORK)/liberty_$*/log.txt; exit 1; }
+
+# Constraints of each mode, written whole at each corner
+define view_sdc
+$(VIEWS)/$(DESIGN)_$(1)_%.sdc: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/write_sdc.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(VIEW_WORK)/sdc_$(1)_$$*
+	BELFRY_MODE=$(1) BELFRY_CORNER=$$(call view_corner,$$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$$*.spef VIEWS_DIR=$(VIEWS) \
+		$$(call RUN_PNR,$(VIEW_WORK)/sdc_$(1)_$$*,flow/write_sdc.tcl) || { tail -20 $(VIEW_WORK)/sdc_$(1)_$$*/log.txt; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
+
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/route $(FINAL) $(EQUIV)
 
