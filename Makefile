@@ -157,6 +157,7 @@ check-scripts:
 	python3 scripts/check_utilization.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
+	python3 scripts/check_abstract.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
@@ -266,6 +267,7 @@ view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
+VIEW_CHECKS := $(VIEWS)/abstract_check.txt
 .PHONY: views
 
 # Set the view threads
@@ -289,6 +291,10 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(ROUTED_
 	mkdir -p $(VIEW_WORK)/abstract
 	VIEWS_DIR=$(VIEWS) $(call RUN_PNR,$(VIEW_WORK)/abstract,flow/write_abstract.tcl) || \
 		{ tail -20 $(VIEW_WORK)/abstract/log.txt; exit 1; }
+$(VIEWS)/abstract_check.txt: $(VIEWS)/$(DESIGN).lef $(FINAL)/$(DESIGN).def scripts/check_abstract.py
+	python3 scripts/check_abstract.py $< $(FINAL)/$(DESIGN).def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # Sign-off extraction
 # The views take the sign-off's own SPEF. A missing one stops the build, as no other
@@ -315,7 +321,7 @@ $(VIEWS)/$(DESIGN)_$(1)_%.sdc: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/write_sd
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
 
 clean-flow:
