@@ -259,6 +259,7 @@ picture: $(FINAL)/$(DESIGN).def
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
+VIEW_CHECK_CORNERS := SS FF
 VIEW_MODES := func shift
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
@@ -267,7 +268,7 @@ view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
-VIEW_CHECKS := $(VIEWS)/abstract_check.txt
+VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
 .PHONY: views
 
 # Set the view threads
@@ -320,6 +321,26 @@ $(VIEWS)/$(DESIGN)_$(1)_%.sdc: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/write_sd
 		$$(call RUN_PNR,$(VIEW_WORK)/sdc_$(1)_$$*,flow/write_sdc.tcl) || { tail -20 $(VIEW_WORK)/sdc_$(1)_$$*/log.txt; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+# View check
+# The block's port slack on its routed database, then the view as a black box with the same
+# budgets, and the same check on a copy of the view with one arc shifted, which must fail.
+$(VIEW_WORK)/check/block_%.txt: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/check_views.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(@D)
+	BELFRY_CORNER=$(call view_corner,$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$*.spef VIEW_CHECK_OUT=$@ \
+		$(call RUN_PNR,$(VIEW_WORK)/check,flow/check_views.tcl) || { tail -20 $(VIEW_WORK)/check/log.txt; exit 1; }
+	mv $(VIEW_WORK)/check/log.txt $(VIEW_WORK)/check/block_$*.log
+.SECONDARY: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_WORK)/check/block_$(corner).txt)
+VIEW_CHECK_ARGS = --corner $* --liberty $(VIEWS)/$(DESIGN)_$*.lib --block $(VIEW_WORK)/check/block_$*.txt \
+	--driver-liberty $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$*_nldm_*.lib*)) \
+	--config $(SIGNOFF_CONFIG)
+$(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.txt scripts/check_views.py \
+		$(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml constraints/grade.tcl
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS) --work $(VIEW_WORK)/check/$* --report $@.new
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS) --work $(VIEW_WORK)/check/self_test_$* --self-test \
+		> $(VIEW_WORK)/check/self_test_$*.log || { tail -5 $(VIEW_WORK)/check/self_test_$*.log; exit 1; }
+	@tail -1 $(VIEW_WORK)/check/self_test_$*.log
+	mv $@.new $@
 
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
