@@ -158,6 +158,7 @@ check-scripts:
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/check_abstract.py --self-test
+	python3 scripts/handoff.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
@@ -269,7 +270,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
-.PHONY: views
+.PHONY: views handoff
 
 # Set the view threads
 # THREADS is part of the stage stamps, so it changes for these targets alone and the routed
@@ -344,6 +345,57 @@ $(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.t
 
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
+
+# Hand-off folder
+# The views, the timing of each mode at each corner, the static drop of each rail, the power by
+# group and the clock trunk, with a manifest. Every part is gathered even when one fails, and the
+# target fails at the end. Short excerpts go to runs/handoff/ for the record.
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_RECORD := runs/handoff
+HANDOFF_BUILD ?= unnamed build
+HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_FILES := $(addprefix views/,$(notdir $(VIEW_FILES) $(VIEW_CHECKS))) \
+	$(foreach run,$(HANDOFF_TIMING),$(foreach part,setup hold clocks ports,timing/$(run)/$(part).rpt)) \
+	ir_drop.txt power.txt clock_trunk.txt sources.txt
+$(HANDOFF_WORK)/%: private THREADS = $(VIEW_THREADS)
+
+# Time each mode at each corner on the sign-off SPEF
+define handoff_timing
+$(HANDOFF_WORK)/$(1)_%/ports.rpt: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/report_handoff.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $$(@D)
+	BELFRY_MODE=$(1) BELFRY_CORNER=$$(call view_corner,$$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$$*.spef HANDOFF_TIMING_DIR=$$(@D) \
+		$$(call RUN_PNR,$$(@D),flow/report_handoff.tcl) || { tail -20 $$(@D)/log.txt; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_timing,$(mode))))
+
+# Gather the folder
+# The sign-off's own path reports are taken where its run left them, and the flow's otherwise;
+# sources.txt says which.
+handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/views
+	cp $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF)/views/
+	status=0; \
+	for run in $(HANDOFF_TIMING); do \
+		mode=$${run%_*}; corner=$${run#*_}; folder=$(HANDOFF)/timing/$$run; mkdir -p $$folder; \
+		for part in setup hold; do \
+			signed=$(SIGNOFF_OUT)/timing/$$mode/$$corner/$$part.rpt; \
+			if [ -s $$signed ]; then cp $$signed $$folder/; echo "timing/$$run/$$part.rpt sign-off $$signed"; \
+			else cp $(HANDOFF_WORK)/$$run/$$part.rpt $$folder/; \
+				echo "timing/$$run/$$part.rpt flow/report_handoff.tcl, as $$signed is missing"; fi; \
+		done; \
+		cp $(HANDOFF_WORK)/$$run/clocks.rpt $(HANDOFF_WORK)/$$run/ports.rpt $$folder/; \
+		echo "timing/$$run/clocks.rpt flow/report_handoff.tcl"; echo "timing/$$run/ports.rpt flow/report_handoff.tcl"; \
+	done > $(HANDOFF)/sources.txt; \
+	python3 scripts/handoff.py ir $(SIGNOFF_OUT)/ir $(HANDOFF)/ir_drop.txt || status=1; \
+	python3 scripts/handoff.py power $(SIGNOFF_OUT) $(HANDOFF)/power.txt || status=1; \
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt > $(HANDOFF)/clock_trunk.txt || status=1; \
+	printf '%s\n' "ir_drop.txt $(SIGNOFF_OUT)/ir" "power.txt $(SIGNOFF_OUT)/report.json" \
+		"clock_trunk.txt scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def" >> $(HANDOFF)/sources.txt; \
+	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF_FILES) || status=1; \
+	python3 scripts/handoff.py excerpts $(HANDOFF) $(HANDOFF_RECORD) --build "$(HANDOFF_BUILD)" || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/route $(FINAL) $(EQUIV)
