@@ -75,6 +75,8 @@ named, with their versions and the step each runs, in `tools/README.rst`.
 | `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` | the project's checks of the routed block: scan shift through all eight chains (`make scan-shift`), the four-state reset check of the RTL and the routed netlist (`make reset-check`), their self-tests on broken copies (`make netlist-self-tests`), insertion delay, macro tap lead and stage budget (`make clock-stages`), Vt mix, utilization and clock trunk layers |
 | `make picture` | the layout picture of the routed block |
+| `make views` | the block's views for chip integration in `build/views/` (GDS, database, LEF abstract, netlists, SPEF, Liberty and SDC of each corner), with the abstract check and the view check at SS and FF |
+| `make handoff` | the views, the timing of each mode and corner, IR drop, power and clock trunk reports in `build/handoff/` with a manifest, and short excerpts in `runs/handoff/` |
 
 `.ci/run` installs what the checks use and runs `make ci`.
 
@@ -102,5 +104,6 @@ Open:
   the first whole pair after a pair that spans two pages. The specification
   does not say how early a page must be staged for the rate to hold, so no
   check holds the design to it.
-- The LEF abstract and the Liberty views of the block are not yet built by
-  `make`.
+- The timing views' clock-to-output arcs carry no derate of their own, so
+  the chip must derate the block's cell like a kit cell of each corner; the
+  view check does so (`tools/README.rst`).
