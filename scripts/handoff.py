@@ -82,10 +82,15 @@ def power_report(signoff_dir, out):
             lines.append(f"{group:14} {value:8.2f} {100 * value / total:6.1f}")
     lines.append(f"{'total':14} {total:8.2f} {100.0:6.1f}")
     lines += ["", f"{'part':14} {'mW':>8} {'%':>6}"]
+    counted = 0.0
     for part in POWER_PARTS:
         value = figures.get(f"{part}_power_mw")
         if value is not None:
+            counted += value
             lines.append(f"{part:14} {value:8.2f} {100 * value / total:6.1f}")
+    # The macros' estimates of power.macro_mw count in the total and the macro group only
+    if total - counted > 0.005:
+        lines.append(f"{'macro estimate':14} {total - counted:8.2f} {100 * (total - counted) / total:6.1f}")
     for key in ("workload_ns", "workload_energy_nj"):
         if key in figures:
             lines.append(f"{key}: {figures[key]}")
