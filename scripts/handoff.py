@@ -50,12 +50,12 @@ def ir_report(ir_dir, out):
         lines.append(f"{net}: supply {supply:.3f} V, {len(nodes)} nodes, worst drop {1000 * worst:.2f} mV "
                      f"({100 * worst / reference:.2f} %), mean {1000 * mean:.2f} mV")
         lines.append(f"  {'drop mV':>8} {'%':>6} {'layer':5} {'x um':>9} {'y um':>9}  instance/pin")
-        # Give each place once, since abutting cells share their rail nodes
+        # Give each square micron once, since abutting cells share their rail nodes
         places = set()
         for drop, instance, terminal, layer, x, y in nodes:
-            if (layer, x, y) in places:
+            if (layer, int(x), int(y)) in places:
                 continue
-            places.add((layer, x, y))
+            places.add((layer, int(x), int(y)))
             lines.append(f"  {1000 * drop:8.2f} {100 * drop / reference:6.2f} {layer:5} {x:9.3f} {y:9.3f}  "
                          f"{instance}/{terminal}")
             if len(places) == WORST_NODES:
@@ -233,9 +233,10 @@ def excerpts(handoff_dir, out_dir, build, target):
     signed = [name for name, origin in sources.items() if name.endswith(("setup.rpt", "hold.rpt"))
               and origin.startswith("sign-off")]
     paths = [name for name in sources if name.endswith(("setup.rpt", "hold.rpt"))]
-    lines.append(f"Worst paths: {len(signed)} of {len(paths)} reports from the sign-off run (times in ns), "
-                 f"the rest from flow/report_handoff.tcl on the sign-off SPEF (times in ps).")
-    lines.append("Port budgets and clocks: flow/report_handoff.tcl (times in ps).")
+    lines.append(f"Worst paths: {len(signed)} of {len(paths)} reports from the sign-off run (times in ns)"
+                 + ("." if len(signed) == len(paths) else
+                    ", the rest from flow/report_handoff.tcl on the sign-off SPEF (times in ps)."))
+    lines.append("Port budgets: flow/report_handoff.tcl (times in ps), in full for func only.")
     lines.append("")
     for folder in sorted(glob.glob(os.path.join(handoff_dir, "timing", "*"))):
         run = os.path.basename(folder)
@@ -250,7 +251,7 @@ def excerpts(handoff_dir, out_dir, build, target):
                 lines.append(f"  {part} ({origin}): slack {slack:g}, from {start} to {end}")
         text = read_lines(os.path.join(folder, "ports.rpt"))
         start = next((index for index, line in enumerate(text) if line.startswith("group")), None)
-        if start is not None:
+        if start is not None and run.startswith("func"):
             end = text.index("", start) if "" in text[start:] else len(text)
             lines += ["  " + line for line in text[start:end]]
         lines.append("")
