@@ -343,7 +343,9 @@ $(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.t
 	@tail -1 $(VIEW_WORK)/check/self_test_$*.log
 	mv $@.new $@
 
-views: $(VIEW_FILES) $(VIEW_CHECKS)
+# The sign-off SPEF is named here, so that make never takes a missing one for an
+# intermediate file and skips it.
+views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
 
 # Hand-off folder
