@@ -6,8 +6,7 @@ load_stage route
 set block [ord::get_db_block]
 
 # Write the abstract
-# Every layer that the block uses is blocked over the whole die, so the chip routes nothing
-# through it. M8 and M9 carry only the block's mesh.
+# Every layer that the block uses is blocked over the whole die.
 set lef $views_dir/$design_top.lef
 write_abstract_lef -bloat_occupied_layers $lef
 

@@ -42,9 +42,8 @@ def port_entry(ports, name):
     # The first entry that matches binds, and "*" only takes what no named entry took.
     named = [entry for entry in ports if entry["name"] != "*" and fnmatch.fnmatchcase(name, entry["name"])]
     rest = [entry for entry in ports if entry["name"] == "*"]
-    for entry in named + rest:
-        return entry
-    return None
+    candidates = named + rest
+    return candidates[0] if candidates else None
 
 
 def port_class(name):
@@ -250,8 +249,8 @@ def budget_clock(block, name):
 
 def run_black_box(args, library, work, label):
     cell = args.cell
-    text = open(library).read()
-    ports = liberty_ports(text)
+    with open(library) as handle:
+        ports = liberty_ports(handle.read())
     if not ports:
         raise ValueError(f"{library}: no pins")
     wrapper = os.path.join(work, f"{label}_wrapper.v")
@@ -280,7 +279,7 @@ def run_black_box(args, library, work, label):
 CAUSES = {
     "crpr": "the block's own check gets back the pessimism of the clock path that the launching "
             "register shares with its reference register, which no register outside the block shares",
-    "crossing": "the path crosses from hclk to core_clk, which the block bounds by a maximum delay "
+    "crossing": "the path crosses between the clocks, which the block bounds by a maximum delay "
                 "without clock latency, while the view's arc carries the tree",
 }
 
