@@ -169,6 +169,8 @@ check-scripts:
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/worst_paths.py --self-test
 	python3 scripts/macro_power.py --self-test
+	python3 scripts/check_abstract.py --self-test
+	python3 scripts/handoff.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
@@ -262,6 +264,152 @@ picture: $(FINAL)/$(DESIGN).def
 	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$(FINAL)/layout.png QT_QPA_PLATFORM=offscreen \
 		$(RUN_PICTURE) flow/picture.tcl > $(FINAL)/picture.log 2>&1
 	convert $(FINAL)/layout.png -resize 800x -colors 64 doc/layout.png
+
+# Block views for chip integration
+# The views come from the routed, filled database and the sign-off extraction. Each corner's
+# timing view is written in a session of its own, because with several corners loaded the
+# fast view took the slow clock-to-output, which hides hold at the top.
+VIEWS := build/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_CORNERS := SS TT FF
+VIEW_CHECK_CORNERS := SS FF
+VIEW_MODES := func shift
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+ROUTED_DB := $(FLOW)/eco/$(DESIGN).odb
+view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
+VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
+.PHONY: views handoff
+
+# Set the view threads
+# THREADS is part of the stage stamps, so it changes for these targets alone and the routed
+# stages are reused as they stand.
+VIEW_THREADS := 4
+$(VIEWS)/%: private THREADS = $(VIEW_THREADS)
+
+# The router writes the database together with its DEF
+$(ROUTED_DB): $(FLOW)/eco/$(DESIGN).def ;
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).odb: $(ROUTED_DB)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract and netlists
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(ROUTED_DB) flow/write_abstract.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEW_WORK)/abstract
+	VIEWS_DIR=$(VIEWS) $(call RUN_PNR,$(VIEW_WORK)/abstract,flow/write_abstract.tcl) || \
+		{ tail -20 $(VIEW_WORK)/abstract/log.txt; exit 1; }
+$(VIEWS)/abstract_check.txt: $(VIEWS)/$(DESIGN).lef $(FINAL)/$(DESIGN).def scripts/check_abstract.py
+	python3 scripts/check_abstract.py $< $(FINAL)/$(DESIGN).def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# Sign-off extraction
+# The views take the sign-off's own SPEF. A missing one stops the build, as no other
+# extraction may stand in for it.
+$(SIGNOFF_SPEF)/%.spef:
+	@echo "views: $@ is missing; the timing group of sign-off extracts it (signoff run $(SIGNOFF_CONFIG) --only parasitics -j 4 --out DIR, then make views SIGNOFF_OUT=DIR)"
+	@exit 1
+$(VIEWS)/$(DESIGN)_%.spef: $(SIGNOFF_SPEF)/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Timing views, one corner to a session
+$(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/write_liberty.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(VIEW_WORK)/liberty_$*
+	BELFRY_CORNER=$(call view_corner,$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$*.spef VIEWS_DIR=$(VIEWS) \
+		$(call RUN_PNR,$(VIEW_WORK)/liberty_$*,flow/write_liberty.tcl) || { tail -20 $(VIEW_WORK)/liberty_$*/log.txt; exit 1; }
+
+# Constraints of each mode, written whole at each corner
+define view_sdc
+$(VIEWS)/$(DESIGN)_$(1)_%.sdc: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/write_sdc.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(VIEW_WORK)/sdc_$(1)_$$*
+	BELFRY_MODE=$(1) BELFRY_CORNER=$$(call view_corner,$$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$$*.spef VIEWS_DIR=$(VIEWS) \
+		$$(call RUN_PNR,$(VIEW_WORK)/sdc_$(1)_$$*,flow/write_sdc.tcl) || { tail -20 $(VIEW_WORK)/sdc_$(1)_$$*/log.txt; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
+
+# View check
+# The block's port slack on its routed database, then the view as a black box with the same
+# budgets, and the same check on a copy of the view with one arc shifted, which must fail.
+$(VIEW_WORK)/check/block_%.txt: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/check_views.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(@D)
+	BELFRY_CORNER=$(call view_corner,$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$*.spef VIEW_CHECK_OUT=$@ \
+		$(call RUN_PNR,$(VIEW_WORK)/check,flow/check_views.tcl) || { tail -20 $(VIEW_WORK)/check/log.txt; exit 1; }
+	mv $(VIEW_WORK)/check/log.txt $(VIEW_WORK)/check/block_$*.log
+.SECONDARY: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_WORK)/check/block_$(corner).txt)
+VIEW_CHECK_ARGS = --corner $* --liberty $(VIEWS)/$(DESIGN)_$*.lib --block $(VIEW_WORK)/check/block_$*.txt \
+	--driver-liberty $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$*_nldm_*.lib*)) \
+	--config $(SIGNOFF_CONFIG)
+$(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.txt scripts/check_views.py \
+		$(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml constraints/grade.tcl
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS) --work $(VIEW_WORK)/check/$* --report $@.new
+	python3 scripts/check_views.py $(VIEW_CHECK_ARGS) --work $(VIEW_WORK)/check/self_test_$* --self-test \
+		> $(VIEW_WORK)/check/self_test_$*.log || { tail -5 $(VIEW_WORK)/check/self_test_$*.log; exit 1; }
+	@tail -1 $(VIEW_WORK)/check/self_test_$*.log
+	mv $@.new $@
+
+# The sign-off SPEF is named here, so that make never takes a missing one for an
+# intermediate file and skips it.
+views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
+	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
+
+# Hand-off folder
+# The views, the timing of each mode at each corner, the static drop of each rail, the power by
+# group and the clock trunk, with a manifest. Every part is gathered even when one fails, and the
+# target fails at the end. Short excerpts go to runs/handoff/ for the record.
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_RECORD := runs/handoff
+HANDOFF_BUILD ?= unnamed build
+HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_FILES := $(addprefix views/,$(notdir $(VIEW_FILES) $(VIEW_CHECKS))) \
+	$(foreach run,$(HANDOFF_TIMING),$(foreach part,setup hold clocks ports,timing/$(run)/$(part).rpt)) \
+	ir_drop.txt power.txt clock_trunk.txt sources.txt
+$(HANDOFF_WORK)/%: private THREADS = $(VIEW_THREADS)
+
+# Time each mode at each corner on the sign-off SPEF
+define handoff_timing
+$(HANDOFF_WORK)/$(1)_%/ports.rpt: $(ROUTED_DB) $(SIGNOFF_SPEF)/%.spef flow/report_handoff.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $$(@D)
+	BELFRY_MODE=$(1) BELFRY_CORNER=$$(call view_corner,$$*) VIEW_SPEF=$(SIGNOFF_SPEF)/$$*.spef HANDOFF_TIMING_DIR=$$(@D) \
+		$$(call RUN_PNR,$$(@D),flow/report_handoff.tcl) || { tail -20 $$(@D)/log.txt; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_timing,$(mode))))
+
+# Gather the folder
+# The sign-off's own path reports are taken where its run left them, and the flow's otherwise;
+# sources.txt says which.
+handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/views
+	cp $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF)/views/
+	status=0; \
+	for run in $(HANDOFF_TIMING); do \
+		mode=$${run%_*}; corner=$${run#*_}; folder=$(HANDOFF)/timing/$$run; mkdir -p $$folder; \
+		for part in setup hold; do \
+			signed=$(SIGNOFF_OUT)/timing/$$mode/$$corner/$$part.rpt; \
+			if [ -s $$signed ]; then cp $$signed $$folder/; echo "timing/$$run/$$part.rpt sign-off $$signed"; \
+			else cp $(HANDOFF_WORK)/$$run/$$part.rpt $$folder/; \
+				echo "timing/$$run/$$part.rpt flow/report_handoff.tcl, as $$signed is missing"; fi; \
+		done; \
+		cp $(HANDOFF_WORK)/$$run/clocks.rpt $(HANDOFF_WORK)/$$run/ports.rpt $$folder/; \
+		echo "timing/$$run/clocks.rpt flow/report_handoff.tcl"; echo "timing/$$run/ports.rpt flow/report_handoff.tcl"; \
+	done > $(HANDOFF)/sources.txt; \
+	python3 scripts/handoff.py ir $(SIGNOFF_OUT)/ir $(HANDOFF)/ir_drop.txt || status=1; \
+	python3 scripts/handoff.py power $(SIGNOFF_OUT) $(HANDOFF)/power.txt || status=1; \
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt > $(HANDOFF)/clock_trunk.txt || status=1; \
+	printf '%s\n' "ir_drop.txt $(SIGNOFF_OUT)/ir" "power.txt $(SIGNOFF_OUT)/report.json" \
+		"clock_trunk.txt scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def" >> $(HANDOFF)/sources.txt; \
+	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF_FILES) || status=1; \
+	python3 scripts/handoff.py excerpts $(HANDOFF) $(HANDOFF_RECORD) --build "$(HANDOFF_BUILD)" || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV)
