@@ -61,5 +61,12 @@ dict for {pin total} $sinks {
     puts $file "sink $name [format %.1f $total] [join $stages { }]"
     incr traced
 }
+
+# List the hclk registers' arrival
+set hclk_sinks [::clock_arrival::sinks hclk]
+set hclk_sinks [dict get $hclk_sinks [lindex [dict keys $hclk_sinks] 0]]
+dict for {pin total} $hclk_sinks {
+    puts $file "hclk_sink [get_full_name $pin] [format %.1f $total]"
+}
 close $file
-puts "clock stages: $traced core_clk registers traced at $corner"
+puts "clock stages: $traced core_clk and [dict size $hclk_sinks] hclk registers traced at $corner"

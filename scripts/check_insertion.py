@@ -22,6 +22,7 @@ MAX_LEVELS = 8
 def read_stages(path):
     corner = None
     sinks = []
+    fabric = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -30,6 +31,9 @@ def read_stages(path):
             if fields[0] == "corner" and len(fields) == 2:
                 corner = fields[1]
                 continue
+            if fields[0] == "hclk_sink" and len(fields) == 3:
+                fabric.append(float(fields[2]))
+                continue
             if fields[0] != "sink" or len(fields) < 3:
                 raise ValueError(f"{path}:{number}: unreadable line")
             stages = []
@@ -37,9 +41,9 @@ def read_stages(path):
                 master, time_in, time_out = text.rsplit(":", 2)
                 stages.append((master, float(time_in), float(time_out)))
             sinks.append((fields[1], float(fields[2]), stages))
-    if corner is None or not sinks:
-        raise ValueError(f"{path}: no corner line or no sinks")
-    return corner, sinks
+    if corner is None or not sinks or not fabric:
+        raise ValueError(f"{path}: no corner line, no core_clk sinks or no hclk sinks")
+    return corner, sinks, fabric
 
 
 def split_stages(total, stages):
@@ -66,7 +70,9 @@ def split_stages(total, stages):
 def check(paths):
     failures = 0
     for path in paths:
-        corner, sinks = read_stages(path)
+        corner, sinks, fabric = read_stages(path)
+        print(f"check_insertion: {corner}: hclk {len(fabric)} registers, mean {statistics.mean(fabric):.1f} ps, "
+              f"latest {max(fabric):.1f} ps, earliest {min(fabric):.1f} ps")
         registers = [sink for sink in sinks if not sink[0].endswith(MACRO_PINS)]
         if not registers:
             print(f"check_insertion: {corner}: no registers")
@@ -141,22 +147,28 @@ def self_test():
             "ICGx2:131:160 BUFx8:161:190 BUFx8:191:228\n"
             "sink b/CLK 270.0 BUFx24:0:35.0 BUFx24:36:65 BUFx12:66:95 BUFx12:96:130 BUFx8:131:170 "
             "BUFx8:171:200 BUFx8:201:230 BUFx8:231:265\n"
-            "sink m/rclk 150.0 BUFx24:0:35.0\n")
+            "sink m/rclk 150.0 BUFx24:0:35.0\n"
+            "hclk_sink f/CLK 160.0\n")
     slow_level = good.replace("BUFx12:66:95 BUFx12:96:130 ICGx2:131:160 BUFx8:161:190 BUFx8:191:228",
                               "BUFx12:66:120 BUFx12:121:170 ICGx2:171:200 BUFx8:201:215 BUFx8:216:228")
     deep = good.replace("BUFx8:231:265", "BUFx8:231:245 BUFx8:246:255 BUFx8:256:265")
-    late_corner = "corner fast\nsink a/CLK 351.0 BUFx24:0:100\nsink m/clk 300.0 BUFx24:0:100\n"
-    late_macro = "corner fast\nsink a/CLK 180.0 BUFx24:0:100\nsink m/clk 141.0 BUFx24:0:100\n"
+    late_corner = "corner fast\nsink a/CLK 351.0 BUFx24:0:100\nsink m/clk 300.0 BUFx24:0:100\nhclk_sink f/CLK 90.0\n"
+    late_macro = "corner fast\nsink a/CLK 180.0 BUFx24:0:100\nsink m/clk 141.0 BUFx24:0:100\nhclk_sink f/CLK 90.0\n"
     with tempfile.TemporaryDirectory() as folder:
         cases = {"good": (good, 0), "slow_level": (slow_level, 1), "deep": (deep, 1),
                  "late_corner": (late_corner, 1), "late_macro": (late_macro, 1),
-                 "early_macro": (late_macro.replace("m/clk 141.0", "m/clk 139.0"), 0)}
+                 "early_macro": (late_macro.replace("m/clk 141.0", "m/clk 139.0"), 0),
+                 "no_hclk": (good.replace("hclk_sink f/CLK 160.0\n", ""), 1)}
         for name, (text, expect_fail) in cases.items():
             path = os.path.join(folder, name)
             with open(path, "w") as handle:
                 handle.write(text)
             print(f"check_insertion: self-test {name}")
-            failed = check([path]) > 0
+            try:
+                failed = check([path]) > 0
+            except ValueError as error:
+                print(f"check_insertion: FAIL: {error}")
+                failed = True
             if failed != bool(expect_fail):
                 print(f"check_insertion: self-test FAIL: {name} {'failed' if failed else 'passed'}")
                 return 1
