@@ -128,16 +128,18 @@ First review
      - serious
      - A port register behind two gates, a buffer and a leaf reaches 360 ps
        of insertion with derate, over the 350 ps limit.
-     - One level of clock gating, gates sized for 45 ps, and a stage budget
-       checked at the first tree.
-     - ``make clock-stages`` (insertion at SS, TT and FF, and the stage
-       budget at SS)
+     - One level of clock gating, and a stage budget derived from the tree
+       that the settings build: a root and at most eight levels, a gate in
+       place of one of them.
+     - ``make clock-stages`` (insertion at SS, TT and FF, depth, and the
+       stage budget at SS)
    * - R15
      - serious
      - Gated branches under an own trunk are not balanced, so port
        registers 236 um apart miss the port-register window.
-     - Port registers are not gated, every gated net is listed for the tree
-       builder, and port skew is checked at the first tree.
+     - Port registers are not gated, the tree builder balances the gated
+       branches against the free ones, and port skew is checked at the
+       first tree.
      - clock tree run (sign-off ``clocks``)
    * - R16
      - serious
@@ -207,3 +209,55 @@ Second review
        clock edge.
      - bench run ``test=reset_core`` (asynchronous reset timing, edge
        counts); port timing at sign-off
+
+Closure
+-------
+
+These rows come from the closure of the first signed-off layout (run r28):
+its reports, a trial of the tree and the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The planned stage budget assumed a root, a two-level trunk, one
+       branch, a gate and two leaf levels. The tree builder needs seven or
+       eight levels for 13,394 sinks at a 34 ps slew, so the trunk, branch
+       and leaf shares ran over while the total met 350 ps. A trunk placed by
+       query left the taps 50 ps apart and the mean at 370 ps.
+     - The budget follows the tree that the settings build, level by level,
+       and the check holds every register to eight levels.
+     - ``make clock-stages``; run r29 (trunk trial)
+   * - C2
+     - serious
+     - Hold at FF signed off at 7.8 ps, and routing took 8.4 ps from a
+       repaired path into a register behind a clock gate. Flat timing of
+       four copies reads a block's hold a few ps worse.
+     - The specification keeps 10 ps of hold at FF. Hold is repaired to
+       16 ps at the hold stage and to 14 ps by an ECO stage on the
+       extracted routed layout.
+     - sign-off ``slack`` (hold at FF in both modes); runs r30 and r31
+   * - C3
+     - minor
+     - The sign-off power of 83.9 mW at TT showed 61.9 mW of macros against
+       19 mW of estimates: the estimate is added to a placeholder Liberty
+       power that clocks every macro pin at every edge.
+     - The integration notes budget the block with the macros at the
+       estimates and give the sign-off figure as an upper bound, and the IR
+       drop as pessimistic.
+     - ``scripts/macro_power.py`` (record r28-macro-power)
+   * - C4
+     - serious
+     - A timing view written with the port driver counts it into every arc,
+       and one written with several corners loaded gets the slow
+       clock-to-output at FF, which hides hold at the chip.
+     - Each corner's view is written in a session of its own, from an SDC
+       without ``set_driving_cell``, and compared with the routed block.
+     - ``make views`` (view check at SS and FF, abstract check)
