@@ -330,6 +330,49 @@ after the ``pg_tlast`` beat of every enabled column's first page, and ends at
 the last row. The figure is the rows times 1000 divided by the cycles from
 the window's first row to its last, both counted. The goal is 1000.
 
+Staging ahead of a page boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane holds data across a page boundary when the next page of its column is
+staged in time. A page is staged at the rising edge of ``core_clk`` at which
+its ``pg_tlast`` beat is accepted. Take a page after a column's first, with
+first row *F* in the stream. You must stage it no later than one cycle after
+the row port accepts row F - 33. While rows leave one a cycle, that is the
+edge at which row F - 32 leaves, so the page is staged 32 rows ahead of the
+row port. A page whose first row is below 33 must be staged before the first
+row leaves. Pages staged by this rule keep every lane at one row a cycle
+across its page boundaries, at every width and in both encodings.
+
+The 32 rows cover the way of the page into the decoder and the way of its
+first value to the row port. The last beat passes the input slice, the parse
+stage and the write bus in 3 cycles, its two SRAM writes and the commit take
+at least 2 more, and the pager's header read at least 4. The decoder must see
+the page by the cycle before the current page's last value, so that it can
+read the next page's first word ahead, and a value then takes 12 cycles from
+the decoder to the row port. That is about 24 cycles with an idle SRAM port.
+Beat writes and the header read give way to decode reads, which at wide
+columns delay them by several cycles, and the rule asks for 32.
+
+You meet the rule by keeping each column 32 rows and one page ahead of the
+row port. Note that a lane holds two pages, so the next page can only be
+written once the page two before it has been decoded. A page must therefore
+hold 32 rows more than the cycles that the next page of its column takes to
+arrive, which is about two cycles a beat while other columns share the port.
+
+The boundary check of the testbench, which ends the workload run, holds the
+design to this rule. It takes the widths 17, 19 and so on to 31, and 1, 16
+and 32, one pass each. A pass enables six columns of one width, plain and
+hybrid on alternate lanes, with no nulls and no RLE run of a single value,
+and cuts each column into six pages. After the first page, the page starts of
+column *c* lie 20 c rows after cuts common to all columns, so that they fall
+at odd and even rows and the pages of different columns fall due one at a
+time. Each next page is staged at exactly the latest edge that the rule
+allows. A pass is measured over the workload figure's window, which here runs
+from its first row to its last, since every first page is staged before a row
+can leave. It prints ``FIGURE boundary_rows_per_kcycle N``: the rows of all
+passes times 1000 divided by the cycles of their windows, rounded down. Every
+pass must reach 1000, so it may lose no cycle.
+
 Errors
 ------
 

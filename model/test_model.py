@@ -389,6 +389,47 @@ def test_scheduler_refuses_illegal_start():
     raise AssertionError("the scheduler started a third page too early")
 
 
+# staging ahead of page boundaries
+
+def boundary_pages():
+    """Two columns whose page starts lie 20 rows apart, one of them at an odd row."""
+    return {0: [0, 120, 271], 1: [0, 140, 291]}
+
+
+def one_row_a_cycle(start, count):
+    return [start + row for row in range(count)]
+
+
+def test_staging_deadlines_at_one_row_a_cycle():
+    deadlines = throughput.staging_deadlines(boundary_pages(), one_row_a_cycle(500, 400))
+    assert deadlines == {(0, 1): 588, (0, 2): 739, (1, 1): 608, (1, 2): 759}
+    early = throughput.staging_deadlines({0: [0, 32, 33]}, one_row_a_cycle(500, 100))
+    assert early == {(0, 1): 499, (0, 2): 501}
+
+
+def test_staging_deadline_follows_a_stalled_row_port():
+    rows = one_row_a_cycle(500, 400)
+    rows[87:] = [cycle + 3 for cycle in rows[87:]]
+    deadlines = throughput.staging_deadlines(boundary_pages(), rows)
+    assert deadlines[0, 1] == 591 and deadlines[1, 1] == 611
+
+
+def test_staging_at_the_limit_passes():
+    rows = one_row_a_cycle(500, 400)
+    staged = throughput.staging_deadlines(boundary_pages(), rows)
+    assert throughput.late_pages(boundary_pages(), staged, rows) == []
+
+
+def test_staging_a_cycle_late_is_flagged():
+    rows = one_row_a_cycle(500, 400)
+    staged = throughput.staging_deadlines(boundary_pages(), rows)
+    staged[1, 2] += 1
+    problems = throughput.late_pages(boundary_pages(), staged, rows)
+    assert problems == ["column 1 page 2 from row 291 staged at 760, due at 759"]
+    del staged[0, 1]
+    assert len(throughput.late_pages(boundary_pages(), staged, rows)) == 2
+
+
 # committed cases
 
 def test_cases_match_model():

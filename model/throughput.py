@@ -6,6 +6,7 @@ from block import COLUMNS
 from page_codec import ceil_div, page_length, parse_header
 
 WINDOW_ROWS = 128
+STAGING_LEAD_ROWS = 32
 
 
 class Stall(Exception):
@@ -122,3 +123,31 @@ def simulate(schema, beats, stall_limit=5000, beat_interval=2):
     window = cycle - start_cycle
     rate = 1000.0 * (released - start_row) / window if window else 0.0
     return Estimate(cycle, released, start_row, start_cycle, rate, lead)
+
+
+def staging_deadlines(first_rows, row_cycles):
+    """Latest edge at which each page after a column's first may be staged.
+
+    first_rows gives each column's page first rows in stream order, and
+    row_cycles the edge at which the row port accepted each row. The page that
+    begins at row F is due one edge after row F - 33 is accepted, and a page
+    that begins below row 33 is due before the first row. Returns a dict of
+    edges by (column, page).
+    """
+    deadlines = {}
+    for column, firsts in first_rows.items():
+        for page, first in enumerate(firsts[1:], 1):
+            anchor = first - STAGING_LEAD_ROWS - 1
+            deadlines[column, page] = row_cycles[anchor] + 1 if anchor >= 0 else row_cycles[0] - 1
+    return deadlines
+
+
+def late_pages(first_rows, staged, row_cycles):
+    """Pages staged after their deadline, or never, as readable lines."""
+    problems = []
+    for (column, page), due in sorted(staging_deadlines(first_rows, row_cycles).items()):
+        edge = staged.get((column, page))
+        if edge is None or edge > due:
+            problems.append(f"column {column} page {page} from row {first_rows[column][page]} "
+                            f"staged at {edge}, due at {due}")
+    return problems
