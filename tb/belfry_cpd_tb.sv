@@ -108,6 +108,7 @@ module belfry_cpd_tb;
   `include "bench_cases.svh"
   `include "bench_pages.svh"
   `include "bench_tests.svh"
+  `include "bench_boundary.svh"
 
   // Clocks
   initial begin : core_clock
@@ -167,6 +168,7 @@ module belfry_cpd_tb;
       "apply": test_apply();
       "workload": test_workload();
       "ahb": test_ahb();
+      "boundary": test_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

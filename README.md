@@ -83,9 +83,14 @@ named, with their versions and the step each runs, in `tools/README.rst`.
 Closed in this state: the specification and interface, the reference model
 and its cases, the RTL at full size with six lanes (frozen), the testbench
 (twelve runs, all passing, with the workload at 1000 rows per 1000 cycles),
-both constraint modes with the grade applied from the kit's libraries, the
-flow from synthesis through scan, clock tree, routing and the GDS, and the
-project's own checks, each of which has been seen to fail on a bad input.
+the rule for how early a page must be staged across a page boundary
+(specification, Throughput) with the boundary check that ends the workload
+run, which stages every next page at that limit and held widths 1, 16, 32
+and the odd widths 17 to 31 at 1000 rows per 1000 cycles in the sign-off's
+bench group on the commit that added it, both constraint modes with the
+grade applied from the kit's libraries, the flow from synthesis through
+scan, clock tree, routing and the GDS, and the project's own checks, each of
+which has been seen to fail on a bad input.
 
 Open:
 
@@ -97,10 +102,11 @@ Open:
   value-mask term of the decoder that is equivalent to the original, a
   decoder look-ahead term that a trial of 768 short pages did not reach, and
   the crossbar's idle term, which the lanes' own busy state covers.
-- A weakness found with a trial case and not checked: six columns at odd
-  widths from 17 to 31 lose one cycle in each rotation over the lanes, at
-  the first whole pair after a pair that spans two pages. The specification
-  does not say how early a page must be staged for the rate to hold, so no
-  check holds the design to it.
+- Nullable columns are not in the boundary check. In a trial of it with two
+  nullable columns, one lost a cycle at a page start with its pages staged
+  by the rule (width 31). The earlier report of a lost cycle at the first
+  whole pair after a pair that spans two pages, at odd widths from 17 to 31,
+  was not seen with pages staged by the rule. Staged three rows later than
+  the rule, pages lose cycles at their own first pair.
 - The LEF abstract and the Liberty views of the block are not yet built by
   `make`.
