@@ -261,3 +261,12 @@ its reports, a trial of the tree and the hand-off views.
      - Each corner's view is written in a session of its own, from an SDC
        without ``set_driving_cell``, and compared with the routed block.
      - ``make views`` (view check at SS and FF, abstract check)
+   * - C5
+     - serious
+     - Six columns at odd widths from 17 to 31 were seen to lose a cycle at
+       a page boundary, and the specification did not say how early the
+       DMA engine must stage a page for one row a cycle to hold.
+     - The specification stages each next page no later than 32 rows ahead
+       of the row port, and the reference model gives each page's deadline.
+     - boundary check at the end of bench run ``test=workload`` (widths 17
+       to 31 odd, 1, 16 and 32, pages staged at the deadline); model tests
