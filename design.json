@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=ahb",
       "+test=interleave +seed=2",
-      "+test=reset_core +seed=3 +case=groups"
+      "+test=reset_core +seed=3 +case=groups +then=page_turns,long_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,6 +108,7 @@ module belfry_cpd_tb;
   `include "bench_cases.svh"
   `include "bench_pages.svh"
   `include "bench_tests.svh"
+  `include "bench_mutants.svh"
 
   // Clocks
   initial begin : core_clock
@@ -143,6 +144,7 @@ module belfry_cpd_tb;
   // Test selection
   initial begin : main
     int seed;
+    string more_tests;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -169,6 +171,8 @@ module belfry_cpd_tb;
       "ahb": test_ahb();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", more_tests))
+      run_more(more_tests);
     finish_bench();
   end
 
