@@ -45,7 +45,7 @@ tree misses the specification's stage budget, though not its 350 ps limit
 | SLVT at most 25 % of instances | 0.4 % | r28, 1791784 |
 | utilization 53 % starting figure | 53 % at the floorplan; 67.1 % of the core routed, without fill | r28, 1791784 |
 | throughput, rows per 1000 cycles | 1000 | r28, 1791784 |
-| mutation score, all modules and control | 86.7 % and 70.0 % (26 of 30, 14 of 20) | r28, 1791784 |
+| mutation score, all modules and control | 90.0 % and 75.0 % (27 of 30, 15 of 20) | mutants run so-mut2, 9bf591d |
 | coverage 90 % of lines and branches | 99.0 % lines, 98.6 % branches | r28, 1791784 |
 | about 50,000 instances (planned) | 55,878 cells at synthesis with six lanes, 13,561 registers | r28, 1791784 |
 | 8 balanced scan chains, shift through every chain | 1,694 or 1,695 flops each, one lockup latch; shift simulation passes | r28, 1791784 |
@@ -82,7 +82,8 @@ named, with their versions and the step each runs, in `tools/README.rst`.
 
 Closed in this state: the specification and interface, the reference model
 and its cases, the RTL at full size with six lanes (frozen), the testbench
-(twelve runs, all passing, with the workload at 1000 rows per 1000 cycles),
+(twelve runs, all passing, with the workload at 1000 rows per 1000 cycles;
+the last run also carries the directed page turn and long counter tests),
 both constraint modes with the grade applied from the kit's libraries, the
 flow from synthesis through scan, clock tree, routing and the GDS, and the
 project's own checks, each of which has been seen to fail on a bad input.
@@ -92,11 +93,22 @@ Open:
 - The clock tree meets 350 ps at every corner but not the stage budget at
   SS: the trunk, the branch to the clock gates and the leaf buffers run over
   their shares while the gates run under (r28).
-- Four mutants survive the bench: an AHB read data bit that only a counter
-  past 2^21 sets (over two million cycles, beyond the bench's time limit), a
-  value-mask term of the decoder that is equivalent to the original, a
-  decoder look-ahead term that a trial of 768 short pages did not reach, and
-  the crossbar's idle term, which the lanes' own busy state covers.
+- Eight mutants survive the bench (run record "Mutant survivors of the RTL
+  freeze"). The decoder's value-mask term is proved equal to the original
+  (`python3 scripts/prove_value_mask.py --self-test`). By the reasoning in
+  that record, five more change no output: the decoder's look-ahead origin
+  before its first early read, its early-read flag at a page start, the
+  expander's idle chunk register, the merge's flag reload and the crossbar's
+  idle term, which the lane's own busy state covers. The look-ahead term
+  rests on a probe that never saw its condition, not on a proof. Two decoder
+  prefetch terms cost a cycle only where short runs or stalls already do.
+- The bench runs take 43 s together, over the 40 s that the sign-off asks
+  for, because the long counter test sends 2^21 beats (29.7 s in the last
+  run). Its gate-level runs have not been timed.
+- Single columns, plain or hybrid with runs of two values or more, lost up to
+  a few cycles a page set in trial passes that no check holds: 16 of 60 sets
+  that are nullable in about half of them, and two of 200 hybrid sets at
+  width 31.
 - A weakness found with a trial case and not checked: six columns at odd
   widths from 17 to 31 lose one cycle in each rotation over the lanes, at
   the first whole pair after a pair that spans two pages. The specification
