@@ -109,6 +109,7 @@ module belfry_cpd_tb;
   `include "bench_pages.svh"
   `include "bench_tests.svh"
   `include "bench_boundary.svh"
+  `include "bench_mutants.svh"
 
   // Clocks
   initial begin : core_clock
@@ -144,6 +145,7 @@ module belfry_cpd_tb;
   // Test selection
   initial begin : main
     int seed;
+    string more_tests;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -171,6 +173,8 @@ module belfry_cpd_tb;
       "boundary": test_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", more_tests))
+      run_more(more_tests);
     finish_bench();
   end
 
