@@ -171,6 +171,7 @@ check-scripts:
 	python3 scripts/macro_power.py --self-test
 	python3 scripts/check_abstract.py --self-test
 	python3 scripts/handoff.py --self-test
+	python3 scripts/prove_value_mask.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
