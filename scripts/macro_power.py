@@ -489,7 +489,7 @@ def render(data, run, script):
             f"The static drop is linear in the load currents. For a rough split, every load within {NEAR_UM:g} um "
             "(one bump pitch) of a rail's worst spot is taken as equally far from it, and loads farther away as "
             "sharing the drop in the same ratio. The macros' part then scales with their power. This is an "
-            "estimate from the r28 files, not a new analysis.", ""]
+            f"estimate from the {run} files, not a new analysis.", ""]
     rows = []
     conclusions = []
     for rail in rails:
