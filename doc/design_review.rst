@@ -270,3 +270,17 @@ its reports, a trial of the tree and the hand-off views.
        of the row port, and the reference model gives each page's deadline.
      - boundary check at the end of bench run ``test=workload`` (widths 17
        to 31 odd, 1, 16 and 32, pages staged at the deadline); model tests
+   * - C6
+     - minor
+     - Ten mutants survived the bench in run so-mut (four of 30 over all
+       modules, six of 20 in control logic), among them the AHB read data
+       bit 21 of a counter that never passed 2^21, a decoder look-ahead term
+       and a value mask term that no case told apart.
+     - The last bench run also carries ``page_turns`` (page sets of one
+       column on every lane, held to one row a cycle) and ``long_count``
+       (2^21 discarded beats, read back from BEATS_DISCARDED). The value
+       mask term is proved equal to the original. The survivors left are
+       listed with their reasons.
+     - sign-off ``mutants`` (run so-mut2); ``python3
+       scripts/prove_value_mask.py --self-test`` in ``make check-scripts``;
+       record "Mutant survivors of the RTL freeze"
