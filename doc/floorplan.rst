@@ -12,7 +12,7 @@ are in ``scripts/``.
 
 .. figure:: layout.png
 
-   The routed block of run r28 (``make picture``): lane SRAM pairs along the
+   The routed block of run r32 (``make picture``): lane SRAM pairs along the
    north edge, the bank column in the east strip, and the signal and clock
    wiring without the power grid.
 
@@ -252,13 +252,13 @@ layout at SS, TT and FF. It fails when a register sits more than eight
 levels below the root, or when the mean or the latest arrival exceeds
 350 ps at any corner. At SS it splits the latest gated path into the root,
 the levels above the gate, the gate, the levels below it and the leaf wire,
-and holds each part to its share of the budget with the derate. In run r28
-(commit 1791784) the registers sat seven or eight levels below the root at
-every corner. Its latest gated path at SS came in as follows (built, then
-budget with the derate, in ps): root 37.1 and 38.2, four levels above the
-gate 145.7 and 152.6, the gate 18.1 and 38.2, three levels below the gate
-97.7 and 114.5, leaf wire 1.6 and 5.5, total 300.2 and 348.8. The mean
-insertion at SS was 285.8 ps.
+and holds each part to its share of the budget with the derate. In run r32
+(commit e182cb7, ``make signoff``) the registers sat seven or eight levels
+below the root at every corner. Its latest gated path at SS came in as
+follows (built, then budget with the derate, in ps): root 37.1 and 38.2,
+four levels above the gate 146.4 and 152.6, the gate 18.1 and 38.2, three
+levels below the gate 98.0 and 114.5, leaf wire 1.5 and 5.5, total 301.1 and
+348.8. The mean insertion of the 13,394 registers at SS was 286.0 ps.
 
 A trunk of the plan's own was tried at the clock tree stage on the r28
 placement: a root and two levels of BUFx12 placed by query at the centroids
@@ -280,4 +280,9 @@ behind a clock gate.
 
 The macro taps are aimed 100 ps ahead of the mean register at SS, and a tap
 moves up its branch until it is within 10 ps of that aim. Tap buffers stand
-every 60 um. In run r28 the least lead was 50.4 ps at FF.
+every 60 um. In run r32 the least lead was 50.4 ps at FF. Each bank's read
+and write clock pins (``rclk`` and ``wclk``) sit on one net, and the
+insertion check traces the six lane pins and the four ``rclk`` pins, since
+the timer lists one clock pin of each bank. The ``wclk`` pins take their
+arrival from the same net 0.14 um away, and the sign-off's hold check
+times the write inputs against them.
