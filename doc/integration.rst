@@ -1,30 +1,135 @@
 Integration notes
 =================
 
-Belfry-CPD is delivered as a hard block for the query pipes of the NIC. The
-chip carries four copies. This page gives what you need to place, connect,
-clock and time a copy. Figures that come from a run name it; figures that
-are still open are marked so.
+Belfry-CPD is delivered as a hard block for the query pipes of the NIC, and
+the chip carries four copies. This document gives what chip integration
+needs to rebuild the block's views, place and connect a copy, clock it, time
+it at the chip, test it and feed its supply. Every figure names the run that
+gave it. Unless a row says otherwise, the figures come from run r32, the
+whole sign-off of commit e182cb7 (``make signoff`` from a clean checkout,
+with the release run on the same build), and the reports that ``make
+handoff`` gathered from that build.
 
 Views
 -----
 
-``make final`` rebuilds the routed database, the routed DEF and netlist and
-the GDS from the committed scripts, and the sign-off run writes the SPEF of
-each corner. The SDC of each mode is in ``constraints/``. The LEF abstract and
-the Liberty views of the block are not yet built by ``make``. Each corner's
-view will be written in a session of its own, so that the fast view does not
-carry the slow corner's clock-to-output.
+Nothing that ``make`` builds is kept in the repository. The views rebuild
+from a clean checkout with the installed tools named in ``tools/README.rst``
+and the ``signoff`` command:
 
-Placement and pins
-------------------
+.. list-table::
+   :header-rows: 1
 
-The outline is a 1.5:1 rectangle, fixed at RTL freeze (see the floorplan
-document for its size). Page ingress pins are on the west edge, row output
-pins on the east edge, AHB, scan, ``test_mode`` and the resets on the south
-edge, and both clocks at the midpoint of the north edge, facing the chip's
-clock spine. Signals use M1 to M7. M8 and M9 carry the block's power mesh,
-which you join from the chip grid at the block's M9 straps.
+   * - view
+     - file in ``build/views/``
+     - how it is built
+   * - layout
+     - ``belfry_cpd.gds``
+     - ``make final``: the routed, filled layout merged with the cell and
+       macro layouts
+   * - routed database
+     - ``belfry_cpd.odb``
+     - ``make final``: the database after the routed hold ECO stage
+   * - LEF abstract
+     - ``belfry_cpd.lef``
+     - ``make views`` (``flow/write_abstract.tcl``): the die, every signal
+       pin on its planned edge and layer, the VDD and VSS pins on the M9
+       straps, and obstructions over the layers that the block uses
+   * - Liberty timing views
+     - ``belfry_cpd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make views`` (``flow/write_liberty.tcl``): one corner to a session,
+       from the sign-off SPEF of that corner, the grade's derates and an SDC
+       without ``set_driving_cell``
+   * - routed netlist
+     - ``belfry_cpd.v`` (no supply pins), ``belfry_cpd.pg.v`` (with them)
+     - ``make views``, from the routed database
+   * - parasitics
+     - ``belfry_cpd_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - copied from the sign-off run's extraction, so timing at the chip
+       reads the same parasitics as the block's sign-off
+   * - constraints
+     - ``belfry_cpd_func_SS.sdc`` and the other five of ``func`` and
+       ``shift`` at SS, TT and FF
+     - ``make views`` (``flow/write_sdc.tcl``): each mode as signed off,
+       with the grade's derates and the port budgets as delays against the
+       clock pin of the register that the sign-off takes as the mean
+       arrival at that corner (``-reference_pin``), written whole so that it
+       reads without the project's other files
+
+``make views`` needs the sign-off's parasitics, so it runs after ``make
+signoff``. It then checks the abstract against the floorplan
+(``scripts/check_abstract.py``) and the SS and FF Liberty views against the
+block's own timing (``scripts/check_views.py``). ``make handoff`` adds the
+sign-off timing reports of each mode and corner, the port budgets, the IR
+drop of each rail, the power by group and the clock trunk report into
+``build/handoff/``, writes a manifest of the folder and checks the folder
+against it. Short excerpts of each report are kept in ``runs/handoff/``.
+
+The timing views carry a setup and a hold arc at each input and a late and
+an early clock-to-output arc at each output, against ``core_clk`` or
+``hclk``. The setup and hold arcs carry the grade's derates. The
+clock-to-output arcs carry none, because the timer writes them underated
+(``tools/README.rst``). Derate the block's cell at the chip as a kit cell
+of the same corner, with the grade's cell derates: late 1.09 at SS and 1.05
+at TT and FF, early 0.92 at FF and 0.95 at SS and TT (5 % OCV, and aging
+as the specification's section "Timing budget" sets it). Do not add the
+10 % that the specification gives the typical-only macros: a library name
+such as ``belfry_cpd_SS`` carries its corner but not in the form that
+marks a kit library, so a script that takes every other library for a
+typical-only view would derate it so. The view check below reads the
+views exactly so.
+
+View check (r32): both corners pass. At SS and at FF, each of the 1,214
+port checks (setup and hold of every port that a budget binds) agrees with the block's
+own timing within 5 ps or differs for a listed cause: 618 differ because the
+block's own timing credits the clock path that a port register shares with
+the reference register, which no register outside the block shares, or
+because the path crosses between the clocks. The views are the more
+pessimistic in each of these, by up to 17 ps at FF and 35 ps at SS. The
+check fails, as it must, on a copy of the view with one arc shifted (at
+``pg_tdata[32]``). ``runs/handoff/view_check.txt`` holds the summary.
+
+Outline and pins
+----------------
+
+The die is 231.120 x 156.060 um (36,069 um2), the core 226.800 x 151.740 um
+inside a margin of 2.16 um. The block's origin is its lower left corner.
+Place each copy, mirrored ones too, with its origin on the chip's
+placement grid of 0.054 um in x and 0.270 um in y, so that its rows and
+tracks stay on the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``pg_tvalid``, ``pg_tready``, ``pg_tdata[255:0]``, ``pg_tdest[2:0]``,
+       ``pg_tlast`` (262 pins), in the band south of the SRAM row
+     - M4
+   * - east
+     - ``row_tvalid``, ``row_tready``, ``row_tdata[255:0]``,
+       ``row_tuser[7:0]``, ``row_tlast`` (267 pins), along the whole edge
+     - M4
+   * - south
+     - ``ahb_*`` (86 pins), ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``, ``test_mode``, ``core_rst_n``, ``hresetn``
+       (106 pins in all)
+     - M5
+   * - north
+     - ``core_clk`` and ``hclk`` at the midpoint, 2 um apart
+     - M7
+
+The block routes its signals on M1 to M7. Its power mesh is on M8
+(horizontal) and M9 (vertical), and its supply pins are the M9 straps,
+1.6 um wide at a pitch of 12.5 um, which run to the block's edge. The
+abstract obstructs M1 to M8 over the whole block, so the chip's signals
+cross it only on M9, between the supply straps.
+
+The abstract check of r32: 231.120 x 156.060 um, 637 signal pins on their
+planned edges and layers, VDD and VSS each a pin on its 18 M9 straps, and
+obstructions on M1 to M8 and the threshold-voltage layers: pass.
 
 Clocks
 ------
@@ -33,90 +138,337 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
-     - note
+     - functional mode
+     - shift mode
    * - ``core_clk``
-     - 1.1 GHz
-     - insertion delay at most 350 ps at every corner (see below)
+     - 1.1 GHz (909 ps), setup uncertainty 27 ps, hold 8 ps
+     - 100 MHz from the tester
    * - ``hclk``
-     - 400 MHz
-     - asynchronous to ``core_clk``
+     - 400 MHz (2500 ps), setup uncertainty 75 ps, hold 8 ps, asynchronous
+       to ``core_clk``
+     - 100 MHz from the tester, in phase with ``core_clk``
 
-Balance the DMA engine's and the filter engine's clock arrival to the
-published insertion delay of ``core_clk``, because the ``pg_`` and ``row_``
-budgets count from the mean clock arrival at the block's port registers.
+The insertion delay is the clock arrival at the block's registers from its
+clock pin, on the routed and extracted layout with the grade's derates
+(late at SS and TT, early at FF). ``make clock-stages`` traces every
+register's clock path at each corner in a session of its own and gives the
+mean, the earliest and the latest. The fourteen macro clock pins are tapped
+early on purpose and are not counted.
 
-The insertion delay below is the clock arrival at the block's registers,
-measured on the routed and extracted layout of run r28 (commit 1791784) with
-the grade's derates, from the clock pins. The mean comes from the sign-off
-run and the spread from ``make clock-stages``. Macro clock pins are tapped
-earlier on purpose and are not counted.
-
-.. list-table::
+.. list-table:: Insertion delay, run r32 (``make clock-stages``), ps
    :header-rows: 1
 
    * - corner
-     - ``core_clk`` mean (ps)
-     - ``core_clk`` earliest to latest (ps)
-     - ``hclk`` mean (ps)
+     - ``core_clk`` mean
+     - ``core_clk`` earliest to latest
+     - ``hclk`` mean
+     - ``hclk`` earliest to latest
    * - SS
-     - 287.4
-     - 272.6 to 300.2
-     - 165.8
+     - 286.0
+     - 271.7 to 301.1
+     - 163.8
+     - 161.8 to 165.1
    * - TT
-     - 212.5
-     - 200.5 to 221.7
-     - 124.5
+     - 211.0
+     - 200.0 to 222.3
+     - 122.8
+     - 121.0 to 123.8
    * - FF
-     - 170.4
-     - 159.7 to 177.7
-     - 101.3
+     - 168.8
+     - 159.4 to 178.2
+     - 99.6
+     - 98.2 to 100.6
+
+The sign-off's mean clock arrival, which its port budgets use, reads
+287.7, 212.7 and 170.6 ps for ``core_clk`` and 166.2, 124.9 and 101.7 ps
+for ``hclk`` at SS, TT and FF in the same run, 1.7 to 2.4 ps later. Both
+take the midpoint of the early and the late arrival at the same registers,
+but the clock stage check reads the layout tool's own extraction and the
+sign-off its own. That is the likely cause of the difference; it was not
+traced further.
+
+Balance the chip's clock so that the DMA engine's and the filter engine's
+registers see ``core_clk`` at the block's published mean insertion delay,
+because the ``pg_`` and ``row_`` budgets count from the mean arrival at the
+block's port registers. The macro clock pins lead the mean register by at
+least 40 ps at FF (50.4 ps in r32).
 
 Port budgets
 ------------
 
-The block uses at most these parts of the cycle for its own logic at the
-ports, counted from the mean clock arrival at its registers. The rest of the
-cycle belongs to the neighbour and the wire between the blocks.
+The budgets below are what the block leaves outside it, as input and output
+delays against the mean clock arrival at its registers. Inside, it uses the
+rest of the cycle. The neighbour and the wire between the blocks must fit in
+these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - input delay allowed outside
-     - output delay allowed outside
-   * - ``pg_``
-     - 360 ps
-     - 360 ps
-   * - ``row_``
-     - 410 ps
-     - 410 ps
-   * - ``ahb_``
-     - 1.25 ns
-     - 1.25 ns
+     - clock
+     - input delay allowed outside (max / min)
+     - output delay allowed outside (max / min)
+   * - ``pg_*``
+     - ``core_clk``
+     - 360 / 0 ps
+     - 360 / 0 ps
+   * - ``row_*``
+     - ``core_clk``
+     - 410 / 0 ps
+     - 410 / 0 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1250 / 0 ps
+     - 1250 / 0 ps
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``core_clk``
+     - 450 / 0 ps
+     - 450 / 0 ps
+   * - every input and output, shift mode
+     - ``core_clk`` at 100 MHz
+     - 2000 / 0 ps
+     - 2000 / 0 ps
 
-The budgets assume a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load at each
-port.
+The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives each input and that
+each output drives 5 fF. The resets are bounded to their synchronizers within
+one period of their own clock and carry no hold check, because they are
+asserted at any time. ``scan_en`` and ``test_mode`` are held by case
+analysis in each mode and carry no budget.
+
+Worst port slack in r32, from the port report of ``make handoff`` (``runs/handoff/timing.txt``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - worst setup slack, func at SS
+     - worst hold slack, func at FF
+   * - ``pg_*``
+     - input
+     - 86.7
+     - 25.0
+   * - ``pg_tready``
+     - output
+     - 140.7
+     - 95.0
+   * - ``row_tready``
+     - input
+     - 63.8
+     - 31.2
+   * - ``row_*``
+     - output
+     - 144.6
+     - 31.3
+   * - ``ahb_*``
+     - input
+     - 531.8
+     - 16.6
+   * - ``ahb_*``
+     - output
+     - 828.9
+     - 118.2
+   * - ``scan_in``
+     - input
+     - 130.0
+     - 31.6
+   * - ``scan_out``
+     - output
+     - 117.7
+     - 44.5
 
 Resets
 ------
 
-Each domain has its own active-low reset, which you may assert at any time
-and independently of the other. Assertion and release are synchronized
-inside the block, so the ``pg_`` and ``row_`` handshake outputs change only
-after a clock edge. The interface document gives the edge counts. Once both
-resets have been applied for a few cycles, ``pg_tready``, ``row_tvalid``,
-``row_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` are defined, even while the
-data inputs are unknown. Hold ``test_mode`` and ``scan_en`` low in functional
-mode.
+``core_rst_n`` resets the core domain and ``hresetn`` the fabric domain, both
+active low. Either may be asserted at any time and independently of the
+other. Each passes through a two-flop synchronizer, so assertion and release
+take effect on a clock edge and the handshake outputs change only after one.
+The specification's section "Clocks, resets and crossings" gives the full
+count; in rising edges of the domain's clock after the reset changes:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block draws 83.9 mW at TT with the workload's activity (run r28), of
-which 61.9 mW are the estimates of the SRAM and bank views. The static IR
-drop limit of 2 % per rail applies to the block alone. Run r28 measured
-1.79 % on VDD and 1.62 % on VSS at the planned bumps. In the
-chip the drops of the block and of the chip grid add, so the chip's own
-budget must leave room for the block's figure. The block expects feed
-points on its M9 straps, under 16 um bumps 50 um apart for each rail.
+   * - port
+     - reset asserted
+     - reset released
+   * - ``pg_tready``
+     - low from edge 2 after ``core_rst_n`` falls
+     - high after edge 3 after ``core_rst_n`` rises; a beat offered then is
+       accepted at edge 4
+   * - ``row_tvalid``
+     - low from edge 2 after ``core_rst_n`` falls
+     - rises once a row is released after the next schema apply
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - high and OKAY from edge 4 after ``hresetn`` falls
+     - a transfer whose address phase ends up to edge 3 after ``hresetn``
+       rises waits with ``ahb_hreadyout`` low, then completes with OKAY
+
+A core reset alone keeps the schema table and the AHB side. A fabric reset
+alone keeps the core decoding with its shadow of the table. The handshake
+outputs are defined once the resets have been held for a few cycles, even
+while the data inputs are unknown. ``make reset-check`` starts the RTL and
+the routed netlist from unknown state, with the controls idle and the data
+inputs unknown, holds ``core_rst_n`` for 64 cycles and ``hresetn`` for 24,
+and finds ``pg_tready``, ``row_tvalid``, ``row_tlast``, ``ahb_hreadyout``
+and ``ahb_hresp`` never unknown in the last 8 cycles of reset nor in the 800
+``core_clk`` and 300 ``hclk`` cycles after it (r32).
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - eight, ``scan_in[k]`` to ``scan_out[k]``: 1,695 flops on chains
+       0 to 4 and 1,694 on chains 5 to 7, 13,557 in all (r32)
+   * - flops
+     - SDFH scan flops, which have only an inverted output; chains 0 to 4
+       invert from ``scan_in`` to ``scan_out`` and chains 5 to 7 do not
+       (``make scan-shift`` traces the polarity of each)
+   * - shift
+     - ``scan_en`` high, ``test_mode`` high, both clocks at 100 MHz in phase
+       from the tester
+   * - ``test_mode``
+     - bypasses both reset synchronizers, so the tester drives the resets in
+       step with the clocks; low and static in functional use
+   * - lockup latch
+     - one DLLx1 latch, on chain 7, where the chain passes from the
+       ``core_clk`` flops to the 167 ``hclk`` flops of the AHB slave and the
+       schema table; the launching branch of ``core_clk`` clocks it, so the
+       ``hclk`` flop sees the bit half a cycle later. No chain ends on the
+       first stage of a synchronizer: chain 7 ends on the second stage of
+       the one that brings the core's in-reset flag to ``hclk``. The
+       two-flop reset synchronizers of ``core_rst_n`` and ``hresetn`` are
+       not scan flops
+   * - clock gates
+     - their test enable is ``scan_en``, so every gated flop shifts
+   * - port timing
+     - shift mode: 2000 ps outside the block for every port against
+       ``core_clk`` at 100 MHz; functional mode: 450 ps outside for
+       ``scan_in`` and ``scan_out``
+
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlist and compares it at ``scan_out`` (r32: passes on all eight chains).
+Stuck-at coverage has not been computed: no ATPG runs in this project.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power at TT with the workload's activity, run r32 (mW)
+   :header-rows: 1
+
+   * - part
+     - sign-off figure
+     - with the macros at the specification's estimates
+   * - standard cells (clock 6.1, sequential 10.7, combinational 5.6)
+     - 22.4
+     - 22.4
+   * - macros
+     - 61.9
+     - 19.0
+   * - block
+     - 84.4
+     - 41.4
+
+The sign-off counts each macro twice: once from the placeholder power of its
+Liberty view, which clocks every macro clock pin at 1.345 pJ an edge on both
+edges of every cycle, and again at the specification's estimate (six lane
+SRAMs at 2.5 mW and four bank register files at 1.0 mW). The record
+r32-macro-power in ``runs/`` gives the figure instance by instance.
+Budget 41.4 mW a copy at TT for the chip's supply and thermal
+plan, which is the standard cells as analysed and the macros at the
+estimates. 84.4 mW is an upper bound. Both figures leave out glitch
+power, and both rest on the macros' estimates until the memories have real
+power views.
+
+The static IR drop limit is 2 % of the supply on each rail for the block
+alone, with its feed points under 16 um bumps 50 um apart for each rail on
+the M9 straps. r32 measured 1.80 % (12.57 mV) on VDD and 1.62 %
+(11.33 mV) on VSS. These figures carry the double-counted macro current: the macros draw about three
+quarters of the block's current and most of the drop at the worst spots, so
+at the estimates alone the drop would be near 0.9 % on VDD and 0.5 % on VSS
+(estimate, record r32-macro-power). In the chip, the drop of the chip's
+grid down to the block's M9 straps adds to the block's own: the chip's
+budget must leave the block's 2 %, and should feed every M9 strap of both
+rails under each bump as the block's analysis assumed.
+
+Clock trunk
+-----------
+
+The clock roots stand beside their pins at the north midpoint. Their nets
+run south over the SRAM row on M7, and the tree branches on M5 to M7. Only
+the nets below the leaf buffers and the pin stubs use M2 to M4. The
+clock trunk report of r32 (``scripts/report_clock_trunk.py`` on the routed
+DEF, the nets above the leaf buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire (um)
+   * - M2
+     - 14.2
+   * - M3
+     - 6.9
+   * - M4
+     - 32.0
+   * - M5
+     - 1,454.7
+   * - M6
+     - 5,094.2
+   * - M7
+     - 4,777.3
+
+All 295 trunk nets are routed. The 53.1 um below M5 are the pin stubs of
+the tree's cells, which the check allows; no trunk wire runs below M5.
+
+Models that are estimates
+-------------------------
+
+The six lane SRAMs (``fakeram_256x128``) and the four bank register files
+(``fakeregfile_128x64``) have only a typical timing view and placeholder
+power. What rests on them is an estimate:
+
+- timing at the macro pins at SS and FF: the typical view takes the
+  specification's 10 % extra derate in both directions, not a corner's
+  characterization;
+- the macros' power and the current they draw in the IR analysis, as above;
+- the macros' clock pin capacitance and hence the early taps that clock them
+  at least 40 ps before the mean register.
+
+The standard cells are characterized at SS, TT and FF, and their figures are
+not estimates.
+
+Open items
+----------
+
+The block is signed off (run r32). These items stay open, and each is
+listed in the README with its figure:
+
+- The macros' timing and power rest on typical-only views and placeholder
+  power, as above. Power, IR drop and the timing at the macro pins are
+  estimates until the memories have characterized views.
+- The timing views' clock-to-output arcs carry no derate of their own: the
+  chip derates the block's cell as a kit cell of each corner.
+- The views are up to 35 ps more pessimistic than the block's own timing
+  at 618 of the 1,214 port checks at SS (up to 17 ps at FF), for the causes
+  that the view check lists.
+- The insertion check traces each bank's read clock pin and not its write
+  clock pin, which sits on the same net 0.14 um away.
+- No stuck-at coverage has been computed, since no ATPG runs here. Scan
+  shift is simulated through every chain.
+- LVS traces the layout's metal and vias to the cells' pins, since the kit
+  has no LVS deck, and takes the macros as black boxes. Each sign-off run
+  judges DRC on 77 of the die's 384 windows with the kit's deck, and leaves
+  37,429 markers of 14 rules that stock blocks break too unjudged.
+- The row rate across page boundaries is checked for columns without nulls
+  and without RLE runs of one value. In trial passes outside any check,
+  16 of 60 page sets of a single column, nullable in about half of them,
+  fell to 995 to 998 rows per 1000 cycles, and two of 200 hybrid sets at
+  width 31 lost one cycle each (record "Mutant survivors of the RTL
+  freeze").
