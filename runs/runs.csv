@@ -30,3 +30,5 @@ r28,2026-12-21,1791784,signoff,0,0,7.8,,0,13369,215331,make signoff: SIGNOFF PAS
 r29,2026-12-21,301590c*,cts,,,,,,,,own clock trunk trials at the tree stage on the r28 placement: root and two BUFx12 levels placed at the centroids of four equal sink groups; built as separate trees the taps and gated branches were not balanced (setup skew 320 ps); built gated nets first the taps arrived 50 ps apart and the mean insertion rose to 370 ps; not kept
 r30,2026-12-21,301590c*,final,0,0,7.6,,,,216310,hold repaired to 16 ps at FF at the hold stage (16.0 ps there); routed FF hold 7.6 ps in the flow on scan_in[5] into a crossbar bus register behind its clock gate; setup +33.4 ps in the flow
 r31,2026-12-21,5827952,final,0,0,16.8,,,,217322,routed hold ECO at FF to 14 ps: 1636 hold buffers; flow FF hold 17.5 ps and SS setup +33.4 ps; sign-off --only slack electrical clocks: setup +38.0 ps and hold +16.8 ps; clock stage check passes at 301.1 of 348.8 ps
+r32,2026-12-22,e182cb7,signoff,0,0,16.8,,0,13453,217322,make signoff --record from a clean checkout: SIGNOFF PASS with 28 groups and every project check passing (exit 0); setup +38.0 ps SS; hold +16.8 ps FF func and +22.8 ps shift; ir 1.80 % VDD and 1.62 % VSS; power 84.4 mW (41.4 mW with the macros at the estimates); skew 31.2 ps; port skew 8.7 ps; mutants 27/30 and 15/20; clock stages 301.1 of 348.8 ps; views and hand-off folder built and checked on its build
+r33,2026-12-22,e182cb7,release,0,0,16.8,,0,13453,217322,signoff run --release on the r32 build: SIGNOFF PASS with 29 groups (record 17 of 17 against runs/signoff.csv); nothing open; release 1.0

@@ -1,0 +1,112 @@
+Belfry-CPD 1.0 release notes
+============================
+
+Release 1.0 of Belfry-CPD is commit e182cb7. Run r32 built it from a
+clean checkout with ``make signoff SIGNOFF_FLAGS="--record -j 8"``, and run
+r33 ran ``signoff run signoff/belfry_cpd.toml --release`` on the same build.
+Commits after e182cb7 change only records, documents and the generator of a
+record.
+
+Contents
+--------
+
+- ``belfry_cpd``: one flat block on ASAP7 at 1.1 GHz (``core_clk``) with an
+  AHB-Lite slave at 400 MHz (``hclk``). It takes encoded column pages on a
+  256-bit AXI4-Stream port, stages each column in the SRAM of one of six
+  unpack lanes, decodes plain bit-packed and RLE/bit-packed hybrid pages at
+  one value a cycle, expands nulls and releases rows in row order on a
+  256-bit AXI4-Stream port, one row a cycle while every lane holds data.
+- Ten macros: six lane SRAMs (``fakeram_256x128``) and four row banks,
+  each a register file (``fakeregfile_128x64``) with a read and a write
+  clock, fourteen macro clock pins in all.
+- Full scan on eight chains, one level of clock gating, a two-flop reset
+  synchronizer in each domain, and the crossings of the specification's
+  section "Clocks, resets and crossings".
+- The specification, the interface and register map, the floorplan, the
+  design review and the integration notes in ``doc/``; the reference model
+  and its tests in ``model/``; the testbench in ``tb/``; the constraints of
+  the ``func`` and ``shift`` modes in ``constraints/``; the flow in
+  ``flow/`` and ``tools/``; the project's own checks in ``scripts/``.
+
+Sign-off result
+---------------
+
+Run r32, ``make signoff`` from a clean checkout of e182cb7, ended in
+**SIGNOFF PASS** with 28 groups passed (frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the project's own checks all
+passed: scan shift through all eight chains, the four-state reset check of
+the RTL and the routed netlist with its self-tests, the clock stage check at
+SS, TT and FF, Vt mix, utilization and clock trunk layers. The release run
+r33 (``signoff run signoff/belfry_cpd.toml --release``) on the same build
+ended in **SIGNOFF PASS** with 29 groups passed: the same 28, and record,
+which compared the run's figures with those recorded in
+``runs/signoff.csv`` and passed all 17 items (frozen, antenna, rebuilt,
+levels and faults not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r32
+   * - worst setup slack at SS, 1.1 GHz with the grade's derates
+     - +38.0 ps
+   * - worst hold slack at FF, func / shift
+     - +16.8 ps / +22.8 ps
+   * - static IR drop, VDD / VSS
+     - 1.80 % / 1.62 %
+   * - power at TT, workload activity
+     - 84.4 mW (upper bound); 41.4 mW with the macros at the estimates
+   * - ``core_clk`` mean insertion delay at SS / TT / FF
+     - 286.0 / 211.0 / 168.8 ps
+   * - die, cells at synthesis, registers
+     - 231.120 x 156.060 um, 55,878, 13,561
+   * - rows per 1000 cycles, workload and page boundaries
+     - 1000 and 1000
+   * - mutation score, all modules / control
+     - 90.0 % / 75.0 %
+   * - line and branch coverage
+     - 99.0 % / 98.6 %
+
+The README's table of targets gives every figure against its target.
+
+Views delivered
+---------------
+
+``make views`` and ``make handoff`` build them from a clean checkout after
+``make signoff``; the integration notes give each file and how it is built.
+On the r32 build the abstract check passed, the view check passed at SS and
+at FF (1,214 port checks each) and failed its shifted copy as it must, and
+the hand-off folder held the 48 files of its manifest, none missing or
+empty (``runs/handoff/``).
+
+- GDS and the routed database;
+- the LEF abstract (die, pins by edge and layer, M9 supply pins,
+  obstructions);
+- Liberty timing views at SS, TT and FF, one corner to a session, without
+  the port driver in the arcs;
+- the routed netlist with and without supply pins;
+- the SPEF of each corner, from the sign-off's extraction;
+- the SDC of ``func`` and ``shift`` at each corner, written whole;
+- the hand-off folder with the timing reports of each mode and corner, the
+  port budgets, the IR drop of each rail, the power by group and the clock
+  trunk report, with a manifest that ``make handoff`` checks.
+
+Known limits
+------------
+
+- The macros have typical-only timing views and placeholder power: timing
+  at their pins, power and IR drop are estimates, and the sign-off counts
+  each macro's power twice. Budget 41.4 mW a copy at TT.
+- The timing views' clock-to-output arcs carry no derate: derate the
+  block's cell at the chip as a kit cell of each corner.
+- Eight mutants survive the bench (three of 30 over all modules, five of 20
+  in control), each with its reason in the record "Mutant survivors of the
+  RTL freeze"; one is proved equal to the original.
+- The row rate across page boundaries is checked for columns without nulls
+  and without RLE runs of one value; in trial passes outside any check,
+  16 of 60 page sets of a single column, nullable in about half of them,
+  fell to 995 to 998 rows per 1000 cycles.
+- Not computed: stuck-at coverage, LVS with device extraction, DRC beyond
+  the windows that each sign-off run draws, and glitch power.
+
+The integration notes list each open item with its figure.
