@@ -1,0 +1,10 @@
+# Layout hooks for ECOs with laypnr
+
+source tools/pnr_hooks.tcl
+
+# Repair setup on the routed block
+# laypnr's routed repair at the slow corner, with slew and capacitance; hold is left to the
+# fast corner.
+proc repair_routed_setup {extraction_rules} {
+    repair_routed_timing -skip_hold -extract_args [list -ext_model_file $extraction_rules]
+}
