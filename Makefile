@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 export DESIGN THREADS PLATFORM_DIR
 
 include tools/tools.mk
+include tools/eco.mk
 
 RTL_DIR ?= rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -17,7 +18,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench ci-eco model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -115,24 +116,26 @@ eco: $(FLOW)/eco/$(DESIGN).def
 
 # Final views: routed DEF and GDS, functional timing at SS, TT and FF, scan shift at SS and FF,
 # the clock trunk and Vt reports
+ROUTED := $(FLOW)/eco
+TRUNK_NETS := $(FLOW)/route/trunk_nets.txt
 FINAL := $(FLOW)/final
-$(FINAL)/$(DESIGN).def: $(FLOW)/eco/$(DESIGN).def
+$(FINAL)/$(DESIGN).def: $(ROUTED)/$(DESIGN).def
 	mkdir -p $(@D)
 	cp $< $@
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/gds.py
 	GDS_DEF=$< GDS_OUT=$@ $(RUN_LAYOUT_SCRIPT) flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -5 $(FINAL)/gds.log; exit 1; }
-$(FINAL)/%_timing.txt: $(FLOW)/eco/$(DESIGN).def flow/report_corner.tcl
+$(FINAL)/%_timing.txt: $(ROUTED)/$(DESIGN).def flow/report_corner.tcl
 	mkdir -p $(@D)
 	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/$*_log.txt
-$(FINAL)/shift_%_timing.txt: $(FLOW)/eco/$(DESIGN).def flow/report_corner.tcl
+$(FINAL)/shift_%_timing.txt: $(ROUTED)/$(DESIGN).def flow/report_corner.tcl
 	mkdir -p $(@D)
 	BELFRY_MODE=shift BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_corner.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/shift_$*_log.txt
 final: $(FINAL)/$(DESIGN).gds $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt $(FINAL)/typical_timing.txt \
 	$(FINAL)/shift_slow_timing.txt $(FINAL)/shift_fast_timing.txt
 	cat $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt
-	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt | tee $(FINAL)/clock_trunk.txt
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) | tee $(FINAL)/clock_trunk.txt
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
 
 # Equivalence of the placed netlist with the RTL
@@ -172,6 +175,8 @@ check-scripts:
 	python3 scripts/check_abstract.py --self-test
 	python3 scripts/handoff.py --self-test
 	python3 scripts/prove_value_mask.py --self-test
+	python3 scripts/eco_except.py --self-test
+	python3 scripts/compare_abstract.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
@@ -185,15 +190,26 @@ model-tests:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci: model-tests check-scripts ci-bench ci-flow
+# Sign-off groups of the ECO's patched sources
+ci-eco: eco1-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+ci: model-tests check-scripts ci-bench ci-eco ci-flow
 
 # Whole sign-off from a clean build
-# The project's checks run even when the sign-off fails, and either failure fails the target.
-# SIGNOFF_FLAGS passes options such as --record to the sign-off run.
+# Release 1.0 is rebuilt and signed off, then ECO 1 runs on its database and is signed off in turn.
+# The project's checks run even when a sign-off fails, and any failure fails the target.
+# SIGNOFF_FLAGS passes options such as --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
 signoff: clean-flow
 	$(MAKE) final
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco1-final || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	exit $$status
 
 # Project checks of the routed block
 # Every check runs, and the target fails at the end if any of them failed.
@@ -203,12 +219,12 @@ own-checks: final
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def || status=1; \
 	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def || status=1; \
-	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt || status=1; \
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) || status=1; \
 	exit $$status
 
 # Clock tree stages at SS, TT and FF, and the insertion check
 CLOCK_STAGES := $(foreach corner,slow typical fast,$(FINAL)/$(corner)_clock_stages.txt)
-$(FINAL)/%_clock_stages.txt: $(FLOW)/eco/$(DESIGN).def flow/report_clock_stages.tcl
+$(FINAL)/%_clock_stages.txt: $(ROUTED)/$(DESIGN).def flow/report_clock_stages.tcl
 	mkdir -p $(@D)
 	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_clock_stages.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/$*_stages_log.txt
@@ -219,7 +235,7 @@ clock-stages: $(CLOCK_STAGES)
 # Gate-level checks: scan shift through every chain of the routed netlist, and no unknown
 # control output after a reset from X, on the RTL and the routed netlist
 DFT := build/dft
-ROUTED_NETLIST := $(FLOW)/eco/$(DESIGN).v
+ROUTED_NETLIST := $(ROUTED)/$(DESIGN).v
 SCAN_CHAINS := $(FLOW)/place/scan_chains.txt
 SIM_SEED := 1
 SIM_ENV = SIM_RUN='$(RUN_SIM)' SIM_ARGUMENTS='$(SIM_ARGUMENTS)' SIM_NETLIST_OPTIONS='$(SIM_NETLIST_OPTIONS)'
@@ -227,7 +243,7 @@ SIM_COMMON := scripts/netlist_sim.py tools/tools.mk rtl/models/fakeregfile_128x6
 .PHONY: scan-shift reset-check reset-check-rtl netlist-self-tests clock-stages
 
 # The router writes the netlist together with its DEF
-$(ROUTED_NETLIST): $(FLOW)/eco/$(DESIGN).def ;
+$(ROUTED_NETLIST): $(ROUTED)/$(DESIGN).def ;
 
 $(DFT)/scan_shift/inputs.sha256: $(ROUTED_NETLIST) FORCE
 	$(call content_stamp,$(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py $(SIM_COMMON))
@@ -236,10 +252,11 @@ $(DFT)/scan_shift/passed: $(DFT)/scan_shift/inputs.sha256
 	touch $@
 scan-shift: $(DFT)/scan_shift/passed
 
+CHECK_RTL_DIR ?= $(RTL_DIR)
 $(DFT)/reset_rtl/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) scripts/reset_check.py $(SIM_COMMON))
+	$(call content_stamp,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)) scripts/reset_check.py $(SIM_COMMON))
 $(DFT)/reset_rtl/passed: $(DFT)/reset_rtl/inputs.sha256
-	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --work $(@D) --seed $(SIM_SEED)
+	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(CHECK_RTL_DIR) --work $(@D) --seed $(SIM_SEED)
 	touch $@
 reset-check-rtl: $(DFT)/reset_rtl/passed
 
@@ -277,13 +294,15 @@ VIEW_CHECK_CORNERS := SS FF
 VIEW_MODES := func shift
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
-ROUTED_DB := $(FLOW)/eco/$(DESIGN).odb
+ROUTED_DB := $(ROUTED)/$(DESIGN).odb
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
-VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
-.PHONY: views handoff
+RELEASE_CHECKS ?=
+VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt) \
+	$(RELEASE_CHECKS)
+.PHONY: views handoff layout-views layout-handoff
 
 # Set the view threads
 # THREADS is part of the stage stamps, so it changes for these targets alone and the routed
@@ -292,7 +311,7 @@ VIEW_THREADS := 4
 $(VIEWS)/%: private THREADS = $(VIEW_THREADS)
 
 # The router writes the database together with its DEF
-$(ROUTED_DB): $(FLOW)/eco/$(DESIGN).def ;
+$(ROUTED_DB): $(ROUTED)/$(DESIGN).def ;
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	mkdir -p $(@D)
@@ -308,6 +327,13 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(ROUTED_
 		{ tail -20 $(VIEW_WORK)/abstract/log.txt; exit 1; }
 $(VIEWS)/abstract_check.txt: $(VIEWS)/$(DESIGN).lef $(FINAL)/$(DESIGN).def scripts/check_abstract.py
 	python3 scripts/check_abstract.py $< $(FINAL)/$(DESIGN).def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# Outline and pins against the released abstract
+RELEASE_LEF ?= build/views/$(DESIGN).lef
+$(VIEWS)/abstract_release_check.txt: $(VIEWS)/$(DESIGN).lef $(RELEASE_LEF) scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py $< $(RELEASE_LEF) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
 
@@ -358,7 +384,7 @@ $(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.t
 
 # The sign-off SPEF is named here, so that make never takes a missing one for an
 # intermediate file and skips it.
-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
+layout-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
 
 # Hand-off folder
@@ -387,7 +413,7 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call handoff_timing,$(mode))))
 # Gather the folder
 # The sign-off's own path reports are taken where its run left them, and the flow's otherwise;
 # sources.txt says which.
-handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
+layout-handoff: layout-views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/views
 	cp $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF)/views/
@@ -405,15 +431,101 @@ handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
 	done > $(HANDOFF)/sources.txt; \
 	python3 scripts/handoff.py ir $(SIGNOFF_OUT)/ir $(HANDOFF)/ir_drop.txt || status=1; \
 	python3 scripts/handoff.py power $(SIGNOFF_OUT) $(HANDOFF)/power.txt || status=1; \
-	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(FLOW)/route/trunk_nets.txt > $(HANDOFF)/clock_trunk.txt || status=1; \
+	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) > $(HANDOFF)/clock_trunk.txt || status=1; \
 	printf '%s\n' "ir_drop.txt $(SIGNOFF_OUT)/ir" "power.txt $(SIGNOFF_OUT)/report.json" \
 		"clock_trunk.txt scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def" >> $(HANDOFF)/sources.txt; \
 	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF_FILES) || status=1; \
 	python3 scripts/handoff.py excerpts $(HANDOFF) $(HANDOFF_RECORD) --build "$(HANDOFF_BUILD)" || status=1; \
 	exit $$status
 
+# ECO 1
+# The patches in eco/eco1 change copies of the frozen RTL and testbench, and the ECO script
+# edits a copy of the routed, filled 1.0 database. The ECO's later stages reuse the rules above
+# in a second make call with its own folders, so 1.0 and 1.1 are built and checked alike.
+ECO := eco1
+ECO_DIR := build/$(ECO)
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RUNS := eco/$(ECO)/bench_runs.txt
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_VARS = -o $(FLOW)/eco/$(DESIGN).def -o $(FLOW)/synth/$(DESIGN).synth.v ROUTED=$(ECO_FLOW)/eco FINAL=$(ECO_FLOW)/final FLOW_DIR=$(ECO_FLOW) DFT=$(ECO_DIR)/dft \
+	SCAN_CHAINS=$(ECO_FLOW)/eco/scan_chains.txt CHECK_RTL_DIR=$(ECO_DIR)/rtl SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	SIGNOFF_OUT=build/signoff/$(DESIGN)_$(ECO) VIEWS=$(ECO_DIR)/views HANDOFF=$(ECO_DIR)/handoff \
+	HANDOFF_WORK=$(ECO_DIR)/handoff_work
+ifdef FLOW_DIR
+export FLOW_DIR
+endif
+.PHONY: eco1-sources eco1-synth eco1-patch eco1 eco1-final eco1-own-checks
+
+# Patch the sources
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*) design.json $(ECO_PATCHES) $(wildcard $(ECO_RUNS)) \
+		scripts/eco_sources.py)
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) --runs $(ECO_RUNS) --out $(ECO_DIR)
+eco1-sources: $(ECO_DIR)/design.json
+
+# Synthesize the patched RTL with the frozen script
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/design.json FORCE
+	$(call content_stamp,$(ECO_DIR)/rtl/*.sv $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	STAGE_DIR=$(@D) RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.sv)" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
+	@$(call SYNTH_SUMMARY,$(@D))
+eco1-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
+
+# Find the changed cones
+$(ECO_DIR)/patch/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v FORCE
+	$(call content_stamp,$(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v scripts/eco_cones.py tools/eco.mk)
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha256
+	python3 scripts/eco_cones.py $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v --out $(@D) \
+		--prefix $(ECO)_ --liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY)) \
+		> $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }
+	@cat $(@D)/log.txt
+	rm -rf $(@D)/check
+	mkdir -p $(@D)/check/inputs
+	cp $(ECO_DIR)/synth/$(DESIGN).synth.v $(@D)/check/inputs/new.v
+	cp $(@D)/patched.v $(@D)/check/inputs/patched.v
+	$(call RUN_NETLIST_EQUIV,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))
+eco1-patch: $(ECO_DIR)/patch/patch.tcl
+
+# Edit the routed 1.0 database
+ECO_LAYOUT_INPUTS := $(FLOW)/eco/$(DESIGN).def $(ECO_DIR)/patch/patch.tcl $(CONSTRAINTS) $(FLOW_COMMON) \
+	tools/pnr_hooks.tcl tools/eco_hooks.tcl tools/eco.mk flow/eco1.tcl flow/eco_scope.tcl flow/eco_chains.tcl flow/eco1_hold.tcl flow/eco1_shift.tcl flow/report_timing.tcl
+$(ECO_FLOW)/eco/inputs.sha256: $(FLOW)/eco/$(DESIGN).def $(ECO_DIR)/patch/patch.tcl FORCE
+	$(call content_stamp,$(ECO_LAYOUT_INPUTS))
+$(ECO_FLOW)/eco/$(DESIGN).def: $(ECO_FLOW)/eco/inputs.sha256
+	ECO_START=$(FLOW)/eco/$(DESIGN).odb ECO_PATCH=$(ECO_DIR)/patch/patch.tcl \
+		FLOW_DIR=$(ECO_FLOW) $(call RUN_ECO_PNR,$(@D),flow/eco1.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	mv $(@D)/log.txt $(@D)/edit_log.txt
+	BELFRY_CORNER=fast FLOW_DIR=$(ECO_FLOW) $(call RUN_ECO_PNR,$(@D),flow/eco1_hold.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	mv $(@D)/log.txt $(@D)/hold_log.txt
+	BELFRY_CORNER=fast FLOW_DIR=$(ECO_FLOW) $(call RUN_ECO_PNR,$(@D),flow/eco1_shift.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/shift_timing.txt
+eco1: $(ECO_FLOW)/eco/$(DESIGN).def
+
+# Final views and the project's checks of the ECO layout
+eco1-final: eco1
+	$(MAKE) $(ECO_VARS) final
+eco1-own-checks: eco1
+	status=0; \
+	$(MAKE) $(ECO_VARS) own-checks || status=1; \
+	python3 scripts/check_floorplan.py $(ECO_FLOW)/final/$(DESIGN).def $(ECO_FLOW)/eco/scan_chains.txt || status=1; \
+	python3 scripts/eco_except.py $(ECO_FLOW)/eco/changes.txt $(ECO_CONFIG) || status=1; \
+	exit $$status
+
+# Views and hand-off of the release
+# Release 1.1 is the ECO layout. Its abstract is held to 1.0's outline and pins, which the chip
+# has placed, so 1.0's abstract is written first.
+ECO_RELEASE_VARS = RELEASE_CHECKS=$(ECO_DIR)/views/abstract_release_check.txt HANDOFF_RECORD=runs/handoff-1.1
+views: eco1 $(VIEWS)/$(DESIGN).lef
+	$(MAKE) $(ECO_VARS) $(ECO_RELEASE_VARS) layout-views
+handoff: views
+	$(MAKE) $(ECO_VARS) $(ECO_RELEASE_VARS) layout-handoff
+
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV) \
+		$(ECO_DIR)
 
 .DELETE_ON_ERROR:
 

@@ -1,0 +1,436 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two synthesized netlists."""
+
+import argparse
+import gzip
+import json
+import os
+import random
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_sim  # noqa: E402
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+MACRO_OUTPUTS = {"fakeram_256x128": {"rd_out"}, "fakeregfile_128x64": {"rdata_out"}}
+MACRO_WIDTHS = {"fakeram_256x128": {"rd_out": 128, "we_in": 1, "ce_in": 1, "addr_in": 8, "wd_in": 128, "clk": 1},
+                "fakeregfile_128x64": {"rdata_out": 64, "wen_in": 1, "ren_in": 1, "raddr_in": 7, "waddr_in": 7,
+                                       "wdata_in": 64, "wmask_in": 64, "rclk": 1, "wclk": 1}}
+FLOP = re.compile(r"^DFF[HL]QN")
+GATE = re.compile(r"^ICG")
+CONSTANT = re.compile(r"^1'b([01])$")
+DRIVE = re.compile(r"x[p\d]+f?_ASAP7_75t_[A-Z]+$")
+
+
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+MARGIN = 64
+FUNCTION = re.compile(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]*)"', re.S)
+CELL = re.compile(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{')
+FUNCTIONS = {}
+
+
+def read_functions(paths):
+    """Boolean functions of every cell output in the Liberty files, as Python callables."""
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [(match.start(), match.group(1)) for match in CELL.finditer(text)]
+        for index, (start, cell) in enumerate(starts):
+            body = text[start:starts[index + 1][0] if index + 1 < len(starts) else len(text)]
+            for pin, function in FUNCTION.findall(body):
+                expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: f"inputs['{match.group(1)}']", function)
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b1\b", "MASK", expression)
+                FUNCTIONS.setdefault(cell, {})[pin] = eval(f"lambda inputs: {expression}", {"MASK": MASK})
+
+
+def boundary_value(name):
+    """Random patterns for a boundary net: half even, a quarter mostly low, a quarter mostly high."""
+    if name.startswith("tie:"):
+        return MASK if name == "tie:1" else 0
+    draw = random.Random(name)
+    quarter = PATTERNS // 4
+
+    def word():
+        return draw.getrandbits(quarter)
+    even = word() | word() << quarter
+    low = word() & word() & word()
+    high = word() | word() | word()
+    return even | low << (2 * quarter) | high << (3 * quarter)
+
+
+def function_of(cell):
+    """A cell's function, without drive strength and Vt."""
+    return DRIVE.sub("", cell)
+
+
+def bits(text):
+    """The nets of a pin connection, most significant bit first."""
+    text = text.strip()
+    if text.startswith("{"):
+        return [netlist_sim.net_name(part) for part in text[1:-1].split(",")]
+    return [netlist_sim.net_name(text)]
+
+
+class Design:
+    """A flat netlist as bit-level pins, with the driver and loads of every net."""
+
+    def __init__(self, path, directions):
+        self.path = path
+        with open(path) as handle:
+            text = handle.read()
+        self.ports = {}
+        for direction, high, low, name in PORT.findall(text):
+            if high:
+                for index in range(int(low), int(high) + 1):
+                    self.ports[f"{name}[{index}]"] = direction
+            else:
+                self.ports[name] = direction
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        for match in INSTANCE.finditer(text):
+            cell, name, body = match.groups()
+            if cell in KEYWORDS:
+                continue
+            name = netlist_sim.net_name(name)
+            pins = {}
+            outputs = set()
+            widths = MACRO_WIDTHS.get(cell)
+            for pin, connection in PIN.findall(body):
+                nets = bits(connection)
+                if widths:
+                    if len(nets) != widths[pin]:
+                        raise ValueError(f"{name}.{pin}: {len(nets)} bits, {widths[pin]} expected")
+                    for offset, net in enumerate(nets):
+                        key = f"{pin}[{len(nets) - 1 - offset}]" if widths[pin] > 1 else pin
+                        pins[key] = net
+                        if pin in MACRO_OUTPUTS[cell]:
+                            outputs.add(key)
+                else:
+                    pins[pin] = nets[0]
+                    if directions.get(cell, {}).get(pin) == "output":
+                        outputs.add(pin)
+            if not widths and cell not in directions:
+                raise ValueError(f"{name}: no pin directions for cell {cell}")
+            self.cells[name] = (cell, pins, outputs)
+            for pin, net in pins.items():
+                if pin in outputs:
+                    if net in self.driver:
+                        raise ValueError(f"net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.values = {}
+
+    def kind(self, name):
+        cell = self.cells[name][0]
+        if cell in MACRO_WIDTHS:
+            return "macro"
+        if FLOP.match(cell):
+            return "flop"
+        if GATE.match(cell):
+            return "gate"
+        return "logic"
+
+    def boundary(self, net):
+        """The name of a net that a cone stops at, or None inside a cone."""
+        constant = CONSTANT.match(net)
+        if constant:
+            return f"tie:{constant.group(1)}"
+        if net in self.ports and self.ports[net] == "input":
+            return f"port:{net}"
+        if net not in self.driver:
+            return f"open:{net}"
+        name, pin = self.driver[net]
+        if self.kind(name) != "logic":
+            return f"pin:{name}:{pin}"
+        return None
+
+    def value(self, net):
+        """The net's values over the random patterns of the boundary."""
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            edge = self.boundary(top)
+            if edge is not None:
+                self.values[top] = boundary_value(edge)
+                stack.pop()
+                continue
+            name, out_pin = self.driver[top]
+            cell, pins, outputs = self.cells[name]
+            waiting = [pins[pin] for pin in pins if pin not in outputs and pins[pin] not in self.values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {pin: self.values[net] for pin, net in pins.items() if pin not in outputs}
+            self.values[top] = FUNCTIONS[cell][out_pin](inputs) & MASK
+            stack.pop()
+        return self.values[net]
+
+    def endpoints(self):
+        """Every register input, clock gate input, macro input and output port, with its net."""
+        points = {}
+        for name, (cell, pins, outputs) in self.cells.items():
+            if self.kind(name) == "logic":
+                continue
+            for pin, net in pins.items():
+                if pin not in outputs:
+                    points[f"{name}:{pin}"] = net
+        for port, direction in self.ports.items():
+            if direction == "output":
+                points[f"port:{port}"] = port
+        return points
+
+
+def compare(old, new):
+    """The endpoints whose logic differs, and the registers and gates added or removed."""
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    changed = []
+    for point, net in sorted(new_points.items()):
+        if point not in old_points:
+            continue
+        if old.value(old_points[point]) != new.value(net):
+            changed.append(point)
+    sequential = {name for name in new.cells if new.kind(name) != "logic"}
+    old_sequential = {name for name in old.cells if old.kind(name) != "logic"}
+    added = sorted(sequential - old_sequential)
+    removed = sorted(old_sequential - sequential)
+    for name in added + removed:
+        kind = (new if name in new.cells else old).kind(name)
+        if kind != "flop":
+            raise ValueError(f"{kind} {name} added or removed: the patch handles flops alone")
+    for name in sorted(sequential & old_sequential):
+        if function_of(old.cells[name][0]) != function_of(new.cells[name][0]):
+            raise ValueError(f"{name} is {old.cells[name][0]} in the old netlist and {new.cells[name][0]} in the new")
+    for point in changed:
+        name, pin = point.split(":", 1) if not point.startswith("port:") else (None, None)
+        if name and new.kind(name) in ("flop", "gate") and pin not in ("D", "ENA"):
+            raise ValueError(f"{point} changes: the patch replaces data and enable cones alone")
+    return changed, added, removed
+
+
+def build_patch(old, new, prefix):
+    """Cells and nets to add, pins to reconnect and flops to add or remove."""
+    changed, added, removed = compare(old, new)
+    # Old nets that new logic may take over: the value must vary enough to tell nets apart
+    old_nets = {}
+    for net in list(old.driver) + [port for port, direction in old.ports.items() if direction == "input"]:
+        value = old.value(net)
+        ones = bin(value).count("1")
+        if MARGIN <= ones <= PATTERNS - MARGIN:
+            old_nets.setdefault(value, net)
+    points = new.endpoints()
+    targets = [(point, points[point]) for point in changed]
+    for name in added:
+        for pin, net in new.cells[name][1].items():
+            if pin not in new.cells[name][2] and pin != "CLK":
+                targets.append((f"{name}:{pin}", net))
+
+    # Walk each cone down to its boundary, or to a net of the old design with the same values
+    cells = {}
+    nets = {}
+    reused = {}
+
+    def old_reference(old_net):
+        if old_net in old.ports:
+            return f"port:{old_net}"
+        driver, pin = old.driver[old_net]
+        if old.kind(driver) == "logic":
+            reused[old_net] = (driver, pin)
+        return f"pin:{driver}:{pin}"
+
+    def reference(net):
+        edge = new.boundary(net)
+        if edge is not None:
+            if edge.startswith("open:"):
+                raise ValueError(f"net {net} of the new netlist has no driver")
+            if edge.startswith("pin:") and edge.split(":")[1] in added:
+                return "new:" + edge[4:]
+            return edge
+        value = new.value(net)
+        if value in old_nets:
+            return old_reference(old_nets[value])
+        return None
+
+    stack = [net for _, net in targets]
+    references = {}
+    while stack:
+        net = stack.pop()
+        if net in references:
+            continue
+        found = reference(net)
+        if found is not None:
+            references[net] = found
+            continue
+        net_name = f"{prefix}n{len(nets)}"
+        nets[net] = net_name
+        references[net] = f"net:{net_name}"
+        name, pin = new.driver[net]
+        if name not in cells:
+            cells[name] = f"{prefix}c{len(cells)}"
+        cell, pins, outputs = new.cells[name]
+        for other_pin, other_net in pins.items():
+            if other_pin not in outputs:
+                stack.append(other_net)
+            elif other_net not in references and other_net != net:
+                stack.append(other_net)
+
+    # Pins of the new cells
+    connections = []
+    for name, new_name in cells.items():
+        cell, pins, outputs = new.cells[name]
+        for pin, net in sorted(pins.items()):
+            if pin in outputs and net not in nets:
+                continue
+            connections.append([new_name, pin, references[net]])
+    endpoints = [[point.rsplit(":", 1)[0], point.rsplit(":", 1)[1], references[net]] for point, net in targets
+                 if point.split(":")[0] not in added]
+    flops = []
+    for name in added:
+        cell, pins, outputs = new.cells[name]
+        clock = new.boundary(pins["CLK"])
+        flops.append({"name": name, "cell": cell, "clock": clock,
+                      "D": references[pins["D"]]})
+    return {
+        "changed_endpoints": changed,
+        "added_flops": flops,
+        "removed_flops": removed,
+        "cells": [[new_name, new.cells[name][0], name] for name, new_name in cells.items()],
+        "connections": connections,
+        "endpoints": endpoints,
+        "reused_nets": sorted(reused.items()),
+    }
+
+
+def emit_name(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def write_patched(old, patch, path):
+    """The old netlist with the patch applied, for the equivalence check against the new one."""
+    cells = {name: (cell, dict(pins)) for name, (cell, pins, _) in old.cells.items()}
+    flop_nets = {flop["name"]: f"{flop['name'].lstrip(chr(92))}_qn".replace(".", "_").replace("[", "_").replace("]", "_")
+                 .replace("$", "_") for flop in patch["added_flops"]}
+
+    def net_of(reference):
+        kind, rest = reference.split(":", 1)
+        if kind in ("net", "port"):
+            return rest
+        if kind == "tie":
+            return f"1'b{rest}"
+        if kind == "new":
+            return flop_nets[rest.rsplit(":", 1)[0]]
+        name, pin = rest.rsplit(":", 1)
+        return old.cells[name][1][pin]
+
+    new_nets = set(flop_nets.values())
+    for name, cell, _ in patch["cells"]:
+        cells[name] = (cell, {})
+    for name, pin, reference in patch["connections"]:
+        cells[name][1][pin] = net_of(reference)
+        if reference.startswith("net:"):
+            new_nets.add(reference[4:])
+    for name, pin, reference in patch["endpoints"]:
+        if name == "port":
+            raise ValueError(f"output port {pin} changes: the patch replaces register and gate cones alone")
+        cells[name][1][pin] = net_of(reference)
+    for flop in patch["added_flops"]:
+        clock = flop["clock"]
+        cells[flop["name"]] = (flop["cell"], {"CLK": net_of(clock), "D": net_of(flop["D"]), "QN": flop_nets[flop["name"]]})
+    for name in patch["removed_flops"]:
+        del cells[name]
+
+    with open(old.path) as handle:
+        text = handle.read()
+    header = text[:INSTANCE.search(text, text.index(");")).start()]
+    with open(path, "w") as handle:
+        handle.write(header)
+        for net in sorted(new_nets):
+            handle.write(f"  wire {emit_name(net)};\n")
+        for name, (cell, pins) in cells.items():
+            widths = MACRO_WIDTHS.get(cell, {})
+            parts = []
+            for pin in sorted({pin.split("[")[0] for pin in pins}):
+                if widths.get(pin, 1) > 1:
+                    bus = ", ".join(emit_name(pins[f"{pin}[{index}]"]) for index in range(widths[pin] - 1, -1, -1))
+                    parts.append(f".{pin}({{ {bus} }})")
+                else:
+                    parts.append(f".{pin}({emit_name(pins[pin])})")
+            handle.write(f"  {cell} {emit_name(name)} (\n    " + ",\n    ".join(parts) + "\n  );\n")
+        handle.write("endmodule\n")
+
+
+def odb_name(name):
+    """An instance name as the layout database keeps it."""
+    return name.lstrip("\\").replace("[", "\\[").replace("]", "\\]")
+
+
+def odb_reference(reference):
+    kind, rest = reference.split(":", 1)
+    if kind in ("pin", "new"):
+        name, pin = rest.rsplit(":", 1)
+        return f"{kind}:{odb_name(name)}:{pin}"
+    return reference
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + " ".join("{%s}" % str(part) for part in item) + "}" for item in items) + "}"
+
+
+def write_tcl(patch, path):
+    with open(path, "w") as handle:
+        handle.write("# Generated by scripts/eco_cones.py from the old and new synthesized netlists\n")
+        handle.write(f"set eco_cells {tcl_list([cell[:2] for cell in patch['cells']])}\n")
+        handle.write("set eco_connections " + tcl_list([[name, pin, odb_reference(reference)]
+                                                         for name, pin, reference in patch["connections"]]) + "\n")
+        handle.write("set eco_endpoints " + tcl_list([[odb_name(name), pin, odb_reference(reference)]
+                                                       for name, pin, reference in patch["endpoints"]]) + "\n")
+        handle.write("set eco_added_flops " + tcl_list([[odb_name(flop["name"]), flop["cell"], odb_reference(flop["clock"]),
+                                                         odb_reference(flop["D"])] for flop in patch["added_flops"]]) + "\n")
+        handle.write("set eco_removed_flops {" + " ".join("{%s}" % odb_name(name) for name in patch["removed_flops"]) + "}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("old")
+    parser.add_argument("new")
+    parser.add_argument("--out", required=True, help="folder for patch.json and patch.tcl")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
+    args = parser.parse_args()
+    directions = netlist_sim.cell_directions(netlist_sim.read_models(
+        netlist_sim.kit_model_files(netlist_sim.platform_dir())))
+    read_functions(args.liberty)
+    print(f"eco_cones: reading {args.old}")
+    old = Design(args.old, directions)
+    print(f"eco_cones: reading {args.new}")
+    new = Design(args.new, directions)
+    patch = build_patch(old, new, args.prefix)
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "patch.json"), "w") as handle:
+        json.dump(patch, handle, indent=1)
+    write_tcl(patch, os.path.join(args.out, "patch.tcl"))
+    write_patched(old, patch, os.path.join(args.out, "patched.v"))
+    print(f"eco_cones: {len(patch['changed_endpoints'])} endpoints changed, {len(patch['added_flops'])} flops added, "
+          f"{len(patch['removed_flops'])} removed, {len(patch['cells'])} cells to place, "
+          f"{len(patch['reused_nets'])} nets of the old logic reused")
+    for point in patch["changed_endpoints"]:
+        print(f"eco_cones: changed {point}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
