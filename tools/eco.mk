@@ -1,11 +1,16 @@
 # Belfry-CPD ECO tool commands
 
 # Equivalence of two netlists, register by register
-# Used on an ECO patch before layout: the old netlist with the patch applied against the new
-# synthesis. Inputs lie one folder below the working folder, as eqcheck asks.
-RUN_NETLIST_EQUIV = cd "$$(realpath $(1))" && { eqcheck $(2) $(3) --top $(DESIGN) $(foreach lib,$(4),--lib $(lib)) \
-	--paired --clock core_clk --clock hclk --report report.json --threads $(THREADS) --wall 900 > log.txt 2>&1 || \
-	{ tail -12 log.txt; exit 1; }; } && tail -4 log.txt
+# Used on an ECO patch before layout: the routed netlist with the patch applied against the new
+# synthesis, with scan_en held low. Both clocks are listed, so control_rule is off and crossings
+# are left to sign-off. Inputs lie one folder below the working folder, as eqcheck asks.
+RUN_NETLIST_EQUIV = cd "$$(realpath $(1))" && \
+	{ echo "input_paths: ['$(2)', '$(3)']"; echo "verilog_design1_top: $(DESIGN)"; echo "verilog_design2_top: $(DESIGN)"; \
+	echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; echo "mode: strict"; \
+	echo "clock: ['core_clk', 'hclk']"; echo "control_rule: off"; echo "constants: {scan_en: 0}"; \
+	echo "budget_wall_s: 900"; echo "threads: $(THREADS)"; echo "report_json: report.json"; } > job.yaml && \
+	{ eqcheck --config job.yaml > log.txt 2>&1 || { tail -12 log.txt; exit 1; }; } && grep -h "Verdict" log.txt
+comma := ,
 
 # Place and route of an ECO
 # The ECO hooks add the routed setup repair to the flow's hooks.
