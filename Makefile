@@ -475,18 +475,26 @@ $(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
 eco1-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
 
 # Find the changed cones
+# The patch may take over nets of the routed 1.0 netlist whose values match. Should the patched
+# netlist then fail to prove equal to the new synthesis, the cones are copied down to registers
+# and ports, and proved again.
+ECO_START_NETLIST := $(FLOW)/eco/$(DESIGN).v
+ECO_CONES = python3 scripts/eco_cones.py $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v \
+	$(ECO_START_NETLIST) --out $(ECO_DIR)/patch --prefix $(ECO)_ \
+	--liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY))
+ECO_PROVE = rm -rf $(ECO_DIR)/patch/check && mkdir -p $(ECO_DIR)/patch/check/inputs && \
+	cp $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_DIR)/patch/check/inputs/new.v && \
+	cp $(ECO_DIR)/patch/patched.v $(ECO_DIR)/patch/check/inputs/patched.v && \
+	$(call RUN_NETLIST_EQUIV,$(ECO_DIR)/patch/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))
 $(ECO_DIR)/patch/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v FORCE
-	$(call content_stamp,$(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v scripts/eco_cones.py tools/eco.mk)
+	$(call content_stamp,$(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_START_NETLIST) \
+		scripts/eco_cones.py tools/eco.mk)
 $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha256
-	python3 scripts/eco_cones.py $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v --out $(@D) \
-		--prefix $(ECO)_ --liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY)) \
-		> $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }
+	mkdir -p $(@D)
+	$(ECO_CONES) > $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }
 	@cat $(@D)/log.txt
-	rm -rf $(@D)/check
-	mkdir -p $(@D)/check/inputs
-	cp $(ECO_DIR)/synth/$(DESIGN).synth.v $(@D)/check/inputs/new.v
-	cp $(@D)/patched.v $(@D)/check/inputs/patched.v
-	$(call RUN_NETLIST_EQUIV,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))
+	($(ECO_PROVE)) || { echo "eco1-patch: the patch with old nets did not prove equal; copying whole cones"; \
+		$(ECO_CONES) --no-reuse > $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }; cat $(@D)/log.txt; $(ECO_PROVE); }
 eco1-patch: $(ECO_DIR)/patch/patch.tcl
 
 # Edit the routed 1.0 database

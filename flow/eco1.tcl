@@ -33,6 +33,11 @@ proc patch_net {reference} {
             if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
             return $net
         }
+        lnet {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "eco: no net $name in the layout" }
+            return $net
+        }
         port {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} { error "eco: no port $name" }

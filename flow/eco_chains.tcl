@@ -97,14 +97,13 @@ proc is_first_stage {inst patterns} {
 }
 
 # Read the chains
+set scan_out_buffer BUFx2_ASAP7_75t_L
 set chains {}
 set head_nets {}
-set tail_sinks {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lassign [trace_chain $chain] elements sinks head_net
     lappend chains $elements
     lappend head_nets $head_net
-    lappend tail_sinks [lindex $sinks end]
 }
 proc is_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
@@ -221,11 +220,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         incr relinked
         puts $changes "chain_link chain $chain [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
     }
+    # Drive a moved scan output from the new tail
+    # The old path to the port may share its buffers with functional loads, so it stays as it
+    # is and the port gets a buffer of its own from the new tail. The old path's unshared
+    # buffers go with the dead logic.
     set tail_net [[$previous findITerm [lindex [scan_pins $previous] 1]] getNet]
-    set sink [lindex $tail_sinks $chain]
-    if {[$sink getNet] ne $tail_net} {
-        $sink disconnect
-        $sink connect $tail_net
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {[lindex [scan_source [$bterm getNet]] 0] ne $previous} {
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "eco1_scan_out_$chain"]
+        set port_net [odb::dbNet_create $block "eco1_scan_out_${chain}_net"]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $tail_net
+        [$buffer findITerm Y] connect $port_net
+        lassign [$previous getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         lappend relinked_insts $previous
         incr relinked
         puts $changes "chain_tail chain $chain [$previous getName]"

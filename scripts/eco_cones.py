@@ -20,7 +20,8 @@ MACRO_OUTPUTS = {"fakeram_256x128": {"rd_out"}, "fakeregfile_128x64": {"rdata_ou
 MACRO_WIDTHS = {"fakeram_256x128": {"rd_out": 128, "we_in": 1, "ce_in": 1, "addr_in": 8, "wd_in": 128, "clk": 1},
                 "fakeregfile_128x64": {"rdata_out": 64, "wen_in": 1, "ren_in": 1, "raddr_in": 7, "waddr_in": 7,
                                        "wdata_in": 64, "wmask_in": 64, "rclk": 1, "wclk": 1}}
-FLOP = re.compile(r"^DFF[HL]QN")
+FLOP = re.compile(r"^(DFF[HL]QN|SDF[HL]|DLL)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)\s*;", re.M)
 GATE = re.compile(r"^ICG")
 CONSTANT = re.compile(r"^1'b([01])$")
 DRIVE = re.compile(r"x[p\d]+f?_ASAP7_75t_[A-Z]+$")
@@ -127,6 +128,9 @@ class Design:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+        self.assigns = {}
+        for left, right in ASSIGN.findall(text):
+            self.assigns[netlist_sim.net_name(left)] = netlist_sim.net_name(right)
         self.values = {}
 
     def kind(self, name):
@@ -146,6 +150,8 @@ class Design:
             return f"tie:{constant.group(1)}"
         if net in self.ports and self.ports[net] == "input":
             return f"port:{net}"
+        if net in self.assigns:
+            return None
         if net not in self.driver:
             return f"open:{net}"
         name, pin = self.driver[net]
@@ -168,6 +174,14 @@ class Design:
                 self.values[top] = boundary_value(edge)
                 stack.pop()
                 continue
+            if top in self.assigns:
+                source = self.assigns[top]
+                if source not in self.values:
+                    stack.append(source)
+                    continue
+                self.values[top] = self.values[source]
+                stack.pop()
+                continue
             name, out_pin = self.driver[top]
             cell, pins, outputs = self.cells[name]
             waiting = [pins[pin] for pin in pins if pin not in outputs and pins[pin] not in self.values]
@@ -178,6 +192,28 @@ class Design:
             self.values[top] = FUNCTIONS[cell][out_pin](inputs) & MASK
             stack.pop()
         return self.values[net]
+
+    def support(self, net, limit=4000):
+        """The boundary nets that a net's logic reads, or None past the limit."""
+        seen = set()
+        found = set()
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            if len(seen) > limit:
+                return None
+            edge = self.boundary(top)
+            if edge is not None:
+                found.add(edge)
+            elif top in self.assigns:
+                stack.append(self.assigns[top])
+            else:
+                _, pins, outputs = self.cells[self.driver[top][0]]
+                stack.extend(other for pin, other in pins.items() if pin not in outputs)
+        return frozenset(found)
 
     def endpoints(self):
         """Every register input, clock gate input, macro input and output port, with its net."""
@@ -222,16 +258,22 @@ def compare(old, new):
     return changed, added, removed
 
 
-def build_patch(old, new, prefix):
+def build_patch(old, new, layout, prefix, reuse=True):
     """Cells and nets to add, pins to reconnect and flops to add or remove."""
     changed, added, removed = compare(old, new)
-    # Old nets that new logic may take over: the value must vary enough to tell nets apart
+
+    # Nets of the layout that new logic may take over
+    # The layout's nets are matched by value, since repair may rebuild logic under old names.
+    # The value must vary enough to tell nets apart.
     old_nets = {}
-    for net in list(old.driver) + [port for port, direction in old.ports.items() if direction == "input"]:
-        value = old.value(net)
+    for net in list(layout.driver) + list(layout.assigns) + [port for port, direction in layout.ports.items()
+                                                              if direction == "input"]:
+        value = layout.value(net)
         ones = bin(value).count("1")
         if MARGIN <= ones <= PATTERNS - MARGIN:
-            old_nets.setdefault(value, net)
+            candidates = old_nets.setdefault(value, [])
+            if len(candidates) < 8:
+                candidates.append(net)
     points = new.endpoints()
     targets = [(point, points[point]) for point in changed]
     for name in added:
@@ -245,12 +287,13 @@ def build_patch(old, new, prefix):
     reused = {}
 
     def old_reference(old_net):
-        if old_net in old.ports:
+        if old_net in layout.ports and layout.ports[old_net] == "input":
             return f"port:{old_net}"
-        driver, pin = old.driver[old_net]
-        if old.kind(driver) == "logic":
-            reused[old_net] = (driver, pin)
-        return f"pin:{driver}:{pin}"
+        if old_net in layout.driver and layout.kind(layout.driver[old_net][0]) != "logic":
+            driver, pin = layout.driver[old_net]
+            return f"pin:{driver}:{pin}"
+        reused[old_net] = layout.driver.get(old_net, ("assign", layout.assigns.get(old_net)))
+        return f"lnet:{old_net}"
 
     def reference(net):
         edge = new.boundary(net)
@@ -260,9 +303,14 @@ def build_patch(old, new, prefix):
             if edge.startswith("pin:") and edge.split(":")[1] in added:
                 return "new:" + edge[4:]
             return edge
+        # Take an old net only if it reads the same boundary nets, since random patterns can
+        # miss a rare term that only a wider cone holds
         value = new.value(net)
-        if value in old_nets:
-            return old_reference(old_nets[value])
+        if reuse and value in old_nets:
+            wanted = new.support(net)
+            for candidate in old_nets[value]:
+                if layout.support(candidate) == wanted:
+                    return old_reference(candidate)
         return None
 
     stack = [net for _, net in targets]
@@ -320,14 +368,18 @@ def emit_name(name):
 
 
 def write_patched(old, patch, path):
-    """The old netlist with the patch applied, for the equivalence check against the new one."""
-    cells = {name: (cell, dict(pins)) for name, (cell, pins, _) in old.cells.items()}
+    """The layout's netlist with the patch applied, for the equivalence check against the new one.
+
+    Scan outputs are tied low and lockup latches become buffers, which pass only scan data; the
+    check holds scan_en low."""
+    cells = {name: (cell, dict(pins)) if not cell.startswith("DLL") else ("BUFx2_ASAP7_75t_L", {"A": pins["D"], "Y": pins["Q"]})
+             for name, (cell, pins, _) in old.cells.items()}
     flop_nets = {flop["name"]: f"{flop['name'].lstrip(chr(92))}_qn".replace(".", "_").replace("[", "_").replace("]", "_")
                  .replace("$", "_") for flop in patch["added_flops"]}
 
     def net_of(reference):
         kind, rest = reference.split(":", 1)
-        if kind in ("net", "port"):
+        if kind in ("net", "port", "lnet"):
             return rest
         if kind == "tie":
             return f"1'b{rest}"
@@ -353,11 +405,24 @@ def write_patched(old, patch, path):
     for name in patch["removed_flops"]:
         del cells[name]
 
+    # Tie the scan outputs low
+    tied = set()
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if net.startswith("scan_out["):
+                pins[pin] = "eco_open_" + net.replace("[", "_").replace("]", "")
+                new_nets.add(pins[pin])
+                tied.add(net)
+
     with open(old.path) as handle:
         text = handle.read()
     header = text[:INSTANCE.search(text, text.index(");")).start()]
+    assigns = ["  assign %s = %s;\n" % (emit_name(left), "1'b0" if left.startswith("scan_out[") else emit_name(right))
+               for left, right in old.assigns.items()]
+    assigns += [f"  assign {net} = 1'b0;\n" for net in sorted(tied)]
     with open(path, "w") as handle:
         handle.write(header)
+        handle.writelines(assigns)
         for net in sorted(new_nets):
             handle.write(f"  wire {emit_name(net)};\n")
         for name, (cell, pins) in cells.items():
@@ -383,6 +448,8 @@ def odb_reference(reference):
     if kind in ("pin", "new"):
         name, pin = rest.rsplit(":", 1)
         return f"{kind}:{odb_name(name)}:{pin}"
+    if kind == "lnet":
+        return f"lnet:{odb_name(rest)}"
     return reference
 
 
@@ -407,8 +474,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old")
     parser.add_argument("new")
+    parser.add_argument("layout", help="netlist of the routed layout that the patch edits")
     parser.add_argument("--out", required=True, help="folder for patch.json and patch.tcl")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--no-reuse", action="store_true", help="copy every cone down to registers and ports")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     args = parser.parse_args()
     directions = netlist_sim.cell_directions(netlist_sim.read_models(
@@ -418,12 +487,14 @@ def main():
     old = Design(args.old, directions)
     print(f"eco_cones: reading {args.new}")
     new = Design(args.new, directions)
-    patch = build_patch(old, new, args.prefix)
+    print(f"eco_cones: reading {args.layout}")
+    layout = Design(args.layout, directions)
+    patch = build_patch(old, new, layout, args.prefix, reuse=not args.no_reuse)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(patch, handle, indent=1)
     write_tcl(patch, os.path.join(args.out, "patch.tcl"))
-    write_patched(old, patch, os.path.join(args.out, "patched.v"))
+    write_patched(layout, patch, os.path.join(args.out, "patched.v"))
     print(f"eco_cones: {len(patch['changed_endpoints'])} endpoints changed, {len(patch['added_flops'])} flops added, "
           f"{len(patch['removed_flops'])} removed, {len(patch['cells'])} cells to place, "
           f"{len(patch['reused_nets'])} nets of the old logic reused")
