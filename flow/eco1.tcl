@@ -291,7 +291,7 @@ puts "eco: follow_edits $result"
 # Only paths through the edit can miss, since 1.0 met setup everywhere. The start cells stay
 # locked, so repair adds and sizes cells but moves none. Hold follows at FF in its own session.
 source flow/eco_scope.tcl
-repair_routed_setup $platform/rcx_patterns.rules
+repair_routed_setup $platform/rcx_patterns.rules $repair_slew_margin
 
 # Unlock the start cells
 dict for {name status} $start_cells {
