@@ -475,26 +475,39 @@ $(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
 eco1-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
 
 # Find the changed cones
-# The patch may take over nets of the routed 1.0 netlist whose values match. Should the patched
-# netlist then fail to prove equal to the new synthesis, the cones are copied down to registers
-# and ports, and proved again.
+# The patched netlist must prove equal to the new synthesis. Random patterns find most changed
+# cones, but miss those that a rare condition changes, so each round sweeps the patched netlist
+# for every compare point that still differs, and the next round replaces those cones too.
+ECO_ROUNDS := 8
 ECO_START_NETLIST := $(FLOW)/eco/$(DESIGN).v
 ECO_CONES = python3 scripts/eco_cones.py $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v \
 	$(ECO_START_NETLIST) --out $(ECO_DIR)/patch --prefix $(ECO)_ \
 	--liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY))
-ECO_PROVE = rm -rf $(ECO_DIR)/patch/check && mkdir -p $(ECO_DIR)/patch/check/inputs && \
+ECO_CHECK_INPUTS = rm -rf $(ECO_DIR)/patch/check && mkdir -p $(ECO_DIR)/patch/check/inputs && \
 	cp $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_DIR)/patch/check/inputs/new.v && \
-	cp $(ECO_DIR)/patch/patched.v $(ECO_DIR)/patch/check/inputs/patched.v && \
-	$(call RUN_NETLIST_EQUIV,$(ECO_DIR)/patch/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))
+	cp $(ECO_DIR)/patch/patched.v $(ECO_DIR)/patch/check/inputs/patched.v
 $(ECO_DIR)/patch/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v FORCE
 	$(call content_stamp,$(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_START_NETLIST) \
 		scripts/eco_cones.py tools/eco.mk)
 $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha256
-	mkdir -p $(@D)
-	$(ECO_CONES) > $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }
-	@cat $(@D)/log.txt
-	($(ECO_PROVE)) || { echo "eco1-patch: the patch with old nets did not prove equal; copying whole cones"; \
-		$(ECO_CONES) --no-reuse > $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }; cat $(@D)/log.txt; $(ECO_PROVE); }
+	rm -rf $(@D)/rounds
+	mkdir -p $(@D)/rounds
+	round=1; sweeps=""; \
+	while :; do \
+		echo "eco1-patch: round $$round"; \
+		$(ECO_CONES) --points $$sweeps > $(@D)/log.txt || { cat $(@D)/log.txt; rm -f $@; exit 1; }; \
+		grep -v "changed " $(@D)/log.txt; \
+		$(ECO_CHECK_INPUTS); \
+		($(call RUN_NETLIST_POINTS,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))); \
+		left=$$(python3 scripts/eco_cones.py --count $(@D)/check/points.json) || { rm -f $@; exit 1; }; \
+		echo "eco1-patch: $$left points still differ"; \
+		if [ "$$left" = 0 ]; then break; fi; \
+		[ $$round -lt $(ECO_ROUNDS) ] || { echo "eco1-patch: points still differ after $$round rounds"; rm -f $@; exit 1; }; \
+		cp $(@D)/check/points.json $(@D)/rounds/points_$$round.json; \
+		sweeps="$$sweeps $(@D)/rounds/points_$$round.json"; \
+		round=$$((round + 1)); \
+	done; \
+	($(call RUN_NETLIST_EQUIV,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))) || { rm -f $@; exit 1; }
 eco1-patch: $(ECO_DIR)/patch/patch.tcl
 
 # Edit the routed 1.0 database

@@ -247,30 +247,75 @@ set new_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} { lappend new_cells $inst }
 }
-for {set round 0} {$round < 4} {incr round} {
-    foreach inst $new_cells {
-        if {[string match SDF* [[$inst getMaster] getName]]} continue
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
-                lassign [$neighbour getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+proc place_at_pin_means {cells rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $cells {
+            if {[string match SDF* [[$inst getMaster] getName]]} continue
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+                    lassign [$neighbour getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
             }
-        }
-        if {$count} {
-            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-            $inst setPlacementStatus PLACED
+            if {$count} {
+                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                $inst setPlacementStatus PLACED
+            }
         }
     }
 }
+place_at_pin_means $new_cells 4
+
+# Take the nearest copy of each reused net
+# Where the layout buffers a register or a reused net, a new input joins the copy whose driver
+# is nearest, so a cone near a lane reads the lane's own copy of a far register.
+set copies_of {}
+foreach {net copies} $eco_copies { dict set copies_of $net $copies }
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    return ""
+}
+set switched 0
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $copies_of [$net getName]]} continue
+        set best $net
+        set best_distance 1e18
+        foreach name [dict get $copies_of [$net getName]] {
+            set copy [$block findNet $name]
+            if {$copy eq "NULL"} continue
+            set location [driver_location $copy]
+            if {$location eq ""} continue
+            lassign $location cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr switched
+        }
+    }
+}
+puts "eco: $switched inputs moved to a nearer copy of their net"
+place_at_pin_means $new_cells 2
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} { error "eco: no place found for [$inst getName]" }
 }

@@ -27,8 +27,11 @@ CONSTANT = re.compile(r"^1'b([01])$")
 DRIVE = re.compile(r"x[p\d]+f?_ASAP7_75t_[A-Z]+$")
 
 
-PATTERNS = 4096
+RANDOM_PATTERNS = 4096
+WITNESS_PATTERNS = 64
+PATTERNS = RANDOM_PATTERNS
 MASK = (1 << PATTERNS) - 1
+WITNESSES = []
 MARGIN = 64
 FUNCTION = re.compile(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]*)"', re.S)
 CELL = re.compile(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{')
@@ -51,19 +54,81 @@ def read_functions(paths):
                 FUNCTIONS.setdefault(cell, {})[pin] = eval(f"lambda inputs: {expression}", {"MASK": MASK})
 
 
+def witness_key(name):
+    """A name of the equivalence report as the boundary name of this script."""
+    if ":" not in name:
+        return f"port:{name}"
+    instance, pin = name.rsplit(":", 1)
+    if not re.fullmatch(r"[A-Za-z_][\w$]*", instance):
+        instance = "\\" + instance
+    return f"pin:{instance}:QN" if pin == "q" else f"pin:{instance}:{pin}"
+
+
+def load_witnesses(paths):
+    """The boundary values under which an earlier patch was seen to differ.
+
+    Each witness gets a block of patterns above the random ones, so the cones that a rare
+    condition changes are found together."""
+    global PATTERNS, MASK
+    for path in paths:
+        with open(path) as handle:
+            report = json.load(handle)
+        items = (report.get("diagnosis") or {}).get("failing") or []
+        items += (report.get("comparison") or {}).get("differences") or []
+        for item in items:
+            leaves = item.get("leaves") or item.get("witness") or {}
+            witness = {}
+            for name, value in leaves.items():
+                key = witness_key(name)
+                witness[key] = 1 - int(value) if name.endswith(":q") else int(value)
+            if witness:
+                WITNESSES.append(witness)
+    PATTERNS = RANDOM_PATTERNS + WITNESS_PATTERNS * len(WITNESSES)
+    MASK = (1 << PATTERNS) - 1
+    return len(WITNESSES)
+
+
+def differing_points(paths):
+    """Compare points that an equivalence sweep found to differ, as endpoint names of this script."""
+    points = set()
+    for path in paths:
+        with open(path) as handle:
+            report = json.load(handle)
+        names = []
+        for reason in report.get("reasons") or []:
+            names += [item.split(" ", 1)[1] for item in reason.get("objects") or [] if item.startswith("differs ")]
+        names += [item["golden"] for item in (report.get("diagnosis") or {}).get("failing") or []]
+        names += [item["golden"] for item in (report.get("comparison") or {}).get("differences") or []]
+        for name in names:
+            if ":" not in name:
+                points.add(f"port:{name}")
+                continue
+            instance, kind = name.rsplit(":", 1)
+            if not re.fullmatch(r"[A-Za-z_][\w$]*", instance):
+                instance = "\\" + instance
+            points.add(f"{instance}:{kind}")
+    return points
+
+
 def boundary_value(name):
-    """Random patterns for a boundary net: half even, a quarter mostly low, a quarter mostly high."""
+    """Random patterns for a boundary net: half even, a quarter mostly low, a quarter mostly high,
+    then a block for each witness, which holds the witness's value where it names the net."""
     if name.startswith("tie:"):
         return MASK if name == "tie:1" else 0
     draw = random.Random(name)
-    quarter = PATTERNS // 4
+    witness_bits = 0
+    block = (1 << WITNESS_PATTERNS) - 1
+    for index, witness in enumerate(WITNESSES):
+        part = (block if witness[name] else 0) if name in witness else draw.getrandbits(WITNESS_PATTERNS)
+        witness_bits |= part << (RANDOM_PATTERNS + WITNESS_PATTERNS * index)
+    quarter = RANDOM_PATTERNS // 4
 
     def word():
         return draw.getrandbits(quarter)
     even = word() | word() << quarter
     low = word() & word() & word()
     high = word() | word() | word()
-    return even | low << (2 * quarter) | high << (3 * quarter)
+    return even | low << (2 * quarter) | high << (3 * quarter) | witness_bits
 
 
 def function_of(cell):
@@ -132,6 +197,7 @@ class Design:
         for left, right in ASSIGN.findall(text):
             self.assigns[netlist_sim.net_name(left)] = netlist_sim.net_name(right)
         self.values = {}
+        self.endpoints_cache = set(self.endpoints())
 
     def kind(self, name):
         cell = self.cells[name][0]
@@ -230,15 +296,29 @@ class Design:
         return points
 
 
-def compare(old, new):
-    """The endpoints whose logic differs, and the registers and gates added or removed."""
+def endpoint_key(design, point):
+    """The endpoint of a point that an equivalence sweep names."""
+    name, kind = point.rsplit(":", 1)
+    if name == "port" or point in design.endpoints_cache:
+        return point
+    if name in design.cells:
+        return f"{name}:{'ENA' if design.kind(name) == 'gate' else 'D'}"
+    raise ValueError(f"no endpoint for the differing point {point}")
+
+
+def compare(old, new, forced=()):
+    """The endpoints whose logic differs, and the registers and gates added or removed.
+
+    Forced points are those that an equivalence sweep of an earlier round found to differ: a
+    register's data or a clock gate's enable, or an output port."""
     old_points = old.endpoints()
     new_points = new.endpoints()
+    wanted = {endpoint_key(new, point) for point in forced}
     changed = []
     for point, net in sorted(new_points.items()):
         if point not in old_points:
             continue
-        if old.value(old_points[point]) != new.value(net):
+        if point in wanted or old.value(old_points[point]) != new.value(net):
             changed.append(point)
     sequential = {name for name in new.cells if new.kind(name) != "logic"}
     old_sequential = {name for name in old.cells if old.kind(name) != "logic"}
@@ -258,9 +338,10 @@ def compare(old, new):
     return changed, added, removed
 
 
-def build_patch(old, new, layout, prefix, reuse=True):
+def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=()):
     """Cells and nets to add, pins to reconnect and flops to add or remove."""
-    changed, added, removed = compare(old, new)
+    changed, added, removed = compare(old, new, forced)
+    strict = set(strict)
 
     # Nets of the layout that new logic may take over
     # The layout's nets are matched by value, since repair may rebuild logic under old names.
@@ -272,7 +353,7 @@ def build_patch(old, new, layout, prefix, reuse=True):
         ones = bin(value).count("1")
         if MARGIN <= ones <= PATTERNS - MARGIN:
             candidates = old_nets.setdefault(value, [])
-            if len(candidates) < 8:
+            if len(candidates) < 64:
                 candidates.append(net)
     points = new.endpoints()
     targets = [(point, points[point]) for point in changed]
@@ -295,68 +376,89 @@ def build_patch(old, new, layout, prefix, reuse=True):
         reused[old_net] = layout.driver.get(old_net, ("assign", layout.assigns.get(old_net)))
         return f"lnet:{old_net}"
 
-    def reference(net):
+    # Note the layout's copies of a taken net
+    # Buffers in the layout give a register or a reused net several copies of equal value and
+    # equal support; the layout edit connects each new pin to the nearest copy.
+    alternatives = {}
+
+    def note_copies(layout_net, value, wanted):
+        if layout_net in alternatives or value not in old_nets:
+            return
+        copies = [candidate for candidate in old_nets[value] if layout.support(candidate) == wanted]
+        if len(copies) > 1:
+            alternatives[layout_net] = copies
+
+    def reference(net, reusing):
         edge = new.boundary(net)
         if edge is not None:
             if edge.startswith("open:"):
                 raise ValueError(f"net {net} of the new netlist has no driver")
             if edge.startswith("pin:") and edge.split(":")[1] in added:
                 return "new:" + edge[4:]
+            if edge.startswith("pin:"):
+                name, pin = edge[4:].rsplit(":", 1)
+                if name in layout.cells and pin in layout.cells[name][1]:
+                    note_copies(layout.cells[name][1][pin], new.value(net), frozenset([edge]))
             return edge
         # Take an old net only if it reads the same boundary nets, since random patterns can
         # miss a rare term that only a wider cone holds
         value = new.value(net)
-        if reuse and value in old_nets:
+        if reuse and reusing and value in old_nets:
             wanted = new.support(net)
             for candidate in old_nets[value]:
                 if layout.support(candidate) == wanted:
+                    note_copies(candidate, value, wanted)
                     return old_reference(candidate)
         return None
 
-    stack = [net for _, net in targets]
+    # Cones of strict points are copied down to the boundary, each net once for each way
+    stack = [(net, point not in strict) for point, net in targets]
     references = {}
     while stack:
-        net = stack.pop()
-        if net in references:
+        net, reusing = stack.pop()
+        key = (net, reusing)
+        if key in references:
             continue
-        found = reference(net)
+        found = reference(net, reusing)
         if found is not None:
-            references[net] = found
+            references[key] = found
             continue
         net_name = f"{prefix}n{len(nets)}"
-        nets[net] = net_name
-        references[net] = f"net:{net_name}"
+        nets[key] = net_name
+        references[key] = f"net:{net_name}"
         name, pin = new.driver[net]
-        if name not in cells:
-            cells[name] = f"{prefix}c{len(cells)}"
+        if (name, reusing) not in cells:
+            cells[(name, reusing)] = f"{prefix}c{len(cells)}"
         cell, pins, outputs = new.cells[name]
         for other_pin, other_net in pins.items():
             if other_pin not in outputs:
-                stack.append(other_net)
-            elif other_net not in references and other_net != net:
-                stack.append(other_net)
+                stack.append((other_net, reusing))
+            elif (other_net, reusing) not in references and other_net != net:
+                stack.append((other_net, reusing))
 
     # Pins of the new cells
     connections = []
-    for name, new_name in cells.items():
+    for (name, reusing), new_name in cells.items():
         cell, pins, outputs = new.cells[name]
         for pin, net in sorted(pins.items()):
-            if pin in outputs and net not in nets:
+            if pin in outputs and (net, reusing) not in nets:
                 continue
-            connections.append([new_name, pin, references[net]])
-    endpoints = [[point.rsplit(":", 1)[0], point.rsplit(":", 1)[1], references[net]] for point, net in targets
-                 if point.split(":")[0] not in added]
+            connections.append([new_name, pin, references[(net, reusing)]])
+    endpoints = [[point.rsplit(":", 1)[0], point.rsplit(":", 1)[1], references[(net, point not in strict)]]
+                 for point, net in targets if point.split(":")[0] not in added]
     flops = []
     for name in added:
         cell, pins, outputs = new.cells[name]
         clock = new.boundary(pins["CLK"])
         flops.append({"name": name, "cell": cell, "clock": clock,
-                      "D": references[pins["D"]]})
+                      "D": references[(pins["D"], f"{name}:D" not in strict)]})
     return {
         "changed_endpoints": changed,
         "added_flops": flops,
         "removed_flops": removed,
-        "cells": [[new_name, new.cells[name][0], name] for name, new_name in cells.items()],
+        "cells": [[new_name, new.cells[name][0], name] for (name, _), new_name in cells.items()],
+        "strict_points": sorted(strict),
+        "alternatives": sorted(alternatives.items()),
         "connections": connections,
         "endpoints": endpoints,
         "reused_nets": sorted(reused.items()),
@@ -468,20 +570,30 @@ def write_tcl(patch, path):
         handle.write("set eco_added_flops " + tcl_list([[odb_name(flop["name"]), flop["cell"], odb_reference(flop["clock"]),
                                                          odb_reference(flop["D"])] for flop in patch["added_flops"]]) + "\n")
         handle.write("set eco_removed_flops {" + " ".join("{%s}" % odb_name(name) for name in patch["removed_flops"]) + "}\n")
+        handle.write("set eco_copies {" + " ".join("{%s} {%s}" % (odb_name(net), " ".join("{%s}" % odb_name(copy) for copy in copies))
+                                                   for net, copies in patch["alternatives"]) + "}\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("old")
-    parser.add_argument("new")
-    parser.add_argument("layout", help="netlist of the routed layout that the patch edits")
-    parser.add_argument("--out", required=True, help="folder for patch.json and patch.tcl")
+    parser.add_argument("old", nargs="?")
+    parser.add_argument("new", nargs="?")
+    parser.add_argument("layout", nargs="?", help="netlist of the routed layout that the patch edits")
+    parser.add_argument("--out", help="folder for patch.json and patch.tcl")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--no-reuse", action="store_true", help="copy every cone down to registers and ports")
-    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
+    parser.add_argument("--witness", nargs="*", default=[], help="equivalence reports of earlier patches")
+    parser.add_argument("--points", nargs="*", default=[], help="equivalence sweeps of earlier patches")
+    parser.add_argument("--count", help="print the number of differing points in a sweep's report, and stop")
+    parser.add_argument("--liberty", nargs="+", default=[], help="Liberty files with the cells' functions")
     args = parser.parse_args()
+    if args.count:
+        print(len(differing_points([args.count])))
+        return 0
     directions = netlist_sim.cell_directions(netlist_sim.read_models(
         netlist_sim.kit_model_files(netlist_sim.platform_dir())))
+    if args.witness:
+        print(f"eco_cones: {load_witnesses(args.witness)} witnesses of earlier differences")
     read_functions(args.liberty)
     print(f"eco_cones: reading {args.old}")
     old = Design(args.old, directions)
@@ -489,7 +601,13 @@ def main():
     new = Design(args.new, directions)
     print(f"eco_cones: reading {args.layout}")
     layout = Design(args.layout, directions)
-    patch = build_patch(old, new, layout, args.prefix, reuse=not args.no_reuse)
+    # A point that still differs after a round that replaced its cone took over a wrong net, so
+    # from the second sweep on the listed points are copied down to the boundary.
+    forced = differing_points(args.points)
+    strict = {endpoint_key(new, point) for point in differing_points(args.points[1:])}
+    if forced:
+        print(f"eco_cones: {len(forced)} points found to differ in earlier rounds, {len(strict)} copied whole")
+    patch = build_patch(old, new, layout, args.prefix, reuse=not args.no_reuse, forced=forced, strict=strict)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(patch, handle, indent=1)
