@@ -284,3 +284,74 @@ its reports, a trial of the tree and the hand-off views.
      - sign-off ``mutants`` (run so-mut2); ``python3
        scripts/prove_value_mask.py --self-test`` in ``make check-scripts``;
        record "Mutant survivors of the RTL freeze"
+
+ECO 1
+-----
+
+These rows come from the review of the plan for ECO 1, which holds the row
+rate at page boundaries as a functional ECO on the 1.0 layout. Runs r34 to
+r37 show how far each covering test or run has gone. The layout checks have
+passed on a test patch only, since the present RTL patch misses setup as an
+ECO (r35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - A new flop on its clock gate's output net sits above one to three
+       buffer levels of the branch, so it is clocked up to about 100 ps early
+       at SS and 58 ps at FF. An ungated new flop has no net at all, and a
+       rerouted leaf moves the clock of every sink on it.
+     - A new flop joins the leaf net of the nearest register under the same
+       gate, or of the nearest ungated register, and is placed beside it.
+       Setup and hold are repaired on the extracted layout for every path at
+       a register of a touched net, and the clock stage check runs on the ECO
+       layout.
+     - ``flow/eco1.tcl``; sign-off ``frozen`` (clock tree) and the clock
+       stage check of ``make eco1-own-checks``, passed on a test patch
+   * - E2
+     - serious
+     - New flops lengthen the chains over the lanes, a removed flop cuts its
+       chain, and new scan links get no shift hold repair, so the balance
+       rule and the shift simulation against 1.0's chain report fail.
+     - Removed flops are bypassed, chain ends move until the eight chains
+       lie within one flop, a chain report is written for the ECO layout,
+       and shift hold at FF is repaired on every changed link.
+     - ``flow/eco_chains.tcl``, ``flow/eco1_shift.tcl``; chain check and
+       scan shift simulation from the ECO chain report in ``make
+       eco1-own-checks``, passed on a test patch
+   * - E3
+     - serious
+     - A page-turn fix changes the enables of the decoder's slot-word clock
+       gates. Replacing only the registers' cones keeps 1.0's enables, so
+       equivalence fails and the netlist still loses the cycle.
+     - Every clock gate enable is an endpoint of the patch like a register
+       input; the gate and its branch stay, and no gate is added.
+     - ``make eco1-patch`` (the patched netlist proves equal to the new
+       synthesis; r35 replaced the slot gate enables); sign-off ``equiv``
+   * - E4
+     - serious
+     - A fix that needs more than 32 rows of lead would pass a bench that
+       stages pages at a new, later edge, while the chip's DMA engine, built
+       to 1.0's rule, still loses cycles.
+     - 1.0's staging rule is the bar, and the bench stages every next page at
+       1.0's latest edge. The rule may change only to allow later staging.
+     - bench run ``test=boundary`` (r34: 997 on the frozen RTL, 1000 on the
+       patched RTL)
+   * - E5
+     - serious
+     - Several hundred new passes at the end of the workload run would
+       outweigh its rows, so power and IR drop would be taken on other
+       activity, and every bench, gate-level and mutant run would grow.
+     - The new passes go into a run of their own, limited to the classes and
+       trial seeds that lost cycles; the full sweep is a bench test outside
+       CI and sign-off.
+     - bench run ``test=boundary`` beside an unchanged workload run (r34);
+       the make target of the sweep is not written yet

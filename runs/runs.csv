@@ -32,3 +32,7 @@ r30,2026-12-21,301590c*,final,0,0,7.6,,,,216310,hold repaired to 16 ps at FF at 
 r31,2026-12-21,5827952,final,0,0,16.8,,,,217322,routed hold ECO at FF to 14 ps: 1636 hold buffers; flow FF hold 17.5 ps and SS setup +33.4 ps; sign-off --only slack electrical clocks: setup +38.0 ps and hold +16.8 ps; clock stage check passes at 301.1 of 348.8 ps
 r32,2026-12-22,e182cb7,signoff,0,0,16.8,,0,13453,217322,make signoff --record from a clean checkout: SIGNOFF PASS with 28 groups and every project check passing (exit 0); setup +38.0 ps SS; hold +16.8 ps FF func and +22.8 ps shift; ir 1.80 % VDD and 1.62 % VSS; power 84.4 mW (41.4 mW with the macros at the estimates); skew 31.2 ps; port skew 8.7 ps; mutants 27/30 and 15/20; clock stages 301.1 of 348.8 ps; views and hand-off folder built and checked on its build
 r33,2026-12-22,e182cb7,release,0,0,16.8,,0,13453,217322,signoff run --release on the r32 build: SIGNOFF PASS with 29 groups (record 17 of 17 against runs/signoff.csv); nothing open; release 1.0
+r34,2026-12-22,15fa63a,bench,,,,,,,,ECO 1 bench group with the patched testbench: frozen RTL fails test=boundary at 997 rows per 1000 cycles (nullable sets and hybrid width 31 and 30 trial sets); patched RTL passes all 12 runs with 1000
+r35,2026-12-22,2fcfbbd,eco,-467,-324490,,,,,,ECO 1 layout edit of the committed RTL patch: 1518 endpoints and 8802 cells proved equal in three rounds; setup -467 ps at SS after the scoped routed repair (decoder adder into the lane SRAM data select); not signed off
+r36,2026-12-22,2fcfbbd,eco,-381,-234133,,,,,,ECO 1 trial with cones copied whole (14635 cells): setup -381 ps at SS and 16988 pins over limits after one round; worse than r35
+r37,2026-12-22,2fcfbbd+,eco,-286,,,,,,,ECO 1 trial with a reworked RTL patch (6 new flops; 450 endpoints; 7626 cells; not committed): setup -286 ps at SS after repair

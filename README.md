@@ -15,9 +15,21 @@ schema table and counters. It is one flat block, `belfry_cpd`, on ASAP7 at
 `make signoff` from a clean checkout of that commit, ended in SIGNOFF PASS
 with 28 groups passed and every project check passing, and the target
 exited 0. The release run r33, `signoff run --release` on the same build,
-ended in SIGNOFF PASS with 29 groups passed. Later commits change only
-records, documents and the generator of a record. The open items below are
+ended in SIGNOFF PASS with 29 groups passed. The open items below are
 limits and weaknesses that stay with the release; none is a failing check.
+
+**ECO 1 (release 1.1) is not signed off.** ECO 1 fixes the lost cycles at
+page boundaries of nullable and hybrid columns as a functional ECO on the 1.0
+layout (patches in `eco/eco1/`, configuration
+`signoff/belfry_cpd_eco1.toml`). On the patched RTL the bench's new run
+`test=boundary` holds one row a cycle (1000 rows per 1000 cycles, r34), where
+the frozen RTL fails it at 997. The layout edit proves equal to the new
+synthesis but misses setup at SS by 467 ps after repair (r35), because the fix
+lengthens the block's longest path into the lane SRAM port; record
+`runs/r34-eco1-layout.rst` gives the runs and the next step. Since then
+`make signoff` signs off 1.0 and then ECO 1, whose part fails until ECO 1
+closes, and `make views` and `make handoff` build from the ECO database. The
+views of release 1.0 come from a checkout of e182cb7.
 The release notes are in `doc/release.rst`.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
@@ -114,13 +126,14 @@ which are named, with their versions and the step each runs, in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, check-script self-tests, sign-off of the sources (lock, design, bench, mutants, coverage), the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan and scan checks |
+| `make ci` | the test command: model self-tests, check-script self-tests, sign-off of the sources (lock, design, bench, mutants, coverage), the lock, design and bench groups of the ECO 1 configuration on the patched sources, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan and scan checks |
 | `make final` | the flow to the routed, filled database and the GDS |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks, then ECO 1 on that database with its sign-off and checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make eco1-patch`, `make eco1` | the patched sources, their synthesis, the proved cone patch and the layout edit of ECO 1 in `build/eco1/` |
 | `make own-checks` | the project's checks of the routed block: scan shift through all eight chains (`make scan-shift`), the four-state reset check of the RTL and the routed netlist (`make reset-check`), their self-tests on broken copies (`make netlist-self-tests`), insertion delay, macro tap lead and stage budget (`make clock-stages`), Vt mix, utilization and clock trunk layers |
 | `make picture` | the layout picture of the routed block |
-| `make views` | after `make signoff`: the block's views for chip integration in `build/views/` (GDS, database, LEF abstract, netlists, SPEF, Liberty and SDC of each corner), with the abstract check and the view check at SS and FF |
-| `make handoff` | the views, the timing of each mode and corner, IR drop, power and clock trunk reports in `build/handoff/` with a manifest, and short excerpts in `runs/handoff/` |
+| `make views` | after `make signoff`: the block's views for chip integration from the ECO database in `build/eco1/views/` (GDS, database, LEF abstract, netlists, SPEF, Liberty and SDC of each corner), with the abstract check and the view check at SS and FF |
+| `make handoff` | the views, the timing of each mode and corner, IR drop, power and clock trunk reports in `build/eco1/handoff/` with a manifest, and short excerpts in `runs/handoff-1.1/` |
 
 `.ci/run` installs what the checks use and runs `make ci`.
 
