@@ -177,6 +177,7 @@ check-scripts:
 	python3 scripts/prove_value_mask.py --self-test
 	python3 scripts/eco_except.py --self-test
 	python3 scripts/compare_abstract.py --self-test
+	python3 scripts/eco_sweep.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
