@@ -536,6 +536,19 @@ eco1-own-checks: eco1
 	python3 scripts/eco_except.py $(ECO_FLOW)/eco/changes.txt $(ECO_CONFIG) || status=1; \
 	exit $$status
 
+# Full boundary sweep of the patched bench
+# The bench's sweep (every width in both encodings and as six columns, with no nulls and at each
+# null density, then 60 mixed and 200 hybrid trial sets) runs once on the frozen RTL and once on
+# the patched RTL, each in its own folder with a summary. It fails when the simulator fails, a log
+# line is not understood or the figure is missing; lost cycles are its result and fail nothing.
+# Neither CI nor sign-off runs it. The two RTLs run at once, one simulation each.
+ECO_SWEEP := $(ECO_DIR)/sweep
+ECO_SWEEP_SEED := 1
+.PHONY: eco1-sweep
+eco1-sweep: eco1-sources
+	$(SIM_ENV) python3 scripts/eco_sweep.py --design $(ECO_DIR)/design.json --rtl frozen=rtl \
+		--rtl patched=$(ECO_DIR)/rtl --work $(ECO_SWEEP) --seed $(ECO_SWEEP_SEED) --jobs 2
+
 # Views and hand-off of the release
 # Release 1.1 is the ECO layout. Its abstract is held to 1.0's outline and pins, which the chip
 # has placed, so 1.0's abstract is written first.
