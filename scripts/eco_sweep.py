@@ -269,6 +269,9 @@ def summary(name, rtl, bench, seed, command, seconds, failures, result):
              f"simulation: {seconds:.0f} s wall, exit {result['code']}, BENCH {result.get('verdict', 'verdict missing')}"
              + ("; its only error lists the passes below one row a cycle"
                 if result.get("verdict") == "FAIL" and not failures else "")]
+    if failures:
+        lines.append(f"FAILED: {len(failures)} problems, listed at the end; the counts below are only those of the "
+                     "lines read")
     passes = result["passes"]
     rows = sum(entry["rows"] for entry in passes)
     cycles = sum(entry["cycles"] for entry in passes)
@@ -298,7 +301,7 @@ def summary(name, rtl, bench, seed, command, seconds, failures, result):
             by_class.setdefault(entry["class"], []).append(f"{label} ({entry['lost']})")
     lines += [f"  {name}: {', '.join(items)}" for name, items in by_class.items()] or ["  none"]
     if failures:
-        lines.append(f"FAILED: {len(failures)} problems")
+        lines.append("problems:")
         lines += [f"  {failure}" for failure in failures]
     else:
         lines.append("measured: the sweep ran in full and every line was understood")
