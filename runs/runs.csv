@@ -36,3 +36,4 @@ r34,2026-12-22,15fa63a,bench,,,,,,,,ECO 1 bench group with the patched testbench
 r35,2026-12-22,2fcfbbd,eco,-467,-324490,,,,,,ECO 1 layout edit of the committed RTL patch: 1518 endpoints and 8802 cells proved equal in three rounds; setup -467 ps at SS after the scoped routed repair (decoder adder into the lane SRAM data select); not signed off
 r36,2026-12-22,2fcfbbd,eco,-381,-234133,,,,,,ECO 1 trial with cones copied whole (14635 cells): setup -381 ps at SS and 16988 pins over limits after one round; worse than r35
 r37,2026-12-22,2fcfbbd+,eco,-286,,,,,,,ECO 1 trial with a reworked RTL patch (6 new flops; 450 endpoints; 7626 cells; not committed): setup -286 ps at SS after repair
+r38,2026-12-22,53105cf,bench,,,,,,,,make eco1-sweep (full boundary sweep of the patched bench with seed 1: 512 passes and 260 trial sets): frozen RTL 999 rows per 1000 cycles (652683 rows in 652723 cycles; 20 of 512 passes and 9 of 260 trial sets lost cycles; worst mixed trial 35 at width 24 hybrid with 25 % nulls lost 3); patched RTL 1000 (652683 in 652683; none lost); 47 s and 65 s run at once
