@@ -23,8 +23,14 @@ page boundaries of nullable and hybrid columns as a functional ECO on the 1.0
 layout (patches in `eco/eco1/`, configuration
 `signoff/belfry_cpd_eco1.toml`). On the patched RTL the bench's new run
 `test=boundary` holds one row a cycle (1000 rows per 1000 cycles, r34), where
-the frozen RTL fails it at 997. The layout edit proves equal to the new
-synthesis but misses setup at SS by 467 ps after repair (r35), because the fix
+the frozen RTL fails it at 997. `make eco1-sweep` runs the bench's full
+boundary sweep (every width in both encodings, no nulls and each null density,
+60 mixed and 200 hybrid trial sets) on the frozen and the patched RTL; CI and
+`make signoff` leave it out. In r38 the patched RTL holds 1000 rows per 1000
+cycles over 652,683 rows, and the frozen RTL gives 999, with 20 of 512 passes
+and 9 of 260 trial sets losing one to three cycles. The layout edit proves
+equal to the new synthesis but misses setup at SS by 467 ps after repair
+(r35), because the fix
 lengthens the block's longest path into the lane SRAM port; record
 `runs/r34-eco1-layout.rst` gives the runs and the next step. Since then
 `make signoff` signs off 1.0 and then ECO 1, whose part fails until ECO 1
