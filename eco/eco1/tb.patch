@@ -9,13 +9,14 @@ diff -ruN a/tb/belfry_cpd_tb.sv b/tb/belfry_cpd_tb.sv
    `include "bench_mutants.svh"
  
    // Clocks
-@@ -170,7 +171,8 @@
+@@ -170,7 +171,9 @@
        "apply": test_apply();
        "workload": test_workload();
        "ahb": test_ahb();
 -      "boundary": test_boundary();
 +      "boundary": test_boundary_classes();
 +      "boundary_sweep": test_boundary_sweep();
++      "boundary_stall": test_boundary_stall();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      if ($value$plusargs("then=%s", more_tests))
@@ -263,7 +264,7 @@ diff -ruN a/tb/bench_mutants.svh b/tb/bench_mutants.svh
 diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 --- a/tb/bench_staging.svh
 +++ b/tb/bench_staging.svh
-@@ -0,0 +1,625 @@
+@@ -0,0 +1,713 @@
 +// Page boundaries with nulls, runs and single columns
 +
 +  // Page shapes of a pass
@@ -888,4 +889,92 @@ diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 +    report_classes("boundary sweep");
 +    if (boundary_total_cycles > 0)
 +      $display("FIGURE boundary_sweep_rows_per_kcycle %0d", boundary_total_rows * 1000 / boundary_total_cycles);
++  endtask
++
++  // Stream a built pass with row_tready low at times, and check its rows. The rate and the
++  // staging edges depend on the ready pattern, so neither is held.
++  task automatic stream_stalled_pass(string what, int mode, int percent);
++    apply_case(what);
++    counters_as_base();
++    for (int c = 0; c < 8; c++) begin
++      feed_page[c] = 0;
++      feed_beat[c] = 0;
++      feed_open[c] = 1'b0;
++      feed_recent[c] = -3;
++      for (int p = 0; p < BOUNDARY_MOST_PAGES; p++) begin
++        feed_started[c][p] = 1'b0;
++        feed_ended[c][p] = 1'b0;
++      end
++    end
++    case_beat_count = 0;
++    max_cycles = core_cycle + 200000;
++    start_stream(0, mode, percent);
++    send_end = 0;
++    boundary_feeding = 1'b1;
++    finish_stream(50, what);
++    boundary_feeding = 1'b0;
++    case_beat_count = send_end;
++    check_case_end(0, what);
++    forget_runs();
++  endtask
++
++  // The classes of page boundary with row_tready high in 60 % of the cycles, then the trial
++  // sets that lost cycles. +ready=N sets another share, and +long_stalls holds row_tready in
++  // long phases as the stall test does. Pass n is drawn from seed 4096 times the run's seed
++  // plus n.
++  task automatic test_boundary_stall();
++    int densities [3] = '{10, 50, 90};
++    int mode;
++    int percent;
++    int seed;
++    int pass;
++    string what;
++    mode = $test$plusargs("long_stalls") ? READY_LONG : READY_RANDOM;
++    percent = 60;
++    seed = 1;
++    void'($value$plusargs("ready=%d", percent));
++    void'($value$plusargs("seed=%d", seed));
++    if (mode == READY_LONG)
++      $display("[bench] boundary stall: row_tready in long phases, seed %0d", seed);
++    else
++      $display("[bench] boundary stall: row_tready high in %0d %% of the cycles, seed %0d", percent, seed);
++
++    // Run the classes at each width
++    pass = 0;
++    foreach (CLASS_WIDTHS[i]) begin
++      foreach (densities[d])
++        for (int layout = 0; layout < 3; layout++) begin
++          int columns;
++          int encoding;
++          columns = layout == 0 ? 6 : 1;
++          encoding = layout == 0 ? ENCODING_ALTERNATE : layout == 1 ? ENCODING_PLAIN : ENCODING_HYBRID;
++          what = $sformatf("stall pass %0d, %s at width %0d, %s, %s", pass, nulls_name(densities[d]), CLASS_WIDTHS[i],
++                           columns_name(columns), encoding == ENCODING_ALTERNATE ? "plain and hybrid" : encoding_name(encoding));
++          build_staged_pass(what, columns, CLASS_WIDTHS[i], encoding, densities[d], SHAPE_MIXED, pass, 4096 * seed + pass);
++          stream_stalled_pass(what, mode, percent);
++          pass++;
++          if (finished)
++            return;
++        end
++    end
++
++    // Put run headers at the end of a lane word
++    for (int width = 29; width <= 32; width++) begin
++      what = $sformatf("stall pass %0d, run headers at word ends, width %0d", pass, width);
++      build_staged_pass(what, 1, width, ENCODING_HYBRID, 0, SHAPE_WORD_ENDS, pass, 4096 * seed + pass);
++      stream_stalled_pass(what, mode, percent);
++      pass++;
++    end
++
++    // Repeat the trial sets that lost cycles
++    foreach (LOSING_MIXED_SEEDS[i]) begin
++      build_trial_set(FAMILY_MIXED, LOSING_MIXED_SEEDS[i], what);
++      stream_stalled_pass(what, mode, percent);
++    end
++    foreach (LOSING_HYBRID_SEEDS[i]) begin
++      build_trial_set(FAMILY_HYBRID, LOSING_HYBRID_SEEDS[i], what);
++      stream_stalled_pass(what, mode, percent);
++    end
++    $display("[bench] boundary stall: %0d passes and %0d trial sets streamed", pass,
++             $size(LOSING_MIXED_SEEDS) + $size(LOSING_HYBRID_SEEDS));
 +  endtask
