@@ -26,14 +26,14 @@ layout (patches in `eco/eco1/`, configuration
 the frozen RTL fails it at 997. The layout edit proves equal to the new
 synthesis but misses setup at SS by 467 ps after repair (r35), because the fix
 lengthens the block's longest path into the lane SRAM port; record
-`runs/r34-eco1-layout.rst` gives the runs and the next step. The RTL patch now
-takes its new read decisions from registers set a cycle ahead and keeps the
-1.0 request logic, and it holds 1000 rows per 1000 cycles on the bench (record
-"ECO 1: lost cycles across page boundaries", section "Fix"). Its layout edit
-has not been rebuilt yet. Since then
+`runs/r34-eco1-layout.rst` gives the runs and the next step. Since then
 `make signoff` signs off 1.0 and then ECO 1, whose part fails until ECO 1
 closes, and `make views` and `make handoff` build from the ECO database. The
 views of release 1.0 come from a checkout of e182cb7.
+The RTL patch now takes its new read decisions from registers set a cycle
+ahead and keeps the 1.0 request logic, and it holds 1000 rows per 1000 cycles
+on the bench (record "ECO 1: lost cycles across page boundaries", section
+"Fix"). Its layout edit has not been rebuilt yet.
 The release notes are in `doc/release.rst`.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
