@@ -14,10 +14,11 @@
    output logic         idle
  );
  
-@@ -88,6 +95,10 @@
+@@ -88,6 +95,11 @@
    logic        ahead_tried;
    logic        ahead_sent;
    logic        held;
++  logic        fresh_take;
 +  logic        ahead_wait;
 +  logic        ahead_due;
 +  logic        far_soon;
@@ -25,7 +26,7 @@
  
    // hold two window words, the slot chosen by word parity
    logic [127:0]      slot_data_0;
-@@ -293,8 +304,8 @@
+@@ -293,8 +305,8 @@
    assign promote    = active & hybrid & next_valid & ((emit & cur_last) | (~cur_has & ~emit));
  
    // find whether the page's last values lie in the low word alone
@@ -36,7 +37,7 @@
    logic [7:0] width_three;
  
    assign width_three = {2'd0, width} + {1'b0, width, 1'b0};
-@@ -312,26 +323,21 @@
+@@ -312,26 +324,21 @@
      end
    endfunction
  
@@ -72,7 +73,7 @@
    logic       unused_end;
  
    assign unused_end = ^{rows_end[6:0], avail_end[6:0]};
-@@ -339,13 +345,15 @@
+@@ -339,13 +346,15 @@
    assign rows_end  = bit_pos[7:0] + rest_bits(rows_left[2:0], cur_packed, width, width_three) - 8'd1;
    assign avail_end = bit_pos[7:0] + rest_bits(avail_now[2:0], cur_packed, width, width_three) - 8'd1;
  
@@ -90,7 +91,7 @@
      end
    end
  
-@@ -391,6 +399,7 @@
+@@ -391,6 +400,7 @@
  
    // fetch the window words, the word after them once the window is about to move, and the next
    // page's first two words in the cycles before the last value
@@ -98,7 +99,7 @@
    logic       need_low;
    logic       need_high;
    logic       moving;
-@@ -414,7 +423,7 @@
+@@ -414,7 +424,7 @@
    assign ahead_first  = active & next_ready & near_end &
                          (ahead_tried ? ahead_again : ~last_value & ~ended);
    assign ahead_second = active & next_ready & value_issue & (issue_tag == {~page[0], 6'd0, origin_next});
@@ -107,7 +108,7 @@
    assign page_base    = value_base - {6'd0, origin};
  
    always_comb begin
-@@ -441,9 +450,23 @@
+@@ -441,9 +451,23 @@
      end
    end
  
@@ -134,8 +135,11 @@
  
    // take a returning word into its slot while the window wants it
    logic accept;
-@@ -455,7 +478,7 @@
-   logic fresh_take;
+@@ -452,10 +476,9 @@
+   logic take_now;
+   logic take_start;
+   logic start_take;
+-  logic fresh_take;
  
    assign accept_now   = active & (return_tag[7] == page[0]) & ~(held & (return_tag[0] == origin_next)) &
 -                        ((return_tag[6:0] == base_word) | (return_tag[6:0] == next_word));
