@@ -483,20 +483,20 @@ ECO_ROUNDS := 8
 ECO_START_NETLIST := $(FLOW)/eco/$(DESIGN).v
 ECO_CONES = python3 scripts/eco_cones.py $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v \
 	$(ECO_START_NETLIST) --out $(ECO_DIR)/patch --prefix $(ECO)_ \
-	--liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY))
+	--liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY)) --rectify
 ECO_CHECK_INPUTS = rm -rf $(ECO_DIR)/patch/check && mkdir -p $(ECO_DIR)/patch/check/inputs && \
 	cp $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_DIR)/patch/check/inputs/new.v && \
 	cp $(ECO_DIR)/patch/patched.v $(ECO_DIR)/patch/check/inputs/patched.v
 $(ECO_DIR)/patch/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v FORCE
 	$(call content_stamp,$(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_START_NETLIST) \
-		scripts/eco_cones.py tools/eco.mk)
+		scripts/eco_cones.py scripts/eco_rectify.py tools/eco.mk)
 $(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha256
 	rm -rf $(@D)/rounds
 	mkdir -p $(@D)/rounds
 	round=1; sweeps=""; \
 	while :; do \
 		echo "eco1-patch: round $$round"; \
-		$(ECO_CONES) --points $$sweeps > $(@D)/log.txt || { cat $(@D)/log.txt; rm -f $@; exit 1; }; \
+		$(ECO_CONES) --points $$sweeps --witness $$sweeps > $(@D)/log.txt || { cat $(@D)/log.txt; rm -f $@; exit 1; }; \
 		grep -v "changed " $(@D)/log.txt; \
 		$(ECO_CHECK_INPUTS); \
 		($(call RUN_NETLIST_POINTS,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))); \

@@ -165,7 +165,7 @@ foreach entry $eco_endpoints {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
     $iterm connect [patch_net $reference]
-    lappend endpoint_insts $inst
+    lappend endpoint_insts [$inst getName]
     puts $changes "endpoint $name $pin"
 }
 
@@ -233,11 +233,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach inst [concat $endpoint_insts $relinked_insts] {
+# A rectified load can be swept with the logic it fed, so endpoints are kept by name
+foreach name $endpoint_insts {
+    dict set touched $name 1
+}
+foreach inst $relinked_insts {
     dict set touched [$inst getName] 1
 }
+# Add the registers on paths through a rectification gate, which sit off its nets
+set touched_names [lmap name [dict keys $touched] { string map {\\ {}} $name }]
+foreach name $eco_touched {
+    if {[lsearch -exact $touched_names $name] < 0} { lappend touched_names $name }
+}
 set file [open $stage_dir/touched_registers.txt w]
-puts $file [join [lmap name [dict keys $touched] { string map {\\ {}} $name }] "\n"]
+puts $file [join $touched_names "\n"]
 close $file
 
 # Place the new cells next to their loads

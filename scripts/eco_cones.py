@@ -24,12 +24,15 @@ FLOP = re.compile(r"^(DFF[HL]QN|SDF[HL]|DLL)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)\s*;", re.M)
 GATE = re.compile(r"^ICG")
 CONSTANT = re.compile(r"^1'b([01])$")
+INVERTER_CELL = "INVx1_ASAP7_75t_L"
 DRIVE = re.compile(r"x[p\d]+f?_ASAP7_75t_[A-Z]+$")
 
 
 RANDOM_PATTERNS = 4096
-WITNESS_PATTERNS = 64
-PATTERNS = RANDOM_PATTERNS
+VECTOR_PATTERNS = 4096
+WITNESS_PATTERNS = 16
+PATTERNS = RANDOM_PATTERNS + VECTOR_PATTERNS
+VECTOR_BIT = re.compile(r"^(pin|port):\\?(.*?)\[(\d+)\]([^:\[\]]*)(?::(\w+))?$")
 MASK = (1 << PATTERNS) - 1
 WITNESSES = []
 MARGIN = 64
@@ -64,7 +67,52 @@ def witness_key(name):
     return f"pin:{instance}:QN" if pin == "q" else f"pin:{instance}:{pin}"
 
 
-def load_witnesses(paths):
+LANE = re.compile(r"g_lane\[(\d+)\]")
+LANE_FIELD = re.compile(r"(u_control\.lane_\w+|rst_lane_n)\[(\d+)\]")
+
+
+def lane_copies(witness, fields):
+    """A witness of one lane, moved onto every lane.
+
+    The lanes are alike, so a state that shows a change in one lane shows it in each. The lane's
+    bits of the control block's per-lane registers move with it."""
+    lanes = {int(index) for name in witness for index in LANE.findall(name)}
+    if len(lanes) != 1 or not fields:
+        return [witness]
+    source = lanes.pop()
+    copies = []
+    for lane in range(fields["lanes"]):
+        copy = {}
+        for name, value in witness.items():
+            name = LANE.sub(f"g_lane[{lane}]", name)
+            match = LANE_FIELD.search(name)
+            if match and match.group(1) in fields:
+                width = fields[match.group(1)]
+                index = int(match.group(2)) - source * width + lane * width
+                name = name[:match.start(2)] + str(index) + name[match.end(2):]
+            copy[name] = value
+        copies.append(copy)
+    return copies
+
+
+def lane_fields(path):
+    """The number of lanes, and the width of each lane's field in the control block's registers."""
+    with open(path) as handle:
+        text = handle.read()
+    lanes = {int(index) for index in LANE.findall(text)}
+    if not lanes:
+        return {}
+    fields = {"lanes": max(lanes) + 1}
+    bits = {}
+    for vector, index in set(LANE_FIELD.findall(text)):
+        bits[vector] = max(bits.get(vector, 0), int(index) + 1)
+    for vector, width in bits.items():
+        if width % fields["lanes"] == 0:
+            fields[vector] = width // fields["lanes"]
+    return fields
+
+
+def load_witnesses(paths, fields=None):
     """The boundary values under which an earlier patch was seen to differ.
 
     Each witness gets a block of patterns above the random ones, so the cones that a rare
@@ -82,8 +130,10 @@ def load_witnesses(paths):
                 key = witness_key(name)
                 witness[key] = 1 - int(value) if name.endswith(":q") else int(value)
             if witness:
-                WITNESSES.append(witness)
-    PATTERNS = RANDOM_PATTERNS + WITNESS_PATTERNS * len(WITNESSES)
+                for copy in lane_copies(witness, fields):
+                    if copy not in WITNESSES:
+                        WITNESSES.append(copy)
+    PATTERNS = RANDOM_PATTERNS + VECTOR_PATTERNS + WITNESS_PATTERNS * len(WITNESSES)
     MASK = (1 << PATTERNS) - 1
     return len(WITNESSES)
 
@@ -120,7 +170,7 @@ def boundary_value(name):
     block = (1 << WITNESS_PATTERNS) - 1
     for index, witness in enumerate(WITNESSES):
         part = (block if witness[name] else 0) if name in witness else draw.getrandbits(WITNESS_PATTERNS)
-        witness_bits |= part << (RANDOM_PATTERNS + WITNESS_PATTERNS * index)
+        witness_bits |= part << (RANDOM_PATTERNS + VECTOR_PATTERNS + WITNESS_PATTERNS * index)
     quarter = RANDOM_PATTERNS // 4
 
     def word():
@@ -128,7 +178,27 @@ def boundary_value(name):
     even = word() | word() << quarter
     low = word() & word() & word()
     high = word() | word() | word()
-    return even | low << (2 * quarter) | high << (3 * quarter) | witness_bits
+    return (even | low << (2 * quarter) | high << (3 * quarter) | vector_value(name) << RANDOM_PATTERNS |
+            witness_bits)
+
+
+def vector_value(name):
+    """Patterns in which each register or port vector holds a small number in half the cases.
+
+    Compares of two vectors, such as a word number against a tag, then hold often enough for the
+    patterns to reach logic behind them. A register bit is read at its inverted output."""
+    draw = random.Random("vector " + name)
+    value = draw.getrandbits(VECTOR_PATTERNS)
+    match = VECTOR_BIT.match(name)
+    if match is None:
+        return value
+    kind, vector, bit, suffix, pin = match.groups()
+    small = random.Random(f"small {vector}{suffix}").getrandbits(VECTOR_PATTERNS)
+    if int(bit) >= 2:
+        value &= ~small
+    if pin == "QN":
+        value = ~value & ((1 << VECTOR_PATTERNS) - 1)
+    return value
 
 
 def function_of(cell):
@@ -197,10 +267,17 @@ class Design:
         for left, right in ASSIGN.findall(text):
             self.assigns[netlist_sim.net_name(left)] = netlist_sim.net_name(right)
         self.values = {}
+        self.kinds = {}
         self.endpoints_cache = set(self.endpoints())
 
     def kind(self, name):
-        cell = self.cells[name][0]
+        if name in self.kinds:
+            return self.kinds[name]
+        self.kinds[name] = self.cell_kind(self.cells[name][0])
+        return self.kinds[name]
+
+    @staticmethod
+    def cell_kind(cell):
         if cell in MACRO_WIDTHS:
             return "macro"
         if FLOP.match(cell):
@@ -338,10 +415,21 @@ def compare(old, new, forced=()):
     return changed, added, removed
 
 
-def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=()):
+def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=(), rectifier=None, repeated=()):
     """Cells and nets to add, pins to reconnect and flops to add or remove."""
     changed, added, removed = compare(old, new, forced)
     strict = set(strict)
+
+    # Leave out the points that rectification settled
+    # A point that an earlier sweep found to differ is copied unless it lies behind a
+    # rectification gate. Behind one, it is copied only once two sweeps have found it, since
+    # the witnesses of the first let the next round rectify it.
+    if rectifier is not None:
+        left = set(rectifier.differing(changed))
+        wanted = {endpoint_key(new, point) for point in forced}
+        behind = rectifier.reached()
+        changed = [point for point in changed if point in left or
+                   (point in wanted and (point not in behind or point in repeated))]
 
     # Nets of the layout that new logic may take over
     # The layout's nets are matched by value, since repair may rebuild logic under old names.
@@ -349,6 +437,8 @@ def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=()):
     old_nets = {}
     for net in list(layout.driver) + list(layout.assigns) + [port for port, direction in layout.ports.items()
                                                               if direction == "input"]:
+        if net.startswith("rectify_"):
+            continue
         value = layout.value(net)
         ones = bin(value).count("1")
         if MARGIN <= ones <= PATTERNS - MARGIN:
@@ -411,6 +501,12 @@ def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=()):
                     return old_reference(candidate)
         return None
 
+    # Sources of the rectification gates are cones of the new netlist
+    gates = rectifier.gates if rectifier is not None else []
+    for gate in gates:
+        for _, source in gate["sources"]:
+            targets.append((f"rectify:{source}", source))
+
     # Cones of strict points are copied down to the boundary, each net once for each way
     stack = [(net, point not in strict) for point, net in targets]
     references = {}
@@ -445,7 +541,35 @@ def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=()):
                 continue
             connections.append([new_name, pin, references[(net, reusing)]])
     endpoints = [[point.rsplit(":", 1)[0], point.rsplit(":", 1)[1], references[(net, point not in strict)]]
-                 for point, net in targets if point.split(":")[0] not in added]
+                 for point, net in targets if point.split(":")[0] not in added and not point.startswith("rectify:")]
+
+    # Rectification gates, each on an old net, with the net's loads moved to the gate
+    rectified = []
+    rectify_cells = {}
+    for index, gate in enumerate(gates):
+        name = f"{prefix}r{index}"
+        output = f"net:{prefix}rn{index}"
+        sources = [references[(source, True)] for _, source in gate["sources"]]
+        if gate["form"] == "replace":
+            output = sources[0]
+        references[(gate["output"], True)] = output
+        if gate["form"] in ("andnot", "select"):
+            inverter = f"{prefix}ri{index}"
+            cells[(inverter, None)] = inverter
+            rectify_cells[inverter] = INVERTER_CELL
+            connections += [[inverter, "A", sources[0]], [inverter, "Y", f"net:{prefix}rin{index}"]]
+            inverted = f"net:{prefix}rin{index}"
+        if gate["form"] != "replace":
+            cells[(name, None)] = name
+            rectify_cells[name] = gate["cell_type"]
+        pins = gate["pins"]
+        values = {"net": layout_reference(layout, gate["net"], references), "source0": sources[0],
+                  "source1": sources[-1], "inverted": inverted if gate["form"] in ("andnot", "select") else None}
+        for pin, role in pins.items():
+            connections.append([name, pin, output if role == "output" else values[role]])
+        for load_name, load_pin in gate["loads"]:
+            endpoints.append([load_name, load_pin, output])
+        rectified.append({"cell": name, "form": gate["form"], "net": gate["net"], "loads": len(gate["loads"])})
     flops = []
     for name in added:
         cell, pins, outputs = new.cells[name]
@@ -456,13 +580,28 @@ def build_patch(old, new, layout, prefix, reuse=True, forced=(), strict=()):
         "changed_endpoints": changed,
         "added_flops": flops,
         "removed_flops": removed,
-        "cells": [[new_name, new.cells[name][0], name] for (name, _), new_name in cells.items()],
+        "cells": [[new_name, new.cells[name][0] if reusing is not None else rectify_cells[new_name], name]
+                  for (name, reusing), new_name in cells.items()],
+        "rectified": rectified,
+        "touched": sorted(rectifier.touched()) if rectifier is not None else [],
         "strict_points": sorted(strict),
         "alternatives": sorted(alternatives.items()),
         "connections": connections,
         "endpoints": endpoints,
         "reused_nets": sorted(reused.items()),
     }
+
+
+def layout_reference(layout, net, references):
+    """A reference to a net of the layout, or to a net that an earlier rectification made."""
+    if (net, True) in references and net.startswith("rectify_"):
+        return references[(net, True)]
+    if net in layout.ports and layout.ports[net] == "input":
+        return f"port:{net}"
+    if net in layout.driver and layout.kind(layout.driver[net][0]) != "logic":
+        driver, pin = layout.driver[net]
+        return f"pin:{driver}:{pin}"
+    return f"lnet:{net}"
 
 
 def emit_name(name):
@@ -570,6 +709,7 @@ def write_tcl(patch, path):
         handle.write("set eco_added_flops " + tcl_list([[odb_name(flop["name"]), flop["cell"], odb_reference(flop["clock"]),
                                                          odb_reference(flop["D"])] for flop in patch["added_flops"]]) + "\n")
         handle.write("set eco_removed_flops {" + " ".join("{%s}" % odb_name(name) for name in patch["removed_flops"]) + "}\n")
+        handle.write("set eco_touched {" + " ".join("{%s}" % name for name in patch.get("touched", [])) + "}\n")
         handle.write("set eco_copies {" + " ".join("{%s} {%s}" % (odb_name(net), " ".join("{%s}" % odb_name(copy) for copy in copies))
                                                    for net, copies in patch["alternatives"]) + "}\n")
 
@@ -586,6 +726,7 @@ def main():
     parser.add_argument("--points", nargs="*", default=[], help="equivalence sweeps of earlier patches")
     parser.add_argument("--count", help="print the number of differing points in a sweep's report, and stop")
     parser.add_argument("--liberty", nargs="+", default=[], help="Liberty files with the cells' functions")
+    parser.add_argument("--rectify", action="store_true", help="patch last-stage changes by gates on old nets")
     args = parser.parse_args()
     if args.count:
         print(len(differing_points([args.count])))
@@ -593,7 +734,8 @@ def main():
     directions = netlist_sim.cell_directions(netlist_sim.read_models(
         netlist_sim.kit_model_files(netlist_sim.platform_dir())))
     if args.witness:
-        print(f"eco_cones: {load_witnesses(args.witness)} witnesses of earlier differences")
+        found = load_witnesses(args.witness, lane_fields(args.new))
+        print(f"eco_cones: {found} witnesses of earlier differences, each moved onto every lane")
     read_functions(args.liberty)
     print(f"eco_cones: reading {args.old}")
     old = Design(args.old, directions)
@@ -605,9 +747,26 @@ def main():
     # from the second sweep on the listed points are copied down to the boundary.
     forced = differing_points(args.points)
     strict = {endpoint_key(new, point) for point in differing_points(args.points[1:])}
+    seen = {}
+    for path in args.points:
+        for point in differing_points([path]):
+            seen[endpoint_key(new, point)] = seen.get(endpoint_key(new, point), 0) + 1
+    repeated = {point for point, count in seen.items() if count > 1}
     if forced:
         print(f"eco_cones: {len(forced)} points found to differ in earlier rounds, {len(strict)} copied whole")
-    patch = build_patch(old, new, layout, args.prefix, reuse=not args.no_reuse, forced=forced, strict=strict)
+    rectifier = None
+    edited = layout
+    if args.rectify:
+        import eco_rectify
+        # The rectifier reads this run's pattern count, which the witnesses set
+        eco_rectify.cones = sys.modules[__name__]
+        edited = Design(args.layout, directions)
+        rectifier = eco_rectify.Rectifier(edited, new)
+        rectifier.run(log=lambda line: print(line, flush=True))
+    if args.rectify:
+        strict = repeated
+    patch = build_patch(old, new, edited, args.prefix, reuse=not args.no_reuse, forced=forced, strict=strict,
+                        rectifier=rectifier, repeated=repeated)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(patch, handle, indent=1)
@@ -615,7 +774,7 @@ def main():
     write_patched(layout, patch, os.path.join(args.out, "patched.v"))
     print(f"eco_cones: {len(patch['changed_endpoints'])} endpoints changed, {len(patch['added_flops'])} flops added, "
           f"{len(patch['removed_flops'])} removed, {len(patch['cells'])} cells to place, "
-          f"{len(patch['reused_nets'])} nets of the old logic reused")
+          f"{len(patch['reused_nets'])} nets of the old logic reused, {len(patch['rectified'])} nets rectified")
     for point in patch["changed_endpoints"]:
         print(f"eco_cones: changed {point}")
     return 0
