@@ -264,7 +264,7 @@ diff -ruN a/tb/bench_mutants.svh b/tb/bench_mutants.svh
 diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 --- a/tb/bench_staging.svh
 +++ b/tb/bench_staging.svh
-@@ -0,0 +1,713 @@
+@@ -0,0 +1,734 @@
 +// Page boundaries with nulls, runs and single columns
 +
 +  // Page shapes of a pass
@@ -291,6 +291,13 @@ diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 +  localparam int LOSING_HYBRID_SEEDS [3] = '{94, 189, 190};
 +  localparam int CLASS_WIDTHS [7] = '{16, 24, 28, 29, 30, 31, 32};
 +  localparam int RUN_DRAWS = 6;
++
++  // Sweep passes that the boundary run repeats, by the run seed of the sweep and the pass. Pass
++  // 223 of seed 12 loses a cycle when the confined flag misses the last values after a value
++  // leaves.
++  localparam int SWEEP_REPEATS = 1;
++  localparam int REPEAT_SEEDS [SWEEP_REPEATS] = '{12};
++  localparam int REPEAT_PASSES [SWEEP_REPEATS] = '{223};
 +
 +  // Runs of the hybrid pages of a pass, by column and page: the row where each starts and the
 +  // lane word and byte of its header
@@ -803,8 +810,38 @@ diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 +      run_staged_pass("hybrid trial sets that lost cycles", what, rate);
 +    end
 +
++    // Repeat single passes of the sweep
++    foreach (REPEAT_PASSES[i]) begin
++      string name;
++      build_sweep_pass(REPEAT_SEEDS[i], REPEAT_PASSES[i], name, what);
++      run_staged_pass("sweep passes repeated alone", $sformatf("%s, seed %0d", what, REPEAT_SEEDS[i]), rate);
++    end
++
 +    report_classes("boundary");
 +    $display("FIGURE boundary_rows_per_kcycle %0d", boundary_total_rows * 1000 / boundary_total_cycles);
++  endtask
++
++  // Build pass n of the sweep of a run seed. The passes go by density, then by layout (one column
++  // plain, one column hybrid, six columns alternating, six columns hybrid), then by width.
++  localparam int SWEEP_PASSES = 512;
++
++  task automatic build_sweep_pass(int seed, int pass, output string name, output string what);
++    int densities [4] = '{0, 10, 50, 90};
++    int density;
++    int layout;
++    int width;
++    int columns;
++    int encoding;
++    density = densities[pass / 128];
++    layout = pass / 32 % 4;
++    width = pass % 32 + 1;
++    columns = layout < 2 ? 1 : 6;
++    encoding = layout == 0 ? ENCODING_PLAIN : layout == 2 ? ENCODING_ALTERNATE : ENCODING_HYBRID;
++    name = $sformatf("%s, %s, %s", columns_name(columns),
++                     encoding == ENCODING_ALTERNATE ? "plain and hybrid" : encoding_name(encoding), nulls_name(density));
++    what = $sformatf("sweep pass %0d, %s, width %0d", pass, name, width);
++    build_staged_pass(what, columns, width, encoding, density, density > 0 ? SHAPE_MIXED : SHAPE_SPREAD, pass,
++                      4096 * seed + pass);
 +  endtask
 +
 +  // Every width at each density, as one column plain or hybrid and as six columns alternating or
@@ -812,12 +849,10 @@ diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 +  // times the run's seed plus n. +pass=n runs pass n alone and no trial set unless their counts
 +  // are given, and +pass=-1 runs the trial sets alone.
 +  task automatic test_boundary_sweep();
-+    int densities [4] = '{0, 10, 50, 90};
 +    int trials [2];
 +    int first_trial;
 +    int only_pass;
 +    int seed;
-+    int pass;
 +    seed = 1;
 +    only_pass = -2;
 +    first_trial = 0;
@@ -835,31 +870,17 @@ diff -ruN a/tb/bench_staging.svh b/tb/bench_staging.svh
 +    boundary_total_cycles = 0;
 +
 +    // Sweep the widths by class
-+    pass = 0;
-+    foreach (densities[d])
-+      for (int layout = 0; layout < 4; layout++) begin
-+        string name;
-+        int columns;
-+        int encoding;
-+        columns = layout < 2 ? 1 : 6;
-+        encoding = layout == 0 ? ENCODING_PLAIN : layout == 2 ? ENCODING_ALTERNATE : ENCODING_HYBRID;
-+        name = $sformatf("%s, %s, %s", columns_name(columns),
-+                         encoding == ENCODING_ALTERNATE ? "plain and hybrid" : encoding_name(encoding),
-+                         nulls_name(densities[d]));
-+        for (int width = 1; width <= 32; width++) begin
-+          string what;
-+          longint rate;
-+          if (only_pass < -1 || pass == only_pass) begin
-+            what = $sformatf("sweep pass %0d, %s, width %0d", pass, name, width);
-+            build_staged_pass(what, columns, width, encoding, densities[d], densities[d] > 0 ? SHAPE_MIXED : SHAPE_SPREAD,
-+                              pass, 4096 * seed + pass);
-+            run_staged_pass(name, what, rate);
-+          end
-+          pass++;
-+          if (finished)
-+            return;
-+        end
++    for (int pass = 0; pass < SWEEP_PASSES; pass++) begin
++      string name;
++      string what;
++      longint rate;
++      if (only_pass < -1 || pass == only_pass) begin
++        build_sweep_pass(seed, pass, name, what);
++        run_staged_pass(name, what, rate);
 +      end
++      if (finished)
++        return;
++    end
 +
 +    // Draw the trial sets and name the seeds that lose
 +    for (int family = FAMILY_MIXED; family <= FAMILY_HYBRID; family++) begin
