@@ -37,3 +37,4 @@ r35,2026-12-22,2fcfbbd,eco,-467,-324490,,,,,,ECO 1 layout edit of the committed 
 r36,2026-12-22,2fcfbbd,eco,-381,-234133,,,,,,ECO 1 trial with cones copied whole (14635 cells): setup -381 ps at SS and 16988 pins over limits after one round; worse than r35
 r37,2026-12-22,2fcfbbd+,eco,-286,,,,,,,ECO 1 trial with a reworked RTL patch (6 new flops; 450 endpoints; 7626 cells; not committed): setup -286 ps at SS after repair
 r38,2026-12-22,53105cf,bench,,,,,,,,make eco1-sweep (full boundary sweep of the patched bench with seed 1: 512 passes and 260 trial sets): frozen RTL 999 rows per 1000 cycles (652683 rows in 652723 cycles; 20 of 512 passes and 9 of 260 trial sets lost cycles; worst mixed trial 35 at width 24 hybrid with 25 % nulls lost 3); patched RTL 1000 (652683 in 652683; none lost); 47 s and 65 s run at once
+r39,2026-12-22,a303825,mutants,,,,,,,,ECO 1 mutants and coverage on the patched sources (signoff --only mutants then coverage with the ECO configuration): before the new test mutants 26/30 and 16/20 with lines 99.02 % and branches 98.62 %; test=boundary now repeats sweep pass 223 of seed 12 and catches control mutant 101 (decoder confined_move on lane 2): mutants 26/30 and 17/20 with the same coverage; mutant 28 (decoder promoted_move on lane 4) survives as a listed miss; bench 12 of 12 pass
