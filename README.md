@@ -40,6 +40,10 @@ The RTL patch now takes its new read decisions from registers set a cycle
 ahead and keeps the 1.0 request logic, and it holds 1000 rows per 1000 cycles
 on the bench (record "ECO 1: lost cycles across page boundaries", section
 "Fix"). Its layout edit has not been rebuilt yet.
+On the patched sources the mutants check catches 26 of 30 mutants over all
+modules and 17 of 20 in control logic, and the bench covers 99.0 % of lines
+and 98.6 % of branches (r39). One mutant in the logic that the patch adds
+survives, for the reasons in the record "r39: mutants and coverage of ECO 1".
 The release notes are in `doc/release.rst`.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
