@@ -7,7 +7,8 @@ FORM_CELLS = {"replace": None, "replace_inverted": "INVx1_ASAP7_75t_L", "or": "O
               "andnot": "AND2x2_ASAP7_75t_L", "select": "AO22x1_ASAP7_75t_L"}
 DEPTH = 12
 MIN_FLIPS = 32
-PAIR_CANDIDATES = 24
+PAIR_CANDIDATES = 40
+PAIR_REACH = 8
 SCAN_PINS = {"SI", "SE"}
 SUPPORT_LIMIT = 40
 
@@ -225,6 +226,17 @@ class Rectifier:
         pool = self.pool(points) if pool is None else pool
         ranked = sorted((-count, net) for net, count in reach.items()
                         if net not in self.fixed and net not in self.layout.ports and self.layout.boundary(net) is None)
+        # Nets that reach many points come first, as single gates and then in pairs
+        wide = [(count, net) for count, net in ranked if -count >= PAIR_REACH]
+        found = self.single_step(wide, pool)
+        if found is None:
+            found = self.pair_step(points, pool, wide)
+        if found is None:
+            found = self.single_step([item for item in ranked if -item[0] < PAIR_REACH], pool)
+        return found
+
+    def single_step(self, ranked, pool):
+        """One gate on the first net of the list that a single change settles."""
         for _, net in ranked:
             if net in self.failed:
                 continue
@@ -239,13 +251,22 @@ class Rectifier:
                 continue
             self.apply(net, *found)
             return net, found
-        return self.pair_step(points, pool, ranked)
+        return None
 
     def pair_requirement(self, first, second):
         """For each value pair of two nets, the patterns where it makes every point right."""
-        nets = fanout_nets(self.layout, first) | fanout_nets(self.layout, second)
-        points = [point for point in set(fanout_points(self.layout, first, nets) + fanout_points(self.layout, second, nets))
-                  if point in self.new_points]
+        first_nets = fanout_nets(self.layout, first)
+        second_nets = fanout_nets(self.layout, second)
+        nets = first_nets | second_nets
+        first_points = set(fanout_points(self.layout, first, first_nets))
+        second_points = set(fanout_points(self.layout, second, second_nets))
+        points = [point for point in first_points | second_points if point in self.new_points]
+
+        # Points that only one net reaches need not come right here, but must not get worse
+        before = {}
+        for point in points:
+            if point not in first_points or point not in second_points:
+                before[point] = ~(self.layout.value(self.layout_points[point]) ^ self.target(point)) & cones.MASK
         good = {}
         for one in (0, 1):
             for two in (0, 1):
@@ -256,7 +277,8 @@ class Rectifier:
                 self.layout.values[second] = cones.MASK if two else 0
                 match = cones.MASK
                 for point in points:
-                    match &= ~(self.layout.value(self.layout_points[point]) ^ self.target(point))
+                    right = ~(self.layout.value(self.layout_points[point]) ^ self.target(point))
+                    match &= right | ~before.get(point, cones.MASK)
                 good[(one, two)] = match & cones.MASK
                 restore(self.layout, saved)
         return good
@@ -265,9 +287,6 @@ class Rectifier:
         """New values for a net that differ from its old value only where the pair must change."""
         old = self.layout.value(net)
         found = [(old, None)]
-        for value, other in self.by_value.items():
-            if value != old and not ((value ^ old) & ~changing):
-                found.append((value, ("replace", [other])))
         for value, other in pool.items():
             for new_value, form in ((old | value, "or"), (old & ~value & cones.MASK, "andnot")):
                 if new_value != old and not ((new_value ^ old) & ~changing) and bin(new_value ^ old).count("1") >= MIN_FLIPS:
@@ -279,6 +298,9 @@ class Rectifier:
         top = [net for _, net in ranked[:PAIR_CANDIDATES]]
         for index, first in enumerate(top):
             for second in top[index + 1:]:
+                if (first, second) in self.failed:
+                    continue
+                self.failed.add((first, second))
                 good = self.pair_requirement(first, second)
                 if good[(0, 0)] | good[(0, 1)] | good[(1, 0)] | good[(1, 1)] != cones.MASK:
                     continue
