@@ -354,4 +354,4 @@ ECO (r35).
        trial seeds that lost cycles; the full sweep is a bench test outside
        CI and sign-off.
      - bench run ``test=boundary`` beside an unchanged workload run (r34);
-       the make target of the sweep is not written yet
+       the full sweep by ``make eco1-sweep`` (r38, r41)

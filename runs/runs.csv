@@ -38,3 +38,6 @@ r36,2026-12-22,2fcfbbd,eco,-381,-234133,,,,,,ECO 1 trial with cones copied whole
 r37,2026-12-22,2fcfbbd+,eco,-286,,,,,,,ECO 1 trial with a reworked RTL patch (6 new flops; 450 endpoints; 7626 cells; not committed): setup -286 ps at SS after repair
 r38,2026-12-22,53105cf,bench,,,,,,,,make eco1-sweep (full boundary sweep of the patched bench with seed 1: 512 passes and 260 trial sets): frozen RTL 999 rows per 1000 cycles (652683 rows in 652723 cycles; 20 of 512 passes and 9 of 260 trial sets lost cycles; worst mixed trial 35 at width 24 hybrid with 25 % nulls lost 3); patched RTL 1000 (652683 in 652683; none lost); 47 s and 65 s run at once
 r39,2026-12-22,a303825,mutants,,,,,,,,ECO 1 mutants and coverage on the patched sources (signoff --only mutants then coverage with the ECO configuration): before the new test mutants 26/30 and 16/20 with lines 99.02 % and branches 98.62 %; test=boundary now repeats sweep pass 223 of seed 12 and catches control mutant 101 (decoder confined_move on lane 2): mutants 26/30 and 17/20 with the same coverage; mutant 28 (decoder promoted_move on lane 4) survives as a listed miss; bench 12 of 12 pass
+r40,2026-12-22,ac4d70c,eco,-510,-172820,17.5,,,,,ECO 1 with the registered RTL patch (24 new flops) and rectification on the layout's nets: 1055 nets rectified and 97 cones copied (6627 cells added and 4092 removed); proved EQUIVALENT in three rounds; setup -509.7 ps at SS after the scoped repair (new write-data select tree of the lane SRAM); sign-off --only slack: setup -487.7 ps and hold +16.8 ps (SIGNOFF FAIL)
+r41,2026-12-22,ac4d70c,bench,,,,,,,,make eco1-sweep on the registered RTL patch (seed 1): patched RTL 1000 rows per 1000 cycles (652683 rows in 652683 cycles; none lost); frozen RTL 999 (40 cycles lost)
+r42,2026-12-22,ac4d70c+,bench,,,,,,,,ECO 1 early requests gated with the lane buffer's write path idle (not committed): test=boundary 999 (15 of 16 items; 76 cycles lost in 5 passes from held far-word reads); full sweep 999 (1 cycle lost)

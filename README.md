@@ -18,32 +18,29 @@ exited 0. The release run r33, `signoff run --release` on the same build,
 ended in SIGNOFF PASS with 29 groups passed. The open items below are
 limits and weaknesses that stay with the release; none is a failing check.
 
-**ECO 1 (release 1.1) is not signed off.** ECO 1 fixes the lost cycles at
-page boundaries of nullable and hybrid columns as a functional ECO on the 1.0
-layout (patches in `eco/eco1/`, configuration
-`signoff/belfry_cpd_eco1.toml`). On the patched RTL the bench's new run
-`test=boundary` holds one row a cycle (1000 rows per 1000 cycles, r34), where
-the frozen RTL fails it at 997. `make eco1-sweep` runs the bench's full
-boundary sweep (every width in both encodings, no nulls and each null density,
-60 mixed and 200 hybrid trial sets) on the frozen and the patched RTL; CI and
-`make signoff` leave it out. In r38 the patched RTL holds 1000 rows per 1000
-cycles over 652,683 rows, and the frozen RTL gives 999, with 20 of 512 passes
-and 9 of 260 trial sets losing one to three cycles. The layout edit proves
-equal to the new synthesis but misses setup at SS by 467 ps after repair
-(r35), because the fix
-lengthens the block's longest path into the lane SRAM port; record
-`runs/r34-eco1-layout.rst` gives the runs and the next step. Since then
-`make signoff` signs off 1.0 and then ECO 1, whose part fails until ECO 1
-closes, and `make views` and `make handoff` build from the ECO database. The
+**ECO 1 (release 1.1) is not made: it does not close as an ECO on the 1.0
+layout.** ECO 1 fixes the lost cycles at page boundaries of nullable and
+hybrid columns (patches in `eco/eco1/`, configuration
+`signoff/belfry_cpd_eco1.toml`). The patched RTL takes its new read decisions
+from registers set a cycle ahead and holds one row a cycle on the bench:
+`test=boundary` gives 1000 rows per 1000 cycles where the frozen RTL gives 997
+(r34), and `make eco1-sweep`, the full boundary sweep that CI and `make
+signoff` leave out, gives 1000 over 652,683 rows against 999 for the frozen
+RTL (r41). On the patched sources the mutants check catches 26 of 30 mutants
+over all modules and 17 of 20 in control logic, with 99.0 % of lines and
+98.6 % of branches covered (r39, one surviving mutant listed there).
+
+As an ECO, every form of the fix proves equal to its synthesis but misses
+setup at SS: -467 ps (r35), -381 ps (r36), -286 ps (r37), and -510 ps (r40),
+where the patch changes the layout's own nets wherever it can and keeps the
+1.0 request logic. The fix needs lane SRAM port cycles that 1.0 gives to beat
+writes, so it changes the 128-load write-data select at the end of the
+block's longest path, which an ECO cannot rebuild; limiting the early reads to
+write-idle cycles loses cycles again (r42). Records
+`runs/r34-eco1-layout.rst` and `runs/r40-eco1-rectify.rst` give the runs and
+the reasons. `make signoff` signs off 1.0 and then runs ECO 1, whose part
+fails, and `make views` and `make handoff` build from the ECO database; the
 views of release 1.0 come from a checkout of e182cb7.
-The RTL patch now takes its new read decisions from registers set a cycle
-ahead and keeps the 1.0 request logic, and it holds 1000 rows per 1000 cycles
-on the bench (record "ECO 1: lost cycles across page boundaries", section
-"Fix"). Its layout edit has not been rebuilt yet.
-On the patched sources the mutants check catches 26 of 30 mutants over all
-modules and 17 of 20 in control logic, and the bench covers 99.0 % of lines
-and 98.6 % of branches (r39). One mutant in the logic that the patch adds
-survives, for the reasons in the record "r39: mutants and coverage of ECO 1".
 The release notes are in `doc/release.rst`.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
