@@ -8,7 +8,6 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 export DESIGN THREADS PLATFORM_DIR
 
 include tools/tools.mk
-include tools/eco.mk
 
 RTL_DIR ?= rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -18,7 +17,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench ci-eco model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -175,9 +174,8 @@ check-scripts:
 	python3 scripts/check_abstract.py --self-test
 	python3 scripts/handoff.py --self-test
 	python3 scripts/prove_value_mask.py --self-test
-	python3 scripts/eco_except.py --self-test
 	python3 scripts/compare_abstract.py --self-test
-	python3 scripts/eco_sweep.py --self-test
+	python3 scripts/boundary_sweep.py --self-test
 	$(SIM_ENV) python3 scripts/reset_check.py --rtl $(RTL_DIR) --self-test --work $(DFT)/check_scripts
 
 # Continuous integration part of the flow
@@ -191,25 +189,17 @@ model-tests:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# Sign-off groups of the ECO's patched sources
-ci-eco: eco1-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench
-
-ci: model-tests check-scripts ci-bench ci-eco ci-flow
+ci: model-tests check-scripts ci-bench ci-flow
 
 # Whole sign-off from a clean build
-# Release 1.0 is rebuilt and signed off, then ECO 1 runs on its database and is signed off in turn.
-# The project's checks run even when a sign-off fails, and any failure fails the target.
-# SIGNOFF_FLAGS passes options such as --record to the sign-off runs.
+# The project's checks run even when the sign-off fails, and either failure fails the target.
+# SIGNOFF_FLAGS passes options such as --record to the sign-off run.
 SIGNOFF_FLAGS ?=
 signoff: clean-flow
 	$(MAKE) final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-final || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
 	exit $$status
 
 # Project checks of the routed block
@@ -303,7 +293,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 RELEASE_CHECKS ?=
 VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt) \
 	$(RELEASE_CHECKS)
-.PHONY: views handoff layout-views layout-handoff
+.PHONY: views handoff
 
 # Set the view threads
 # THREADS is part of the stage stamps, so it changes for these targets alone and the routed
@@ -385,7 +375,7 @@ $(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.t
 
 # The sign-off SPEF is named here, so that make never takes a missing one for an
 # intermediate file and skips it.
-layout-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
+views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
 
 # Hand-off folder
@@ -414,7 +404,7 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call handoff_timing,$(mode))))
 # Gather the folder
 # The sign-off's own path reports are taken where its run left them, and the flow's otherwise;
 # sources.txt says which.
-layout-handoff: layout-views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
+handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/views
 	cp $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF)/views/
@@ -439,128 +429,26 @@ layout-handoff: layout-views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(r
 	python3 scripts/handoff.py excerpts $(HANDOFF) $(HANDOFF_RECORD) --build "$(HANDOFF_BUILD)" || status=1; \
 	exit $$status
 
-# ECO 1
-# The patches in eco/eco1 change copies of the frozen RTL and testbench, and the ECO script
-# edits a copy of the routed, filled 1.0 database. The ECO's later stages reuse the rules above
-# in a second make call with its own folders, so 1.0 and 1.1 are built and checked alike.
-ECO := eco1
-ECO_DIR := build/$(ECO)
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RUNS := eco/$(ECO)/bench_runs.txt
-ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
-ECO_VARS = -o $(FLOW)/eco/$(DESIGN).def -o $(FLOW)/synth/$(DESIGN).synth.v ROUTED=$(ECO_FLOW)/eco FINAL=$(ECO_FLOW)/final FLOW_DIR=$(ECO_FLOW) DFT=$(ECO_DIR)/dft \
-	SCAN_CHAINS=$(ECO_FLOW)/eco/scan_chains.txt CHECK_RTL_DIR=$(ECO_DIR)/rtl SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	SIGNOFF_OUT=build/signoff/$(DESIGN)_$(ECO) VIEWS=$(ECO_DIR)/views HANDOFF=$(ECO_DIR)/handoff \
-	HANDOFF_WORK=$(ECO_DIR)/handoff_work
-ifdef FLOW_DIR
-export FLOW_DIR
-endif
-.PHONY: eco1-sources eco1-synth eco1-patch eco1 eco1-final eco1-own-checks
-
-# Patch the sources
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*) design.json $(ECO_PATCHES) $(wildcard $(ECO_RUNS)) \
-		scripts/eco_sources.py)
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
-	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) --runs $(ECO_RUNS) --out $(ECO_DIR)
-eco1-sources: $(ECO_DIR)/design.json
-
-# Synthesize the patched RTL with the frozen script
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/design.json FORCE
-	$(call content_stamp,$(ECO_DIR)/rtl/*.sv $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
-$(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
-	rm -rf $(@D)/stages
-	STAGE_DIR=$(@D) RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.sv)" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
-	@$(call SYNTH_SUMMARY,$(@D))
-eco1-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
-
-# Find the changed cones
-# The patched netlist must prove equal to the new synthesis. Random patterns find most changed
-# cones, but miss those that a rare condition changes, so each round sweeps the patched netlist
-# for every compare point that still differs, and the next round replaces those cones too.
-ECO_ROUNDS := 8
-ECO_START_NETLIST := $(FLOW)/eco/$(DESIGN).v
-ECO_CONES = python3 scripts/eco_cones.py $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v \
-	$(ECO_START_NETLIST) --out $(ECO_DIR)/patch --prefix $(ECO)_ \
-	--liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(LIBERTY)) --rectify
-ECO_CHECK_INPUTS = rm -rf $(ECO_DIR)/patch/check && mkdir -p $(ECO_DIR)/patch/check/inputs && \
-	cp $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_DIR)/patch/check/inputs/new.v && \
-	cp $(ECO_DIR)/patch/patched.v $(ECO_DIR)/patch/check/inputs/patched.v
-$(ECO_DIR)/patch/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v FORCE
-	$(call content_stamp,$(FLOW)/synth/$(DESIGN).synth.v $(ECO_DIR)/synth/$(DESIGN).synth.v $(ECO_START_NETLIST) \
-		scripts/eco_cones.py scripts/eco_rectify.py tools/eco.mk)
-$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch/inputs.sha256
-	rm -rf $(@D)/rounds
-	mkdir -p $(@D)/rounds
-	round=1; sweeps=""; \
-	while :; do \
-		echo "eco1-patch: round $$round"; \
-		$(ECO_CONES) --points $$sweeps --witness $$sweeps > $(@D)/log.txt || { cat $(@D)/log.txt; rm -f $@; exit 1; }; \
-		grep -v "changed " $(@D)/log.txt; \
-		$(ECO_CHECK_INPUTS); \
-		($(call RUN_NETLIST_POINTS,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))); \
-		left=$$(python3 scripts/eco_cones.py --count $(@D)/check/points.json) || { rm -f $@; exit 1; }; \
-		echo "eco1-patch: $$left points still differ"; \
-		if [ "$$left" = 0 ]; then break; fi; \
-		[ $$round -lt $(ECO_ROUNDS) ] || { echo "eco1-patch: points still differ after $$round rounds"; rm -f $@; exit 1; }; \
-		cp $(@D)/check/points.json $(@D)/rounds/points_$$round.json; \
-		sweeps="$$sweeps $(@D)/rounds/points_$$round.json"; \
-		round=$$((round + 1)); \
-	done; \
-	($(call RUN_NETLIST_EQUIV,$(@D)/check,inputs/new.v,inputs/patched.v,$(abspath $(LIBERTY)))) || { rm -f $@; exit 1; }
-eco1-patch: $(ECO_DIR)/patch/patch.tcl
-
-# Edit the routed 1.0 database
-ECO_LAYOUT_INPUTS := $(FLOW)/eco/$(DESIGN).def $(ECO_DIR)/patch/patch.tcl $(CONSTRAINTS) $(FLOW_COMMON) \
-	tools/pnr_hooks.tcl tools/eco_hooks.tcl tools/eco.mk flow/eco1.tcl flow/eco_scope.tcl flow/eco_chains.tcl flow/eco1_hold.tcl flow/eco1_shift.tcl flow/report_timing.tcl
-$(ECO_FLOW)/eco/inputs.sha256: $(FLOW)/eco/$(DESIGN).def $(ECO_DIR)/patch/patch.tcl FORCE
-	$(call content_stamp,$(ECO_LAYOUT_INPUTS))
-$(ECO_FLOW)/eco/$(DESIGN).def: $(ECO_FLOW)/eco/inputs.sha256
-	ECO_START=$(FLOW)/eco/$(DESIGN).odb ECO_PATCH=$(ECO_DIR)/patch/patch.tcl \
-		FLOW_DIR=$(ECO_FLOW) $(call RUN_ECO_PNR,$(@D),flow/eco1.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
-	mv $(@D)/log.txt $(@D)/edit_log.txt
-	BELFRY_CORNER=fast FLOW_DIR=$(ECO_FLOW) $(call RUN_ECO_PNR,$(@D),flow/eco1_hold.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
-	mv $(@D)/log.txt $(@D)/hold_log.txt
-	BELFRY_CORNER=fast FLOW_DIR=$(ECO_FLOW) $(call RUN_ECO_PNR,$(@D),flow/eco1_shift.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
-	@cat $(@D)/shift_timing.txt
-eco1: $(ECO_FLOW)/eco/$(DESIGN).def
-
-# Final views and the project's checks of the ECO layout
-eco1-final: eco1
-	$(MAKE) $(ECO_VARS) final
-eco1-own-checks: eco1
-	status=0; \
-	$(MAKE) $(ECO_VARS) own-checks || status=1; \
-	python3 scripts/check_floorplan.py $(ECO_FLOW)/final/$(DESIGN).def $(ECO_FLOW)/eco/scan_chains.txt || status=1; \
-	python3 scripts/eco_except.py $(ECO_FLOW)/eco/changes.txt $(ECO_CONFIG) || status=1; \
-	exit $$status
-
-# Full boundary sweep of the patched bench
+# Full boundary sweep
 # The bench's sweep (every width in both encodings and as six columns, with no nulls and at each
-# null density, then 60 mixed and 200 hybrid trial sets) runs once on the frozen RTL and once on
-# the patched RTL, each in its own folder with a summary. It fails when the simulator fails, a log
-# line is not understood or the figure is missing; lost cycles are its result and fail nothing.
-# Neither CI nor sign-off runs it. The two RTLs run at once, one simulation each.
-ECO_SWEEP := $(ECO_DIR)/sweep
-ECO_SWEEP_SEED := 1
-.PHONY: eco1-sweep
-eco1-sweep: eco1-sources
-	$(SIM_ENV) python3 scripts/eco_sweep.py --design $(ECO_DIR)/design.json --rtl frozen=rtl \
-		--rtl patched=$(ECO_DIR)/rtl --work $(ECO_SWEEP) --seed $(ECO_SWEEP_SEED) --jobs 2
-
-# Views and hand-off of the release
-# Release 1.1 is the ECO layout. Its abstract is held to 1.0's outline and pins, which the chip
-# has placed, so 1.0's abstract is written first.
-ECO_RELEASE_VARS = RELEASE_CHECKS=$(ECO_DIR)/views/abstract_release_check.txt HANDOFF_RECORD=runs/handoff-1.1
-views: eco1 $(VIEWS)/$(DESIGN).lef
-	$(MAKE) $(ECO_VARS) $(ECO_RELEASE_VARS) layout-views
-handoff: views
-	$(MAKE) $(ECO_VARS) $(ECO_RELEASE_VARS) layout-handoff
+# null density, then 60 mixed and 200 hybrid trial sets) runs on the current RTL and on the RTL
+# of release 1.0, taken from its commit, each in its own folder with a summary. It fails when the
+# simulator fails, a log line is not understood or the figure is missing; lost cycles are its
+# result and fail nothing. Neither CI nor sign-off runs it. The two RTLs run at once, one
+# simulation each.
+BOUNDARY_SWEEP := build/boundary_sweep
+BOUNDARY_SWEEP_SEED := 1
+RELEASE_1_0 := e182cb7
+.PHONY: boundary-sweep
+boundary-sweep:
+	rm -rf $(BOUNDARY_SWEEP)/sources
+	mkdir -p $(BOUNDARY_SWEEP)/sources
+	git archive $(RELEASE_1_0) rtl | tar -x -C $(BOUNDARY_SWEEP)/sources
+	$(SIM_ENV) python3 scripts/boundary_sweep.py --design design.json --rtl current=$(RTL_DIR) \
+		--rtl release_1.0=$(BOUNDARY_SWEEP)/sources/rtl --work $(BOUNDARY_SWEEP) --seed $(BOUNDARY_SWEEP_SEED) --jobs 2
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV) \
-		$(ECO_DIR)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV)
 
 .DELETE_ON_ERROR:
 

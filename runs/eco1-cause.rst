@@ -10,6 +10,10 @@ reads that registers decide a cycle ahead. It also changes the decoder's
 expander and the pager to the decoder. The staging rule of 1.0 stays as it
 is, so the specification and the model are unchanged.
 
+The sources of ECO 1 (``eco/eco1/``, ``signoff/belfry_cpd_eco1.toml``, the ECO's
+scripts in ``flow/`` and ``scripts/`` and its make targets) left the tree after
+commit e725ba9, which holds them. The sweep stays as ``make boundary-sweep``.
+
 Probe
 -----
 

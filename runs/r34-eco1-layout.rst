@@ -8,6 +8,10 @@ holds the row rate but, in its present form, cannot close setup as an ECO.
 ECO 1 is therefore not signed off, and release 1.0 stays the signed-off
 release.
 
+The sources of ECO 1 (``eco/eco1/``, ``signoff/belfry_cpd_eco1.toml``, the ECO's
+scripts in ``flow/`` and ``scripts/`` and its make targets) left the tree after
+commit e725ba9, which holds them. The sweep stays as ``make boundary-sweep``.
+
 The bench first
 ---------------
 

@@ -10,6 +10,10 @@ measurement: CI and sign-off do not run it, and ECO 1 stays not signed off
 for the setup miss of r35 (record "r34 to r37: ECO 1 on the routed 1.0
 layout").
 
+The sources of ECO 1 (``eco/eco1/``, ``signoff/belfry_cpd_eco1.toml``, the ECO's
+scripts in ``flow/`` and ``scripts/`` and its make targets) left the tree after
+commit e725ba9, which holds them. The sweep stays as ``make boundary-sweep``.
+
 What ran
 --------
 

@@ -7,6 +7,10 @@ their bars in both runs. Two of the surviving mutants lie in logic that the
 RTL patch adds. The new test catches one of them, and the other is left as a
 listed miss below. ECO 1 stays not signed off for the setup miss of r35.
 
+The sources of ECO 1 (``eco/eco1/``, ``signoff/belfry_cpd_eco1.toml``, the ECO's
+scripts in ``flow/`` and ``scripts/`` and its make targets) left the tree after
+commit e725ba9, which holds them. The sweep stays as ``make boundary-sweep``.
+
 What ran
 --------
 

@@ -10,6 +10,10 @@ netlist proves equal to the new synthesis, but setup at SS still misses by
 510 ps, so ECO 1 stays not signed off and release 1.0 stays the signed-off
 release.
 
+The sources of ECO 1 (``eco/eco1/``, ``signoff/belfry_cpd_eco1.toml``, the ECO's
+scripts in ``flow/`` and ``scripts/`` and its make targets) left the tree after
+commit e725ba9, which holds them. The sweep stays as ``make boundary-sweep``.
+
 The RTL
 -------
 

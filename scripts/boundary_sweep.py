@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Full boundary sweep of an ECO's testbench on one or more RTL folders.
+"""Full boundary sweep of the testbench on one or more RTL folders.
 
 Each RTL runs the bench's sweep (+test=boundary_sweep: every width from 1 to 32 as one
 column plain or hybrid and as six columns, with no nulls and at each null density, then
@@ -318,7 +318,7 @@ def ram_model(platform, name, folder):
         raise ValueError(f"the kit's model of {name} has {count} ORed writes, not one")
     target = os.path.join(folder, f"{name}.v")
     with open(target, "w") as handle:
-        handle.write(f"// The kit's model of {name}, each write storing the word (scripts/eco_sweep.py)\n" + text)
+        handle.write(f"// The kit's model of {name}, each write storing the word (scripts/boundary_sweep.py)\n" + text)
     return target
 
 
@@ -370,7 +370,7 @@ def sweep(name, rtl, design, bench, folder, seed):
     command = shlex.join(words + arguments + plusargs)
     with open(os.path.join(folder, "command.txt"), "w") as handle:
         handle.write(command + "\n")
-    sys.stdout.write(f"eco_sweep: {name}: sweep of {rtl} with seed {seed} in {folder}\n")
+    sys.stdout.write(f"boundary_sweep: {name}: sweep of {rtl} with seed {seed} in {folder}\n")
     sys.stdout.flush()
     start = time.time()
     log_path = os.path.join(folder, "sim.log")
@@ -479,14 +479,14 @@ def self_test():
         if not any(expected in failure for failure in found):
             failures.append(f"{label} was not refused for '{expected}'")
     for failure in failures:
-        print(f"eco_sweep: self-test FAIL: {failure}")
-    print("eco_sweep: self-test " + ("FAIL" if failures else "PASS"))
+        print(f"boundary_sweep: self-test FAIL: {failure}")
+    print("boundary_sweep: self-test " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--design", help="design description of the patched sources, whose bench runs")
+    parser.add_argument("--design", help="design description whose bench runs")
     parser.add_argument("--rtl", action="append", default=[], metavar="NAME=FOLDER",
                         help="an RTL folder to sweep, with the name of its folder of results")
     parser.add_argument("--work", help="folder of the results, one folder below it for each RTL")
@@ -501,7 +501,7 @@ def main():
         with open(args.analyse) as handle:
             failures, result = analyse(handle.read(), 0, args.seed)
         for line in summary("from a log", "-", "-", args.seed, args.analyse, 0, failures, result)[3:]:
-            print(f"eco_sweep: {line}")
+            print(f"boundary_sweep: {line}")
         return 1 if failures else 0
     if not (args.design and args.rtl and args.work):
         parser.error("--design, --rtl and --work are needed")
@@ -523,10 +523,10 @@ def main():
         for name, job in jobs.items():
             failures, lines = job.result()
             for line in lines:
-                print(f"eco_sweep: {name}: {line}")
+                print(f"boundary_sweep: {name}: {line}")
             if failures:
                 status = 1
-    print("eco_sweep: " + ("FAIL" if status else "every RTL measured"))
+    print("boundary_sweep: " + ("FAIL" if status else "every RTL measured"))
     return status
 
 

@@ -109,6 +109,7 @@ module belfry_cpd_tb;
   `include "bench_pages.svh"
   `include "bench_tests.svh"
   `include "bench_boundary.svh"
+  `include "bench_staging.svh"
   `include "bench_mutants.svh"
 
   // Clocks
@@ -170,7 +171,9 @@ module belfry_cpd_tb;
       "apply": test_apply();
       "workload": test_workload();
       "ahb": test_ahb();
-      "boundary": test_boundary();
+      "boundary": test_boundary_classes();
+      "boundary_sweep": test_boundary_sweep();
+      "boundary_stall": test_boundary_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if ($value$plusargs("then=%s", more_tests))

@@ -4,14 +4,17 @@
   localparam int BOUNDARY_COLUMNS = 6;
   localparam int BOUNDARY_PAGES = 6;
   localparam int BOUNDARY_STAGGER = 20;
+  localparam int BOUNDARY_MOST_PAGES = 16;
 
   // Rows by which a page is staged ahead of its first row, from the specification unless
   // +lead= asks for another margin
   int staging_lead = STAGING_LEAD_ROWS;
 
-  // Pages of the pass by column, and the edges at which rows and last beats were taken
-  int boundary_first [8][BOUNDARY_PAGES + 1];
-  longint boundary_staged [8][BOUNDARY_PAGES];
+  // Pages of the pass by column, and the edges at which rows and last beats were taken. A
+  // column that the pass leaves out has no pages.
+  int boundary_pages [8];
+  int boundary_first [8][BOUNDARY_MOST_PAGES + 1];
+  longint boundary_staged [8][BOUNDARY_MOST_PAGES];
   longint boundary_row_cycle [MAX_ROWS];
 
   // Feeder state
@@ -20,9 +23,13 @@
   int feed_beat [8];
   bit feed_open [8];
   int feed_recent [8];
-  bit feed_started [8][BOUNDARY_PAGES];
-  bit feed_ended [8][BOUNDARY_PAGES];
+  bit feed_started [8][BOUNDARY_MOST_PAGES];
+  bit feed_ended [8][BOUNDARY_MOST_PAGES];
   int beat_page [MAX_BEATS];
+
+  // Window rows and cycles of the boundary passes of the run
+  longint boundary_total_rows = 0;
+  longint boundary_total_cycles = 0;
 
   function automatic int boundary_beats(int c, int page);
     return (built_length[c][page] + 1) / 2;
@@ -36,11 +43,11 @@
     int page;
     int first;
     page = feed_page[c];
-    if (page >= BOUNDARY_PAGES || feed_open[c])
+    if (page >= boundary_pages[c] || feed_open[c])
       return 1'b0;
     first = boundary_first[c][page];
-    for (int d = 0; d < BOUNDARY_COLUMNS; d++)
-      for (int p = 0; p < BOUNDARY_PAGES; p++) begin
+    for (int d = 0; d < 8; d++)
+      for (int p = 0; p < boundary_pages[d]; p++) begin
         if (boundary_first[d][p] < first && !feed_started[d][p])
           return 1'b0;
         if (page >= 1 && boundary_first[d][p] < boundary_first[c][page - 1] && !feed_ended[d][p])
@@ -107,11 +114,11 @@
     soon_first = 0;
 
     // Take a last beat that falls due, and note the ones about to
-    for (int c = 0; c < BOUNDARY_COLUMNS; c++) begin
+    for (int c = 0; c < 8; c++) begin
       int page;
       int due_row;
       page = feed_page[c];
-      if (page == 0 || page >= BOUNDARY_PAGES || feed_beat[c] != boundary_beats(c, page) - 1)
+      if (page == 0 || page >= boundary_pages[c] || feed_beat[c] != boundary_beats(c, page) - 1)
         continue;
       if (!feed_open[c] && !boundary_may_start(c, rows_taken))
         continue;
@@ -134,10 +141,10 @@
     // page that begins before that last beat's page still sends, or the two would wait on
     // each other.
     if (pick < 0)
-      for (int c = 0; c < BOUNDARY_COLUMNS; c++) begin
+      for (int c = 0; c < 8; c++) begin
         int page;
         page = feed_page[c];
-        if (page >= BOUNDARY_PAGES || page > 0 && feed_beat[c] == boundary_beats(c, page) - 1)
+        if (page >= boundary_pages[c] || page > 0 && feed_beat[c] == boundary_beats(c, page) - 1)
           continue;
         if (boundary_first[c][page] > soon_first && (soon > 1 || soon > 0 && (!boundary_fresh(c) || pg_tready !== 1'b1)))
           continue;
@@ -259,6 +266,8 @@
       case_rows[r] = {3'd0, r == rows - 1, 8'hFF, 256'd0};
 
     pages = 0;
+    for (int c = 0; c < 8; c++)
+      boundary_pages[c] = c < BOUNDARY_COLUMNS ? BOUNDARY_PAGES : 0;
     for (int c = 0; c < BOUNDARY_COLUMNS; c++) begin
       for (int p = 0; p <= BOUNDARY_PAGES; p++)
         boundary_first[c][p] = p == 0 || p == BOUNDARY_PAGES ? set_first[p] : set_first[p] + BOUNDARY_STAGGER * c;
@@ -284,8 +293,8 @@
   function automatic int boundary_staging_misses(string what);
     int misses;
     misses = 0;
-    for (int c = 0; c < BOUNDARY_COLUMNS; c++)
-      for (int p = 1; p < BOUNDARY_PAGES; p++) begin
+    for (int c = 0; c < 8; c++)
+      for (int p = 1; p < boundary_pages[c]; p++) begin
         longint due;
         due = boundary_row_cycle[boundary_first[c][p] - staging_lead - 1] + 1;
         if (boundary_staged[c][p] != due) begin
@@ -301,15 +310,59 @@
   function automatic void boundary_show_gap(int row);
     string text;
     text = "";
-    for (int c = 0; c < BOUNDARY_COLUMNS; c++)
-      for (int p = 1; p < BOUNDARY_PAGES; p++)
+    for (int c = 0; c < 8; c++)
+      for (int p = 1; p < boundary_pages[c]; p++)
         if (row - boundary_first[c][p] >= -4 && row - boundary_first[c][p] <= 8)
           text = {text, $sformatf(" column %0d page %0d from row %0d,", c, p, boundary_first[c][p])};
     $display("[bench]   row %0d is near%s", row, text == "" ? " no page start" : text.substr(0, text.len() - 2));
+    show_runs_near(row);
   endfunction
 
+  // Stream a built pass with the feeder beside the driver, check its rows and its staging,
+  // and report its window
+  task automatic stream_boundary_pass(string what, output longint rows, output longint cycles, output longint rate);
+    int misses;
+    apply_case(what);
+    counters_as_base();
+
+    // Start every column at its first page
+    for (int c = 0; c < 8; c++) begin
+      feed_page[c] = 0;
+      feed_beat[c] = 0;
+      feed_open[c] = 1'b0;
+      feed_recent[c] = -3;
+      for (int p = 0; p < BOUNDARY_MOST_PAGES; p++) begin
+        feed_started[c][p] = 1'b0;
+        feed_ended[c][p] = 1'b0;
+      end
+    end
+    case_beat_count = 0;
+    start_stream(0, READY_ALWAYS, 100);
+    send_end = 0;
+    boundary_feeding = 1'b1;
+    finish_stream(50, what);
+    boundary_feeding = 1'b0;
+    case_beat_count = send_end;
+    check_case_end(0, what);
+
+    // Check the staging, then report the rate
+    misses = boundary_staging_misses(what);
+    check(misses == 0, $sformatf("%s: %0d pages not staged at their latest edge", what, misses));
+    rate = window_rate();
+    rows = window_rows;
+    cycles = window_last - window_first + 1;
+    $display("[bench] %s: %0d rows in %0d cycles, %0d rows per 1000 cycles, %0d cycles lost",
+             what, rows, cycles, rate, cycles - rows);
+    for (int g = 0; g < window_gaps && g < 4; g++) begin
+      $display("[bench]   row %0d comes %0d cycles after the row before it, at core cycle %0d",
+               gap_row[g], gap_length[g], gap_cycle[g]);
+      boundary_show_gap(gap_row[g]);
+    end
+  endtask
+
   // Every lane crosses five page boundaries at each width, with each next page staged at the
-  // latest edge that the staging rule allows, and every row is checked against the case
+  // latest edge that the staging rule allows, and every row is checked against the case. The
+  // rows and cycles add to the totals of the run.
   task automatic test_boundary();
     int widths [11] = '{17, 19, 21, 23, 25, 27, 29, 31, 1, 16, 32};
     longint total_rows;
@@ -322,55 +375,23 @@
     below = "";
     foreach (widths[i]) begin
       string what;
+      longint rows;
       longint cycles;
       longint rate;
-      int misses;
       what = $sformatf("boundary width %0d", widths[i]);
       build_boundary_case(what, widths[i], i);
-      apply_case(what);
-      counters_as_base();
-
-      // Stream the pass with the feeder beside the driver
-      for (int c = 0; c < 8; c++) begin
-        feed_page[c] = 0;
-        feed_beat[c] = 0;
-        feed_open[c] = 1'b0;
-        feed_recent[c] = -3;
-        for (int p = 0; p < BOUNDARY_PAGES; p++) begin
-          feed_started[c][p] = 1'b0;
-          feed_ended[c][p] = 1'b0;
-        end
-      end
-      case_beat_count = 0;
-      start_stream(0, READY_ALWAYS, 100);
-      send_end = 0;
-      boundary_feeding = 1'b1;
-      finish_stream(50, what);
-      boundary_feeding = 1'b0;
-      case_beat_count = send_end;
-      check_case_end(0, what);
-
-      // Check the staging, then report the rate
-      misses = boundary_staging_misses(what);
-      check(misses == 0, $sformatf("%s: %0d pages not staged at their latest edge", what, misses));
-      rate = window_rate();
-      cycles = window_last - window_first + 1;
-      $display("[bench] %s: %0d rows in %0d cycles, %0d rows per 1000 cycles, %0d cycles lost",
-               what, window_rows, cycles, rate, cycles - window_rows);
-      for (int g = 0; g < window_gaps && g < 4; g++) begin
-        $display("[bench]   row %0d comes %0d cycles after the row before it, at core cycle %0d",
-                 gap_row[g], gap_length[g], gap_cycle[g]);
-        boundary_show_gap(gap_row[g]);
-      end
+      stream_boundary_pass(what, rows, cycles, rate);
       if (rate < 1000)
         below = {below, $sformatf(" %0d (%0d)", widths[i], rate)};
-      total_rows += window_rows;
+      total_rows += rows;
       total_cycles += cycles;
       if (finished)
         return;
     end
     $display("[bench] boundary: %0d rows in %0d cycles over %0d widths", total_rows, total_cycles, $size(widths));
     $display("FIGURE boundary_rows_per_kcycle %0d", total_rows * 1000 / total_cycles);
+    boundary_total_rows += total_rows;
+    boundary_total_cycles += total_cycles;
 
     // Hold every width to one row a cycle
     if (below != "")

@@ -223,6 +223,10 @@
         case (name)
           "page_turns": test_page_turns();
           "long_count": test_long_count();
+          "groups": begin
+            counters_as_base();
+            test_case_stream("groups", 10, READY_RANDOM, 70);
+          end
           default: fail($sformatf("unknown test %s", name));
         endcase
       end

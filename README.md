@@ -18,29 +18,22 @@ exited 0. The release run r33, `signoff run --release` on the same build,
 ended in SIGNOFF PASS with 29 groups passed. The open items below are
 limits and weaknesses that stay with the release; none is a failing check.
 
-**ECO 1 (release 1.1) is not made: it does not close as an ECO on the 1.0
-layout.** ECO 1 fixes the lost cycles at page boundaries of nullable and
-hybrid columns (patches in `eco/eco1/`, configuration
-`signoff/belfry_cpd_eco1.toml`). The patched RTL takes its new read decisions
-from registers set a cycle ahead and holds one row a cycle on the bench:
-`test=boundary` gives 1000 rows per 1000 cycles where the frozen RTL gives 997
-(r34), and `make eco1-sweep`, the full boundary sweep that CI and `make
-signoff` leave out, gives 1000 over 652,683 rows against 999 for the frozen
-RTL (r41). On the patched sources the mutants check catches 26 of 30 mutants
-over all modules and 17 of 20 in control logic, with 99.0 % of lines and
-98.6 % of branches covered (r39, one surviving mutant listed there).
-
-As an ECO, every form of the fix proves equal to its synthesis but misses
-setup at SS: -467 ps (r35), -381 ps (r36), -286 ps (r37), and -510 ps (r40),
-where the patch changes the layout's own nets wherever it can and keeps the
-1.0 request logic. The fix needs lane SRAM port cycles that 1.0 gives to beat
-writes, so it changes the 128-load write-data select at the end of the
-block's longest path, which an ECO cannot rebuild; limiting the early reads to
-write-idle cycles loses cycles again (r42). Records
+**ECO 1 (release 1.1) was not made, because it does not close as an ECO on
+the 1.0 layout.** ECO 1 was to fix the lost cycles at page boundaries of
+nullable and hybrid columns, which the stricter boundary run of the bench
+measures at 997 rows per 1000 cycles on the 1.0 RTL (r34) and the full
+boundary sweep at 999 (r41). The fix takes its new read decisions from
+registers set a cycle ahead and gives 1000 in both. It needs lane SRAM port
+cycles that 1.0 gives to beat writes, so it changes the select of the 128-bit
+write-data register at the end of the block's longest path, which no ECO on
+the routed database could rebuild. Every form of the ECO proved equal to its
+synthesis and missed setup at SS: -467 ps (r35), -381 ps (r36), -286 ps
+(r37) and -510 ps (r40), -487.7 ps at sign-off. Limiting the early reads to
+write-idle cycles loses cycles again (r42). The records
 `runs/r34-eco1-layout.rst` and `runs/r40-eco1-rectify.rst` give the runs and
-the reasons. `make signoff` signs off 1.0 and then runs ECO 1, whose part
-fails, and `make views` and `make handoff` build from the ECO database; the
-views of release 1.0 come from a checkout of e182cb7.
+the reasons; the ECO's patches, scripts and configuration are in commit
+e725ba9. The miss stays open in `signoff/pending` as
+`boundary_rows_per_kcycle`.
 The release notes are in `doc/release.rst`.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
@@ -87,7 +80,8 @@ decided something.
 
 ## Open items
 
-`signoff/pending` lists no item, and there is no `tb/pending`, since no
+`signoff/pending` lists the boundary row rate (997 in the boundary run,
+r34, and 999 in the full sweep, r41), and there is no `tb/pending`, since no
 bench test is open. These limits and weaknesses stay, each with its figure:
 
 - Eight mutants survive the bench in r32 (three of 30 over all modules, five
@@ -137,14 +131,14 @@ which are named, with their versions and the step each runs, in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, check-script self-tests, sign-off of the sources (lock, design, bench, mutants, coverage), the lock, design and bench groups of the ECO 1 configuration on the patched sources, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan and scan checks |
+| `make ci` | the test command: model self-tests, check-script self-tests, sign-off of the sources (lock, design, bench, mutants, coverage), the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan and scan checks |
 | `make final` | the flow to the routed, filled database and the GDS |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks, then ECO 1 on that database with its sign-off and checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make eco1-patch`, `make eco1` | the patched sources, their synthesis, the proved cone patch and the layout edit of ECO 1 in `build/eco1/` |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` | the project's checks of the routed block: scan shift through all eight chains (`make scan-shift`), the four-state reset check of the RTL and the routed netlist (`make reset-check`), their self-tests on broken copies (`make netlist-self-tests`), insertion delay, macro tap lead and stage budget (`make clock-stages`), Vt mix, utilization and clock trunk layers |
 | `make picture` | the layout picture of the routed block |
-| `make views` | after `make signoff`: the block's views for chip integration from the ECO database in `build/eco1/views/` (GDS, database, LEF abstract, netlists, SPEF, Liberty and SDC of each corner), with the abstract check and the view check at SS and FF |
-| `make handoff` | the views, the timing of each mode and corner, IR drop, power and clock trunk reports in `build/eco1/handoff/` with a manifest, and short excerpts in `runs/handoff-1.1/` |
+| `make views` | after `make signoff`: the block's views for chip integration in `build/views/` (GDS, database, LEF abstract, netlists, SPEF, Liberty and SDC of each corner), with the abstract check and the view check at SS and FF |
+| `make handoff` | the views, the timing of each mode and corner, IR drop, power and clock trunk reports in `build/handoff/` with a manifest, and short excerpts in `runs/handoff/` |
+| `make boundary-sweep` | the full boundary sweep of the bench on the current RTL and on the RTL of release 1.0, outside CI and sign-off, in `build/boundary_sweep/` |
 
 `.ci/run` installs what the checks use and runs `make ci`.
 
