@@ -204,7 +204,7 @@ signoff: clean-flow
 
 # Project checks of the routed block
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := scan-shift reset-check netlist-self-tests clock-stages
+OWN_CHECKS := scan-shift reset-check netlist-self-tests clock-stages footprint
 own-checks: final
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
@@ -290,10 +290,9 @@ view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
-RELEASE_CHECKS ?=
-VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt) \
-	$(RELEASE_CHECKS)
-.PHONY: views handoff
+VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(VIEWS)/footprint_check.txt \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
+.PHONY: views handoff footprint
 
 # Set the view threads
 # THREADS is part of the stage stamps, so it changes for these targets alone and the routed
@@ -321,12 +320,17 @@ $(VIEWS)/abstract_check.txt: $(VIEWS)/$(DESIGN).lef $(FINAL)/$(DESIGN).def scrip
 	mv $@.new $@
 	@cat $@
 
-# Outline and pins against the released abstract
-RELEASE_LEF ?= build/views/$(DESIGN).lef
-$(VIEWS)/abstract_release_check.txt: $(VIEWS)/$(DESIGN).lef $(RELEASE_LEF) scripts/compare_abstract.py
-	python3 scripts/compare_abstract.py $< $(RELEASE_LEF) > $@.new || { cat $@.new; exit 1; }
+# Footprint of release 1.0
+# The chip has placed four copies of 1.0, so every later abstract must keep its outline and
+# each signal pin's layer, shape, edge and order. The reference is checked on broken copies
+# of itself first, so that a check which cannot fail never passes.
+FOOTPRINT := runs/handoff/footprint-1.0.txt
+$(VIEWS)/footprint_check.txt: $(VIEWS)/$(DESIGN).lef $(FOOTPRINT) scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py --self-test $(FOOTPRINT) > $@.new || { cat $@.new; exit 1; }
+	python3 scripts/compare_abstract.py $< $(FOOTPRINT) >> $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@cat $@
+footprint: $(VIEWS)/footprint_check.txt
 
 # Sign-off extraction
 # The views take the sign-off's own SPEF. A missing one stops the build, as no other
