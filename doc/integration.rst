@@ -131,6 +131,15 @@ The abstract check of r32: 231.120 x 156.060 um, 637 signal pins on their
 planned edges and layers, VDD and VSS each a pin on its 18 M9 straps, and
 obstructions on M1 to M8 and the threshold-voltage layers: pass.
 
+Release 2.0 must keep the footprint of release 1.0, because the chip has
+placed four copies of 1.0. The footprint is the outline, the origin, and each
+signal pin's name, direction, layer, shape, edge and order along that edge. ``runs/handoff/footprint-1.0.txt`` holds it, as
+written from the 1.0 abstract (commit e182cb7). ``make footprint``
+(``scripts/compare_abstract.py``) compares the block's abstract with it and
+lists every pin that is missing, new or moved. It runs with the own checks of
+``make signoff`` and with ``make views``, so a moved footprint fails both. The
+1.0 abstract passes it. The 2.0 abstract has not been built yet.
+
 Clocks
 ------
 
