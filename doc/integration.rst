@@ -119,7 +119,7 @@ tracks stay on the chip's.
      - M5
    * - north
      - ``core_clk`` and ``hclk`` at the midpoint, 2 um apart
-     - M7
+     - M5
 
 The block routes its signals on M1 to M7. Its power mesh is on M8
 (horizontal) and M9 (vertical), and its supply pins are the M9 straps,
