@@ -57,7 +57,7 @@ floorplan: $(FLOW)/floorplan/$(DESIGN).odb
 
 # Global placement, scan stitching and the placement checks
 PLACE_INPUTS := $(FLOW)/floorplan/$(DESIGN).odb $(CONSTRAINTS) $(FLOW_COMMON) \
-	flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/checks.tcl
+	flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl flow/checks.tcl
 $(FLOW)/place/inputs.sha256: $(FLOW)/floorplan/$(DESIGN).odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256

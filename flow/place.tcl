@@ -36,6 +36,10 @@ source flow/scan_stitch.tcl
 # Settle the chains
 global_placement -density $place_density -timing_driven -incremental -pad_left 1 -pad_right 1
 
+# Add the spare cells
+# They come after the chains are stitched, so that none joins a chain.
+source flow/spares.tcl
+
 # Repair slew, load and fan-out
 # The functional constraints hold scan_en and test_mode constant, which leaves their nets
 # with all their loads, so the case analysis is lifted for this repair.

@@ -83,6 +83,21 @@ set repair_setup_margin 0
 set hold_margin 16
 set scan_hold_margin 25
 
+# Spare cells
+# One group of 20 gates and flops, with its own tie cell, for about every 100 logic instances.
+# The kit has no MUX2, so AO22 with a spare inverter on the select serves as the mux.
+set spare_share 0.01
+set spare_group {
+    INVx2_ASAP7_75t_L 4 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3
+    AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_merge_groups 4
+set spare_merge_radius 15.0
+set spare_group_rows 4
+set spare_row_window 8.0
+set spare_row_search 12
+
 # Routed hold ECO
 set routed_hold_margin 14
 
