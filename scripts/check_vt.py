@@ -10,39 +10,57 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_def  # noqa: E402
 
 SLVT_LIMIT = 0.25
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+SPARE_PREFIX = "spare_"
 
 
 def check(layout):
-    counts = {"SLVT": 0, "LVT": 0, "other": 0}
-    for item in layout.components.values():
+    counts = {"SLVT": 0, "LVT": 0}
+    left_out = {"physical": 0, "spare": 0, "macro": 0}
+    for name, item in layout.components.items():
         master = item["master"]
-        if master.endswith("_ASAP7_75t_SL"):
+        if name.startswith(SPARE_PREFIX):
+            left_out["spare"] += 1
+        elif master.startswith(PHYSICAL_CELLS):
+            left_out["physical"] += 1
+        elif master.endswith("_ASAP7_75t_SL"):
             counts["SLVT"] += 1
         elif master.endswith("_ASAP7_75t_L"):
             counts["LVT"] += 1
         else:
-            counts["other"] += 1
+            left_out["macro"] += 1
     total = sum(counts.values())
     share = counts["SLVT"] / total if total else 1.0
-    print(f"check_vt: {total} instances, {counts['SLVT']} SLVT ({100 * share:.1f} %), "
-          f"{counts['LVT']} LVT, {counts['other']} macros and others")
+    print(f"check_vt: {total} logic instances, {counts['SLVT']} SLVT ({100 * share:.1f} %), {counts['LVT']} LVT; "
+          f"not counted: {left_out['spare']} spare, {left_out['physical']} tap, fill and decap, "
+          f"{left_out['macro']} macros")
     failures = []
     if total == 0:
-        failures.append("no instances")
+        failures.append("no logic instances")
     elif share > SLVT_LIMIT:
-        failures.append(f"SLVT is {100 * share:.1f} % of instances, over {100 * SLVT_LIMIT:.0f} %")
+        failures.append(f"SLVT is {100 * share:.1f} % of logic instances, over {100 * SLVT_LIMIT:.0f} %")
     return failures
 
 
 def self_test():
-    def layout_text(slvt, lvt):
+    def layout_text(slvt, lvt, fill=0, spares=0, macros=0):
         cells = [f"- u_s{index} INVx1_ASAP7_75t_SL + PLACED ( 0 0 ) N ;" for index in range(slvt)]
         cells += [f"- u_l{index} INVx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;" for index in range(lvt)]
+        cells += [f"- FILLER_{index} FILLERxp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;" for index in range(fill)]
+        cells += [f"- spare_{index}_INVx2_1 INVx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;" for index in range(spares)]
+        cells += [f"- u_ram{index} fakeram_256x128 + FIXED ( 0 0 ) N ;" for index in range(macros)]
         return "\n".join(["UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 1000 1000 ) ;",
                           f"COMPONENTS {len(cells)} ;", *cells, "END COMPONENTS", "END DESIGN", ""])
 
+    # 26 SLVT of 100 logic instances fails, though the share falls under 25 % when fill, spare
+    # cells or macros are counted with them.
     cases = [("25 % SLVT", layout_text(25, 75), True), ("26 % SLVT", layout_text(26, 74), False),
-             ("no instances", layout_text(0, 0), False)]
+             ("no instances", layout_text(0, 0), False),
+             ("25 % SLVT with fill, spares and macros", layout_text(25, 75, fill=30, spares=21, macros=10), True),
+             ("26 % SLVT, under 25 % only with fill", layout_text(26, 74, fill=30), False),
+             ("26 % SLVT, under 25 % only with spares", layout_text(26, 74, spares=21), False),
+             ("26 % SLVT, under 25 % only with macros", layout_text(26, 74, macros=10), False),
+             ("spares alone", layout_text(0, 0, spares=21), False)]
     misses = 0
     with tempfile.TemporaryDirectory() as folder:
         for label, text, should_pass in cases:
