@@ -14,6 +14,9 @@ PIN_SIDES = [("pg_*", "west"), ("row_*", "east"), ("ahb_*", "south"), ("scan_*",
              ("test_mode", "south"), ("core_rst_n", "south"), ("hresetn", "south"),
              ("core_clk", "north"), ("hclk", "north")]
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
+SPARE_PREFIX = "spare_"
+SCAN_FLOP = "SDF"
+CHAIN_PINS = ("SI", "QN")
 
 
 def matches(pattern, name):
@@ -142,6 +145,39 @@ def check(layout, settings, sizes, chains):
             if re.search(r"_sync\.first_stage", chain["last"].replace("\\", "")):
                 failures.append(f"scan chain {chain['chain']} ends on a synchronizer's first stage")
         print(f"check_floorplan: {len(chains)} scan chains of {min(lengths)} to {max(lengths)} flops")
+    failures += check_spares(layout, chains)
+    return failures
+
+
+def check_spares(layout, chains):
+    """Spare cells exist, and no spare flop is on a scan chain."""
+    failures = []
+    spares = {name: item for name, item in layout.components.items() if name.startswith(SPARE_PREFIX)}
+    flops = {name for name, item in spares.items() if item["master"].startswith(SCAN_FLOP)}
+    groups = {name.split("_")[1] for name in spares}
+    if not spares:
+        return ["no spare cells"]
+    if not layout.nets:
+        return ["no nets in the layout, so the spare flops cannot be traced"]
+
+    # A spare flop is on a chain when its scan input or its output meets anything but spare
+    # cells, since the chains run from port to port through flop outputs into scan inputs.
+    pins_of = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            if inst in flops and pin in CHAIN_PINS:
+                pins_of.setdefault(inst, []).append(net)
+    on_chain = []
+    for flop in sorted(flops, key=natural):
+        for net in pins_of.get(flop, []):
+            if any(inst == "PIN" or not inst.startswith(SPARE_PREFIX) for inst, _ in layout.nets[net]):
+                on_chain.append(flop)
+                break
+    on_chain += [chain["last"] for chain in chains if chain["last"].startswith(SPARE_PREFIX) and chain["last"] not in on_chain]
+    for flop in on_chain:
+        failures.append(f"spare flop {flop} is on a scan chain")
+    print(f"check_floorplan: {len(spares)} spare cells in {len(groups)} groups, {len(flops)} of them flops, "
+          f"{len(on_chain)} on a scan chain")
     return failures
 
 
@@ -165,7 +201,18 @@ def self_test():
                 "macro_halo": "1.0", "signal_layers": "M2-M7", "scan_chain_count": "8"}
     chains = [{"chain": index, "flops": 100, "lockups": 1 if index == 7 else 0, "last": f"u_x.q{index}"} for index in range(8)]
 
-    def layout_text(lane_orient="MY", pin_x=0, chip="INVx1", cell_at=(100000, 20000)):
+    tie_pins = "( spare_0_tie L ) ( spare_0_INVx2_1 A ) ( spare_0_SDFHx1_2 D ) ( spare_0_SDFHx1_2 SE ) ( spare_0_SDFHx1_3 D ) ( spare_0_SDFHx1_3 SE )"
+    spare_nets = {
+        "tied": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ( spare_0_SDFHx1_3 SI ) ;"],
+        "scan input on a chain": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ;",
+                                  "- scan_q_u_x ( u_x.q7 QN ) ( spare_0_SDFHx1_3 SI ) + ROUTED M2 ( 100 100 ) ( 200 * ) ;"],
+        "scan input on a port": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ;",
+                                 "- scan_in\\[0\\] ( PIN scan_in[0] ) ( spare_0_SDFHx1_3 SI ) ;"],
+        "output into a chain": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ( spare_0_SDFHx1_3 SI ) ;",
+                                "- spare_q ( spare_0_SDFHx1_3 QN ) ( u_x.q0 SI ) ;"],
+    }
+
+    def layout_text(lane_orient="MY", pin_x=0, chip="INVx1", cell_at=(100000, 20000), spares="tied"):
         lines = ["VERSION 5.8 ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 272916 183600 ) ;",
                  "COMPONENTS 14 ;"]
         orient = {"MY": "FN", "R0": "N", "R180": "S"}
@@ -177,12 +224,20 @@ def self_test():
         for index in range(4):
             lines.append(f"- g_bank\\[{index}\\].u_ram fakeregfile_128x64 + FIXED ( 255000 {10000 + index * 40000} ) N ;")
         lines.append(f"- u_cell {chip} + PLACED ( {cell_at[0]} {cell_at[1]} ) N ;")
+        if spares != "none":
+            for index, master in enumerate(["TIELOx1", "INVx2", "SDFHx1", "SDFHx1"]):
+                name = "spare_0_tie" if index == 0 else f"spare_0_{master}_{index}"
+                lines.append(f"- {name} {master}_ASAP7_75t_L + PLACED ( {110000 + index * 2000} 20000 ) N ;")
         lines.append("END COMPONENTS")
         lines.append("PINS 3 ;")
         lines.append(f"- pg_tdata[0] + NET pg_tdata[0] + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( {pin_x} 50000 ) E ;")
         lines.append("- core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + LAYER M7 ( -16 -16 ) ( 16 16 ) + FIXED ( 136000 183600 ) S ;")
         lines.append("- row_tvalid + NET row_tvalid + DIRECTION OUTPUT + USE SIGNAL + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 272916 50000 ) W ;")
         lines.append("END PINS")
+        if spares in spare_nets:
+            lines.append(f"NETS {len(spare_nets[spares])} ;")
+            lines += spare_nets[spares]
+            lines.append("END NETS")
         lines.append("END DESIGN")
         return "\n".join(lines) + "\n"
 
@@ -193,6 +248,12 @@ def self_test():
         ("cell inside a macro halo", layout_text(cell_at=(20000, 120000)), chains, False),
         ("chains of unequal length", layout_text(), chains[:-1] + [dict(chains[-1], flops=98)], False),
         ("chain ending on a synchronizer", layout_text(), chains[:-1] + [dict(chains[-1], last="u_control.u_idle_sync.first_stage$_DFF_P_")], False),
+        ("no spare cells", layout_text(spares="none"), chains, False),
+        ("spares without nets", layout_text(spares="no nets"), chains, False),
+        ("spare flop behind a chain flop", layout_text(spares="scan input on a chain"), chains, False),
+        ("spare flop on a scan input port", layout_text(spares="scan input on a port"), chains, False),
+        ("spare flop feeding a chain flop", layout_text(spares="output into a chain"), chains, False),
+        ("chain ending on a spare flop", layout_text(), chains[:-1] + [dict(chains[-1], last="spare_0_SDFHx1_3")], False),
     ]
     misses = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -200,7 +261,7 @@ def self_test():
             path = os.path.join(folder, "case.def")
             with open(path, "w") as handle:
                 handle.write(text)
-            failures = check(layout_def.read(path), settings, sizes, case_chains)
+            failures = check(layout_def.read(path, connections=True), settings, sizes, case_chains)
             passed = not failures
             verdict = "ok" if passed == should_pass else "MISS"
             misses += verdict == "MISS"
@@ -225,7 +286,7 @@ def main():
     lefs = [os.path.join(platform, "lef", name) for name in os.listdir(os.path.join(platform, "lef")) if name.endswith(".lef")]
     sizes = layout_def.read_sizes(lefs)
     print(f"check_floorplan: reading {args.def_file}")
-    failures = check(layout_def.read(args.def_file), settings, sizes, read_chains(args.chains))
+    failures = check(layout_def.read(args.def_file, connections=True), settings, sizes, read_chains(args.chains))
     for failure in failures:
         print(f"check_floorplan: FAIL {failure}")
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")

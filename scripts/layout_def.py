@@ -16,6 +16,7 @@ class Layout:
     pins: dict = field(default_factory=dict)
     special_layers: set = field(default_factory=set)
     net_layers: set = field(default_factory=set)
+    nets: dict = field(default_factory=dict)
 
     def um(self, value):
         return value / self.units
@@ -28,7 +29,7 @@ def sections(text, name):
     return [item.strip() for item in match.group(1).split(";") if item.strip().startswith("-")]
 
 
-def read(path):
+def read(path, connections=False):
     with open(path) as handle:
         text = handle.read()
     layout = Layout()
@@ -67,6 +68,15 @@ def read(path):
     nets = re.search(r"^NETS.*?^END NETS", text, re.S | re.M)
     if nets:
         layout.net_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", nets.group(0)))
+    if connections:
+        # Each net's (instance pin) pairs, read from its head, ahead of any routing; a port is
+        # listed as instance PIN.
+        for item in sections(text, "NETS"):
+            head = re.split(r"\s\+\s", item, maxsplit=1)[0]
+            words = head.split()
+            if len(words) < 2:
+                continue
+            layout.nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     return layout
 
 
