@@ -167,6 +167,7 @@ check-scripts:
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
+	python3 scripts/check_spares.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/worst_paths.py --self-test

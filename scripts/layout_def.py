@@ -103,3 +103,8 @@ def read_sizes(paths):
         for name, width, height in re.findall(r"^MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def natural_key(name):
+    """Sort key that orders embedded numbers by value."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
