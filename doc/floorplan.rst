@@ -286,3 +286,130 @@ insertion check traces the six lane pins and the four ``rclk`` pins, since
 the timer lists one clock pin of each bank. The ``wclk`` pins take their
 arrival from the same net 0.14 um away, and the sign-off's hold check
 times the write inputs against them.
+
+Spare cells
+-----------
+
+The block carries unused gates and flops so that a logic fix found after
+tape-out can be made by changing metal only. A change that re-wires spare
+cells alters only metal and via layers, so the base layers of the block
+stay as taped out and only the metal masks are made again. Signals route on
+M2 to M7, so such a change touches V1 and M2 to M7, while M1, which holds
+the cells' pins and rails, stays with the base layers.
+
+``flow/spares.tcl`` adds the spares at placement, after the scan chains are
+stitched, so that none joins a chain. It adds one group of 20 cells and a
+tie cell for about every 2,000 logic instances, so that the spares make
+about 1 % of the logic. The sizes are set in ``flow/settings.tcl`` with the
+other placement settings. Every group holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``
+     - 4
+     - inverters, also the select inverter of a mux
+   * - ``BUFx2``
+     - 2
+     - buffers, delay on a hold fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - two-input logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - and-or and or-and terms, or AOI21 and OAI21 with one input tied
+   * - ``AO22x1``
+     - 2
+     - 2:1 mux with a spare inverter on the select, since the kit has no
+       MUX2 cell
+   * - ``SDFHx1``
+     - 2
+     - flops
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The groups are placed where fixes are most likely, and spread over the rest
+of the standard-cell area. The script finds each place by query from the
+macros and the cells, never from typed coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - place
+   * - lane band
+     - one per lane and one per SRAM pair channel
+     - the centroid of each lane's cells (``g_lane[n]``), and the middle of
+       each channel between the two SRAMs of a pair
+   * - merge
+     - 4
+     - a ring of 15 um radius about the centroid of the merge's cells
+       (``u_merge``), where the merge, the crossbar and the bank inputs meet
+   * - grid
+     - the rest
+     - a square grid over the core whose pitch gives the remaining groups
+       one cell each of the standard-cell area; points on a macro are dropped
+
+Each group takes the four rows near its point that have the most free width
+in an 8 um window, and each cell goes to the first free stretch that holds
+it. The detailed placer then legalizes them with the other cells. In the
+placement of commit 11065f1 (``make place``) the script made 36 groups of
+21 cells, 756 spare cells for 76,813 logic instances: 9 in the lane band, 4
+about the merge and 23 on a 30.5 um grid.
+
+Every input of a spare gate, and the D, SE and SI pins of each spare flop,
+are tied low through the group's tie cell, so that no gate input sits
+straight on a rail. The gates, the tie cells and the tie nets are
+``dont_touch``, so repair, the clock tree, hold repair and routing neither
+remove nor resize them. The flops cannot be ``dont_touch``, because the
+clock tree builder stops on such a flop. With their inputs tied they have
+no timing path for repair to change.
+
+The spare flops hang on ``core_clk`` and become leaves of its tree. With a
+tied clock the timer would list them as unclocked registers, and a fix that
+used one would have to add it to a built tree, which a metal-only change
+cannot balance. On the clock, a spare flop is already balanced, so a fix
+only connects its D and QN. The 72 flops add about 0.5 % to the tree's
+13,561 registers.
+
+Spare cells are the top-level instances named ``spare_<group>_<cell>_<n>``,
+and each group's tie cell and net are ``spare_<group>_tie``. The RTL has
+registers of its own called ``spare_q`` inside ``u_output``. These are logic,
+and the checks do not count them as spares. The checks treat the spares as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule for spare cells
+   * - ``scripts/check_floorplan.py``
+     - Fails with no spare cells, and when a spare flop's SI or QN pin meets
+       anything but spare cells or a chain ends on a spare flop. Reports the
+       spare cells, groups and flops.
+   * - ``scripts/check_vt.py``
+     - Leaves spares out of the specification's SLVT share, with taps, fill,
+       decap and macros, and reports them apart.
+   * - ``scripts/check_utilization.py``
+     - Counts spares in the placed area, since they hold rows, and reports
+       their share apart.
+   * - ``scripts/check_spares.py``
+     - Compares the spares of the placed DEF with a later DEF, and fails on
+       a spare that is removed, resized, added or unplaced.
+
+The netlist of the equivalence check keeps the spares. They drive no
+output, and the check passes with them in place.
+
+To make a metal-only change, you pick the spare cells nearest the logic to
+change. You then take their inputs off the group's tie net and connect them
+and their outputs to the changed nets. Lock every instance, so that no cell
+moves, remove the wires of each changed net, and route those nets again
+incrementally. The router can also move wires of nearby nets, which stays
+within the metal layers. Then compare the base layers of the new GDS with
+the taped-out one. They must be identical, and the whole sign-off runs
+again.
