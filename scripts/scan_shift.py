@@ -150,10 +150,20 @@ def trace(netlist, report_path):
                        "polarity": inversions % 2, "last": plain_name(flops[-1])})
         print(f"scan_shift: chain {chain} traced: {len(flops)} flops, {len(latches)} lockup latches, "
               f"{inversions} inversions, {'inverting' if inversions % 2 else 'same polarity'}")
-    scan_flops = sum(1 for cell, _, _ in netlist.instances.values() if cell_base(cell).startswith("SDF"))
-    if scan_flops != len(seen):
-        raise ChainBreak(f"{scan_flops} scan flops in the netlist, {len(seen)} on the chains")
+    on_chains = [flop for flop in seen if is_spare(flop)]
+    if on_chains:
+        raise ChainBreak(f"spare flop {plain_name(on_chains[0])} is on chain {seen[on_chains[0]]}")
+    scan_flops = [name for name, (cell, _, _) in netlist.instances.items() if cell_base(cell).startswith("SDF")]
+    spares = sum(1 for name in scan_flops if is_spare(name))
+    if len(scan_flops) - spares != len(seen):
+        raise ChainBreak(f"{len(scan_flops) - spares} scan flops in the netlist besides {spares} spares, "
+                         f"{len(seen)} on the chains")
+    print(f"scan_shift: {len(seen)} flops on the chains, {spares} spare flops off them")
     return chains
+
+
+def is_spare(name):
+    return plain_name(name).startswith("spare_")
 
 
 def top_ports(netlist_text):
@@ -288,8 +298,23 @@ def check(netlist_path, report_path, folder, seed, expected_chains=None):
     return simulate(netlist_path, chains, folder, seed, words)
 
 
+def splice(text, spare, victim_pins, output):
+    """Return the text with the spare flop shifting from the victim's old scan input into output."""
+    start = re.search(r"\b%s\s*\(" % re.escape(spare), text)
+    if not start:
+        raise ValueError(f"no instance {spare} to splice")
+    end = text.index(";", start.end())
+    statement = text[start.start():end]
+    for pin in ("SI", "SE"):
+        statement, count = re.subn(r"\.%s\s*\([^()]*\)" % pin, f".{pin}({victim_pins[pin]} )", statement)
+        if count != 1:
+            raise ValueError(f"{spare} has no single pin {pin}")
+    statement = statement.rstrip()[:-1] + f",\n    .QN({output} ))"
+    return text[:start.start()] + statement + text[end:]
+
+
 def self_test(netlist_path, report_path, folder, seed):
-    """Cut one chain in copies of the netlist; each copy must fail."""
+    """Cut a chain or splice a spare flop into one, in copies of the netlist; each copy must fail."""
     os.makedirs(folder, exist_ok=True)
     netlist = netlist_sim.read_netlist(netlist_path)
     try:
@@ -303,20 +328,35 @@ def self_test(netlist_path, report_path, folder, seed):
     victim_constant = flops[3][len(flops[3]) // 2]
     victim_wrong = flops[5][len(flops[5]) // 2]
     wrong_net = netlist.instances[flops[6][len(flops[6]) // 2]][1]["QN"]
+    spare = next((name for name, (cell, _, _) in netlist.instances.items()
+                  if is_spare(name) and cell_base(cell).startswith("SDF")), None)
+    if spare is None:
+        print("self-test: the netlist has no spare flop")
+        print("0 passed, 1 failed")
+        return 1
+    victim_spare = flops[6][len(flops[6]) // 3]
     cases = [
         ("chain 3 SI tied low", victim_constant, "1'b0", None),
         ("chain 5 SI on a chain 6 net", victim_wrong, wrong_net, None),
         ("chain 5 SI on a chain 6 net, simulated against the intact trace", victim_wrong, wrong_net, chains),
+        ("spare flop spliced into chain 6", victim_spare, "spare_splice", None),
     ]
     misses = 0
     for index, (label, victim, net, expected) in enumerate(cases):
         case_folder = os.path.join(folder, f"case{index}")
         os.makedirs(case_folder, exist_ok=True)
         copy = os.path.join(case_folder, "belfry_cpd.v")
+        text = netlist.reconnect(victim, "SI", net)
+        if net == "spare_splice":
+            text = splice(text, spare, netlist.instances[victim][1], net)
         with open(copy, "w") as handle:
-            handle.write(netlist.reconnect(victim, "SI", net))
+            handle.write(text)
         print(f"self-test: {label}: SI of {plain_name(victim)} on {net}", flush=True)
-        failures = check(copy, report_path, case_folder, seed, expected)
+        # Trace the spliced copy without the stitching report
+        # The report's chain length would catch the extra flop first, and the spare rule must
+        # stand on its own.
+        report = None if net == "spare_splice" else report_path
+        failures = check(copy, report, case_folder, seed, expected)
         for failure in failures[:3]:
             print(f"self-test:   {failure}")
         verdict = "ok" if failures else "MISS"
