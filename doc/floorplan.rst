@@ -360,7 +360,9 @@ in an 8 um window, and each cell goes to the first free stretch that holds
 it. The detailed placer then legalizes them with the other cells. In the
 placement of commit 11065f1 (``make place``) the script made 36 groups of
 21 cells, 756 spare cells for 76,813 logic instances: 9 in the lane band, 4
-about the merge and 23 on a 30.5 um grid.
+about the merge and 23 on a 30.5 um grid. The routed block of the same
+commit (``make final``) held all 756, each on its placed cell, and the
+spare flops sat under leaf buffers of the ``core_clk`` tree.
 
 Every input of a spare gate, and the D, SE and SI pins of each spare flop,
 are tied low through the group's tie cell, so that no gate input sits

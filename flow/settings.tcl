@@ -84,8 +84,9 @@ set hold_margin 16
 set scan_hold_margin 25
 
 # Spare cells
-# One group of 20 gates and flops, with its own tie cell, for about every 100 logic instances.
-# The kit has no MUX2, so AO22 with a spare inverter on the select serves as the mux.
+# Spares make about 1 % of the logic instances, in groups of 20 gates and flops with a tie cell
+# each. The kit has no MUX2, so AO22 with a spare inverter on the select serves as the mux. A
+# group looks for its rows within spare_row_search rows of its point.
 set spare_share 0.01
 set spare_group {
     INVx2_ASAP7_75t_L 4 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3
