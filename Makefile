@@ -57,7 +57,7 @@ floorplan: $(FLOW)/floorplan/$(DESIGN).odb
 
 # Global placement, scan stitching and the placement checks
 PLACE_INPUTS := $(FLOW)/floorplan/$(DESIGN).odb $(CONSTRAINTS) $(FLOW_COMMON) \
-	flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/checks.tcl
+	flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl flow/checks.tcl
 $(FLOW)/place/inputs.sha256: $(FLOW)/floorplan/$(DESIGN).odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256
@@ -167,6 +167,7 @@ check-scripts:
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
+	python3 scripts/check_spares.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/worst_paths.py --self-test
