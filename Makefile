@@ -211,6 +211,7 @@ own-checks: final
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def || status=1; \
 	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def || status=1; \
+	python3 scripts/check_spares.py $(FLOW)/place/$(DESIGN).def $(FINAL)/$(DESIGN).def || status=1; \
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) || status=1; \
 	exit $$status
 

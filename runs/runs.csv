@@ -41,3 +41,4 @@ r39,2026-12-22,a303825,mutants,,,,,,,,ECO 1 mutants and coverage on the patched 
 r40,2026-12-22,ac4d70c,eco,-510,-172820,17.5,,,,,ECO 1 with the registered RTL patch (24 new flops) and rectification on the layout's nets: 1055 nets rectified and 97 cones copied (6627 cells added and 4092 removed); proved EQUIVALENT in three rounds; setup -509.7 ps at SS after the scoped repair (new write-data select tree of the lane SRAM); sign-off --only slack: setup -487.7 ps and hold +16.8 ps (SIGNOFF FAIL)
 r41,2026-12-22,ac4d70c,bench,,,,,,,,make eco1-sweep on the registered RTL patch (seed 1): patched RTL 1000 rows per 1000 cycles (652683 rows in 652683 cycles; none lost); frozen RTL 999 (40 cycles lost)
 r42,2026-12-22,ac4d70c+,bench,,,,,,,,ECO 1 early requests gated with the lane buffer's write path idle (not committed): test=boundary 999 (15 of 16 items; 76 cycles lost in 5 passes from held far-word reads); full sweep 999 (1 cycle lost)
+r43,2026-12-22,5bfa966,bench,,,,,,,,make boundary-sweep (seed 1) after ECO 1 left the tree: the RTL of release 1.0 from its commit and the same RTL in the tree both give 999 rows per 1000 cycles (652683 rows in 652723 cycles; 20 of 512 passes and 9 of 260 trial sets lost cycles); 42 s for both
