@@ -57,8 +57,7 @@
     ],
     "plusargs": [
       "+test=widths",
-      "+test=groups",
-      "+test=interleave",
+      "+test=interleave +then=groups",
       "+test=errors",
       "+test=stall",
       "+test=reset_core",
@@ -67,7 +66,8 @@
       "+test=workload",
       "+test=ahb",
       "+test=interleave +seed=2",
-      "+test=reset_core +seed=3 +case=groups +then=page_turns,long_count"
+      "+test=reset_core +seed=3 +case=groups +then=page_turns,long_count",
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

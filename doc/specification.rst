@@ -359,19 +359,52 @@ written once the page two before it has been decoded. A page must therefore
 hold 32 rows more than the cycles that the next page of its column takes to
 arrive, which is about two cycles a beat while other columns share the port.
 
-The boundary check of the testbench, which ends the workload run, holds the
-design to this rule. It takes the widths 17, 19 and so on to 31, and 1, 16
-and 32, one pass each. A pass enables six columns of one width, plain and
-hybrid on alternate lanes, with no nulls and no RLE run of a single value,
-and cuts each column into six pages. After the first page, the page starts of
-column *c* lie 20 c rows after cuts common to all columns, so that they fall
-at odd and even rows and the pages of different columns fall due one at a
-time. Each next page is staged at exactly the latest edge that the rule
-allows. A pass is measured over the workload figure's window, which here runs
-from its first row to its last, since every first page is staged before a row
-can leave. It prints ``FIGURE boundary_rows_per_kcycle N``: the rows of all
-passes times 1000 divided by the cycles of their windows, rounded down. Every
-pass must reach 1000, so it may lose no cycle.
+The boundary run of the testbench (``+test=boundary``) holds the design to
+this rule. Each of its passes cuts one column, or six columns of one width on
+six lanes, into pages and stages every next page at exactly the latest edge
+that the rule allows. With six columns, the page starts of column *c* lie
+20 c rows after cuts common to all columns, so that they fall at odd and even
+rows and the pages of different columns fall due one at a time. The passes
+are grouped in classes:
+
+.. list-table:: Classes of the boundary run
+   :header-rows: 1
+
+   * - class
+     - widths
+     - columns and pages
+   * - no nulls
+     - 17, 19 and so on to 31, and 1, 16 and 32
+     - six columns, plain and hybrid on alternate lanes
+   * - nulls at 10, 50 and 90 %, null rows at page edges, pages ending on a
+       bitmap chunk
+     - 16, 24, 28, 29, 30, 31 and 32
+     - six columns, plain and hybrid on alternate lanes, and one column,
+       plain and hybrid
+   * - hybrid runs
+     - 29, 30, 31 and 32
+     - six columns and one column, RLE runs and bit-packed runs of one to
+       four groups
+   * - run headers at word ends
+     - 29, 30, 31 and 32
+     - one column, hybrid, each next header in the last two bytes of a lane
+       word
+   * - trial sets and sweep passes that lost cycles on release 1.0
+     - as drawn
+     - one column, or six as drawn
+
+No page of these passes holds an RLE run of one value, which is the only
+page content that may cost a cycle (see Decoder and null expander), so every
+pass must keep one row a cycle. A pass is measured over the workload
+figure's window, which here runs from its first row to its last, since every
+first page is staged before a row can leave. The run prints the rows, cycles
+and lost cycles of each class as the class ends. It then streams pages
+with nulls at 10, 50 and 90 % at the same widths, the run headers at word
+ends and the trial sets again with ``row_tready`` high in 60 % of the
+cycles, and checks their rows but not their rate or staging edges. At the end it prints ``FIGURE
+boundary_rows_per_kcycle N``, the rows of all measured passes times 1000
+divided by the cycles of their windows, rounded down, and fails if a pass of
+any class lost a cycle. The goal is 1000.
 
 Errors
 ------

@@ -26,6 +26,12 @@ module null_expander (
   input  logic             value_valid,
   input  logic [31:0]      value,
   output logic             value_pop,
+  output logic             walk_valid,
+  output logic [2:0]       walk_bits,
+  output logic [1:0]       walk_next,
+  output logic             walk_queued,
+  output logic [3:0]       walk_row,
+  output logic             walk_last,
 
   output logic             count_valid,
   output logic             count_half,
@@ -101,6 +107,14 @@ module null_expander (
 
   assign release_valid = step & last_row;
   assign release_half  = half;
+
+  // show the decoder the walk's registers
+  assign walk_valid  = chunk_valid;
+  assign walk_bits   = chunk_bits[2:0];
+  assign walk_next   = chunk_next[1:0];
+  assign walk_queued = chunk_next_valid;
+  assign walk_row    = row_in_chunk;
+  assign walk_last   = last_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

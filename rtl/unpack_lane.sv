@@ -72,6 +72,12 @@ module unpack_lane #(
   logic             value_valid;
   logic [31:0]      value;
   logic             value_pop;
+  logic             walk_valid;
+  logic [2:0]       walk_bits;
+  logic [1:0]       walk_next;
+  logic             walk_queued;
+  logic [3:0]       walk_row;
+  logic             walk_last;
   logic             expander_idle;
   logic             count_valid;
   logic             count_half;
@@ -180,6 +186,13 @@ module unpack_lane #(
     .out_valid     (value_valid),
     .out_value     (value),
     .out_pop       (value_pop),
+    .header_return (pager_return),
+    .walk_valid    (walk_valid),
+    .walk_bits     (walk_bits),
+    .walk_next     (walk_next),
+    .walk_queued   (walk_queued),
+    .walk_row      (walk_row),
+    .walk_last     (walk_last),
     .idle          (decoder_idle)
   );
 
@@ -206,6 +219,12 @@ module unpack_lane #(
     .value_valid   (value_valid),
     .value         (value),
     .value_pop     (value_pop),
+    .walk_valid    (walk_valid),
+    .walk_bits     (walk_bits),
+    .walk_next     (walk_next),
+    .walk_queued   (walk_queued),
+    .walk_row      (walk_row),
+    .walk_last     (walk_last),
     .count_valid   (count_valid),
     .count_half    (count_half),
     .count_last    (count_last),

@@ -80,6 +80,12 @@ macro_mw.fakeregfile_128x64 = 1.0
 figure = "bench_rows_per_kcycle"
 min = 1000
 
+# Row rate across page boundaries, every next page staged at the latest
+# edge that the staging rule allows
+[[goal]]
+figure = "bench_boundary_rows_per_kcycle"
+min = 1000
+
 # Outline held since RTL freeze: 53 % of the core at the frozen synthesis,
 # 1.5:1, with its pin margin (231.120 x 156.060 um)
 [[goal]]

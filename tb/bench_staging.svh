@@ -471,87 +471,141 @@
   endfunction
 
   // Stream one pass of a class as one column, plain and hybrid, and as six columns
-  task automatic run_class_passes(string name, int width, int null_percent, int shape, ref int pass);
+  task automatic run_class_passes(string name, int width, int null_percent, int shape, int pass);
     string what;
     longint rate;
     what = $sformatf("boundary pass %0d, %s at width %0d, six columns", pass, name, width);
     build_staged_pass(what, 6, width, ENCODING_ALTERNATE, null_percent, shape, pass, pass);
     run_staged_pass({name, ", six columns"}, what, rate);
-    pass++;
     for (int hybrid = 0; hybrid < 2; hybrid++) begin
-      what = $sformatf("boundary pass %0d, %s at width %0d, one column, %s", pass, name, width, encoding_name(hybrid));
-      build_staged_pass(what, 1, width, hybrid, null_percent, shape, pass, pass);
+      what = $sformatf("boundary pass %0d, %s at width %0d, one column, %s", pass + 1 + hybrid, name, width,
+                       encoding_name(hybrid));
+      build_staged_pass(what, 1, width, hybrid, null_percent, shape, pass + 1 + hybrid, pass + 1 + hybrid);
       run_staged_pass({name, ", one column"}, what, rate);
-      pass++;
     end
   endtask
 
-  // The boundary passes of the workload run, then each class of page boundary at the widths
-  // where trial sets lost cycles, then those trial sets by seed
+  // Report a class once its last pass has run, and note it when a pass lost a cycle
+  // The boundary pages hold no RLE run of one value, the only page content that the
+  // specification lets cost a cycle, so every pass of a class must keep one row a cycle.
+  string classes_short = "";
+
+  function automatic void close_class(string name);
+    longint lost;
+    lost = class_cycles[name] - class_rows[name];
+    $display("[bench] boundary class %s: %0d passes, %0d rows in %0d cycles, %0d per 1000, %0d cycles lost, %s", name,
+             class_passes[name], class_rows[name], class_cycles[name],
+             class_cycles[name] > 0 ? class_rows[name] * 1000 / class_cycles[name] : -1, lost,
+             class_short[name] == 0 ? "holds" : $sformatf("FAILS in %0d passes", class_short[name]));
+    if (class_short[name] > 0) begin
+      $display("[bench]   passes below one row a cycle:%s", class_losses[name]);
+      classes_short = {classes_short, $sformatf(" %s (%0d),", name, class_short[name])};
+    end
+  endfunction
+
+  // Every class of page boundary, each next page staged at its latest edge and held to one row
+  // a cycle, then the stall passes, whose rows are checked but not their rate
   task automatic test_boundary_classes();
-    int densities [3] = '{10, 50, 90};
+    int widths [11] = '{17, 19, 21, 23, 25, 27, 29, 31, 1, 16, 32};
+    string kinds [5] = '{"nulls at 10 %", "nulls at 50 %", "nulls at 90 %", "null rows at page edges",
+                         "pages ending on a bitmap chunk"};
+    int densities [5] = '{10, 50, 90, 25, 25};
+    int shapes [5] = '{SHAPE_SPREAD, SHAPE_SPREAD, SHAPE_SPREAD, SHAPE_EDGES, SHAPE_CHUNK};
+    string name;
+    string what;
     int pass;
     longint rate;
-    string what;
+    void'($value$plusargs("lead=%d", staging_lead));
+    $display("[bench] boundary: next pages staged %0d rows ahead", staging_lead);
     boundary_total_rows = 0;
     boundary_total_cycles = 0;
-    test_boundary();
-    if (finished)
-      return;
-    note_class_pass("no nulls, boundary passes of the workload run", "boundary passes", boundary_total_rows,
-                    boundary_total_cycles, boundary_total_rows * 1000 / boundary_total_cycles);
 
-    // Run every class at each width
-    pass = 0;
-    foreach (CLASS_WIDTHS[i]) begin
-      foreach (densities[d])
-        run_class_passes($sformatf("nulls at %0d %%", densities[d]), CLASS_WIDTHS[i], densities[d], SHAPE_SPREAD, pass);
-      run_class_passes("null rows at page edges", CLASS_WIDTHS[i], 25, SHAPE_EDGES, pass);
-      run_class_passes("pages ending on a bitmap chunk", CLASS_WIDTHS[i], 25, SHAPE_CHUNK, pass);
+    // Run six columns without nulls at each width, drawn from the run's seed
+    name = "no nulls, six columns, plain and hybrid";
+    foreach (widths[i]) begin
+      what = $sformatf("boundary width %0d", widths[i]);
+      build_boundary_case(what, widths[i], i);
+      run_staged_pass(name, what, rate);
       if (finished)
         return;
     end
+    close_class(name);
 
-    // Join hybrid runs of two values or more at width 31
-    for (int draw = 0; draw < RUN_DRAWS; draw++)
+    // Run each class with nulls at the widths where trial sets lost cycles
+    foreach (kinds[k]) begin
+      foreach (CLASS_WIDTHS[i]) begin
+        run_class_passes(kinds[k], CLASS_WIDTHS[i], densities[k], shapes[k], 15 * i + 3 * k);
+        if (finished)
+          return;
+      end
+      close_class({kinds[k], ", six columns"});
+      close_class({kinds[k], ", one column"});
+    end
+    pass = 15 * $size(CLASS_WIDTHS);
+
+    // Join hybrid runs of two values or more at the widest widths
+    for (int width = 29; width <= 32; width++)
       for (int columns = 6; columns >= 1; columns -= 5) begin
-        string name;
-        name = $sformatf("hybrid runs at width 31, %s", columns_name(columns));
-        what = $sformatf("boundary pass %0d, %s", pass, name);
-        build_staged_pass(what, columns, 31, ENCODING_HYBRID, 0, SHAPE_SPREAD, pass, pass);
-        run_staged_pass(name, what, rate);
-        pass++;
+        name = $sformatf("hybrid runs at width %0d, %s", width, columns_name(columns));
+        for (int draw = 0; draw < RUN_DRAWS; draw++) begin
+          what = $sformatf("boundary pass %0d, %s", pass, name);
+          build_staged_pass(what, columns, width, ENCODING_HYBRID, 0, SHAPE_SPREAD, pass, pass);
+          run_staged_pass(name, what, rate);
+          pass++;
+        end
+        close_class(name);
+        if (finished)
+          return;
       end
 
     // Put run headers at the end of a lane word at the widest widths. One column only, because
     // six columns of such pages could not all be staged at their latest edge.
+    name = "run headers at word ends, one column";
     for (int width = 29; width <= 32; width++)
       for (int draw = 0; draw < 2; draw++) begin
         what = $sformatf("boundary pass %0d, run headers at word ends, width %0d", pass, width);
         build_staged_pass(what, 1, width, ENCODING_HYBRID, 0, SHAPE_WORD_ENDS, pass, pass);
-        run_staged_pass("run headers at word ends, one column", what, rate);
+        run_staged_pass(name, what, rate);
         pass++;
       end
+    close_class(name);
 
-    // Repeat the trial sets that lost cycles
+    // Repeat the trial sets that lost cycles on release 1.0
+    name = "mixed trial sets that lost cycles";
     foreach (LOSING_MIXED_SEEDS[i]) begin
       build_trial_set(FAMILY_MIXED, LOSING_MIXED_SEEDS[i], what);
-      run_staged_pass("mixed trial sets that lost cycles", what, rate);
+      run_staged_pass(name, what, rate);
     end
+    close_class(name);
+    name = "hybrid trial sets that lost cycles";
     foreach (LOSING_HYBRID_SEEDS[i]) begin
       build_trial_set(FAMILY_HYBRID, LOSING_HYBRID_SEEDS[i], what);
-      run_staged_pass("hybrid trial sets that lost cycles", what, rate);
+      run_staged_pass(name, what, rate);
     end
+    close_class(name);
 
     // Repeat single passes of the sweep
+    name = "sweep passes repeated alone";
     foreach (REPEAT_PASSES[i]) begin
-      string name;
-      build_sweep_pass(REPEAT_SEEDS[i], REPEAT_PASSES[i], name, what);
-      run_staged_pass("sweep passes repeated alone", $sformatf("%s, seed %0d", what, REPEAT_SEEDS[i]), rate);
+      string sweep_class;
+      build_sweep_pass(REPEAT_SEEDS[i], REPEAT_PASSES[i], sweep_class, what);
+      run_staged_pass(name, $sformatf("%s, seed %0d", what, REPEAT_SEEDS[i]), rate);
     end
+    close_class(name);
+    if (finished)
+      return;
 
-    report_classes("boundary");
+    // Stall the row port
+    test_boundary_stall();
+    if (finished)
+      return;
+
+    // Give the figure over every class, then fail on the classes that lost cycles
+    $display("[bench] boundary: %0d rows in %0d cycles over %0d classes", boundary_total_rows, boundary_total_cycles,
+             class_order.size());
     $display("FIGURE boundary_rows_per_kcycle %0d", boundary_total_rows * 1000 / boundary_total_cycles);
+    if (classes_short != "")
+      fail($sformatf("boundary: passes below one row a cycle, by class:%s", classes_short.substr(0, classes_short.len() - 2)));
   endtask
 
   // Build pass n of the sweep of a run seed. The passes go by density, then by layout (one column

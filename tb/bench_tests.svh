@@ -845,7 +845,6 @@
 
     test_page_ends();
     test_bank_order();
-    test_boundary();
   endtask
 
   // Drive IDLE or BUSY cycles and check the zero-wait OKAY response
