@@ -86,14 +86,19 @@ module lane_buffer (
   assign beat_address = {write_half, (wr_first ? 6'd0 : beat_index), 1'b0};
   assign cancel       = wr_abort & writing;
 
+  // load the half that is written next
+  // The write data register follows the registered pending count alone, never the read
+  // requests, because a select that waits for the decoder's request lies at the end of the
+  // block's longest path and drives 128 loads. The low half loads whenever wr_ready is high,
+  // since the holding register is empty then, and stays while it waits behind reads; the high
+  // half loads in every cycle in which it is the one pending.
+  assign data_load = (pending == 2'd1) | ((pending == 2'd0) & wr_ready);
+  assign load_word = (pending == 2'd1) ? hold_word : wr_data[127:0];
+
   // write in the cycles the reads leave
-  // The beat words load whenever wr_ready is high, because the holding register is empty then,
-  // so the wide loads do not wait for wr_valid.
   always_comb begin
     write_now     = 1'b0;
     write_address = hold_address;
-    data_load     = wr_ready;
-    load_word     = wr_data[127:0];
     pending_next  = pending;
     if (cancel) begin
       pending_next = 2'd0;
@@ -111,8 +116,6 @@ module lane_buffer (
     end else if (!read_now && pending == 2'd1) begin
       write_now     = 1'b1;
       write_address = hold_address | 8'd1;
-      data_load     = 1'b1;
-      load_word     = hold_word;
       pending_next  = 2'd0;
     end
   end
