@@ -279,8 +279,10 @@ and skew rather than delay cells meets the macros' hold. No macro hangs
 behind a clock gate.
 
 The macro taps are aimed 100 ps ahead of the mean register at SS, and a tap
-moves up its branch until it is within 10 ps of that aim. Tap buffers stand
-every 60 um. In run r32 the least lead was 50.4 ps at FF. Each bank's read
+moves up its branch until it is within 10 ps of that aim. Tap buffers
+(BUFx24) stand every 60 um. The first buffer of each tap is a BUFx12, since
+it hangs on an upper net of the tree, often the root buffer's own, and its
+smaller input pin leaves that net's delay to the registers. In run r32 the least lead was 50.4 ps at FF. Each bank's read
 and write clock pins (``rclk`` and ``wclk``) sit on one net, and the
 insertion check traces the six lane pins and the four ``rclk`` pins, since
 the timer lists one clock pin of each bank. The ``wclk`` pins take their

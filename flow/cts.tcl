@@ -85,6 +85,7 @@ proc ancestors {leaf} {
 set ungated_leaves [lmap leaf $leaves { expr {[ungated $leaf $root_net] ? $leaf : [continue]} }]
 set db [ord::get_db]
 set tap_master [$db findMaster $macro_tap_buffer]
+set tap_first_master [$db findMaster $macro_tap_first_buffer]
 set latest [expr {$mean - $macro_clock_lead - $macro_tap_delay}]
 set taps {}
 foreach pins $macro_pins {
@@ -111,7 +112,7 @@ foreach pins $macro_pins {
     set tap_chain {}
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / ($stages - 1)}]
-        set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$stage"]
+        set tap [odb::dbInst_create $block [expr {$stage ? $tap_master : $tap_first_master}] "macro_clock_tap_${index}_$stage"]
         set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_${stage}_net"]
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $source_net

@@ -112,3 +112,6 @@ set macro_tap_window 10
 set macro_tap_rounds 5
 set macro_tap_spacing 60
 set macro_tap_buffer BUFx24_ASAP7_75t_L
+# The first buffer of a tap sits on an upper tree net, up to the root buffer's output, so it
+# takes the smaller input pin and leaves the tree's own stages their load.
+set macro_tap_first_buffer BUFx12_ASAP7_75t_L

@@ -89,7 +89,8 @@ for {set index 0} {$index < $spare_merge_groups} {incr index} {
 
 # Spread the rest on a grid
 # The pitch gives the remaining groups one cell each of the standard-cell area, and grid
-# points on a macro are dropped.
+# points on a macro or off rows that can hold a group, such as the strip east of the banks,
+# are dropped.
 set free_area [expr {double([$core dx]) * [$core dy]}]
 foreach box $keepouts {
     lassign $box x0 y0 x1 y1
@@ -104,7 +105,13 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr 
             lassign $box x0 y0 x1 y1
             if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside 1 }
         }
-        if {!$inside} { lappend points [list grid [list [expr {round($x)}] [expr {round($y)}]]] }
+        set on_row 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+            if {[$box dx] >= $spare_row_window * $dbu} { set on_row 1; break }
+        }
+        if {!$inside && $on_row} { lappend points [list grid [list [expr {round($x)}] [expr {round($y)}]]] }
     }
 }
 
