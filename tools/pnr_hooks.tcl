@@ -14,3 +14,12 @@ proc set_clock_trunk_layers {nets layers} {
 proc repair_routed_hold {margin extraction_rules} {
     repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $extraction_rules] -skip_design
 }
+
+# Repair slew on the routed block
+# laypnr's routed repair with its slew and capacitance repair at the given margin, and no hold
+# repair; setup is repaired only where it fails, and each round routes and extracts the
+# touched nets.
+proc repair_routed_slew {margin extraction_rules} {
+    repair_routed_timing -skip_hold -extract_args [list -ext_model_file $extraction_rules] \
+        -design_args [list -slew_margin $margin]
+}
