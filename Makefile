@@ -17,7 +17,7 @@ LIBERTY := $(sort $(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco final \
+.PHONY: all synth floorplan place ci-flow ci ci-bench model-tests signoff own-checks checks equivalence early picture cts hold scan_hold route eco slew final \
 	check-scripts clean-flow FORCE
 
 all: place
@@ -113,9 +113,19 @@ $(FLOW)/eco/$(DESIGN).def: $(FLOW)/eco/inputs.sha256
 	@cat $(@D)/timing.txt
 eco: $(FLOW)/eco/$(DESIGN).def
 
+# Slew ECO at SS on the routed block
+SLEW_INPUTS := $(FLOW)/eco/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
+	flow/slew.tcl flow/report_timing.tcl
+$(FLOW)/slew/inputs.sha256: $(FLOW)/eco/$(DESIGN).def FORCE
+	$(call content_stamp,$(SLEW_INPUTS))
+$(FLOW)/slew/$(DESIGN).def: $(FLOW)/slew/inputs.sha256
+	$(call RUN_PNR,$(@D),flow/slew.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/timing.txt
+slew: $(FLOW)/slew/$(DESIGN).def
+
 # Final views: routed DEF and GDS, functional timing at SS, TT and FF, scan shift at SS and FF,
 # the clock trunk and Vt reports
-ROUTED := $(FLOW)/eco
+ROUTED := $(FLOW)/slew
 TRUNK_NETS := $(FLOW)/route/trunk_nets.txt
 FINAL := $(FLOW)/final
 $(FINAL)/$(DESIGN).def: $(ROUTED)/$(DESIGN).def
@@ -454,7 +464,7 @@ boundary-sweep:
 		--rtl release_1.0=$(BOUNDARY_SWEEP)/sources/rtl --work $(BOUNDARY_SWEEP) --seed $(BOUNDARY_SWEEP_SEED) --jobs 2
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FINAL) $(EQUIV)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV)
 
 .DELETE_ON_ERROR:
 

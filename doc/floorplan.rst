@@ -223,7 +223,12 @@ A clock gate takes the place of one level, because the tree builder
 balances a gated branch against the free ones. The plan therefore allows
 at most eight levels below the root, and each level, a clock gate
 included, costs about its output transition, 35 ps at SS with the wire to
-the next level. The table gives the budget of the deepest path.
+the next level. The root buffer drives its long net to the first level and
+five to seven macro taps, and takes 37 ps. The table gives the budget of the
+deepest path. Release 1.0 planned 35 ps for the root and 5 ps for the leaf
+wire. Its root came in at 37.1 ps, and the root of the 2.0 layout at
+38.2 ps with seven taps, over that share, while the leaf wires never passed
+1.6 ps, so 2.0 moves 2 ps from the leaf wire to the root and keeps the total.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +238,13 @@ the next level. The table gives the budget of the deepest path.
      - budget at SS (ps)
    * - port to root buffer
      - BUFx24
-     - 35
+     - 37
    * - eight levels, a clock gate in place of one of them
      - BUFx4 to BUFx24, ICGx2 to ICGx5
      - 280
    * - leaf wire and pin
      -
-     - 5
+     - 3
    * - total, raw
      -
      - 320
@@ -280,9 +285,10 @@ behind a clock gate.
 
 The macro taps are aimed 100 ps ahead of the mean register at SS, and a tap
 moves up its branch until it is within 10 ps of that aim. Tap buffers
-(BUFx24) stand every 60 um. The first buffer of each tap is a BUFx12, since
-it hangs on an upper net of the tree, often the root buffer's own, and its
-smaller input pin leaves that net's delay to the registers. In run r32 the least lead was 50.4 ps at FF. Each bank's read
+(BUFx24) stand every 60 um. A tap that climbs gains a buffer wherever a
+wire between two of its buffers would pass 75 um, because 1.0's taps drove
+up to 73 um within the 45 ps clock slew limit and a 100 um wire of the
+first 2.0 layout reached 100 ps. In run r32 the least lead was 50.4 ps at FF. Each bank's read
 and write clock pins (``rclk`` and ``wclk``) sit on one net, and the
 insertion check traces the six lane pins and the four ``rclk`` pins, since
 the timer lists one clock pin of each bank. The ``wclk`` pins take their

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set spef $::env(VIEW_SPEF)
 set out $::env(VIEW_CHECK_OUT)
-load_stage eco
+load_stage $routed_stage
 set ::clock_tree_built 1
 
 # Read the signed-off parasitics around the constraints

@@ -85,7 +85,6 @@ proc ancestors {leaf} {
 set ungated_leaves [lmap leaf $leaves { expr {[ungated $leaf $root_net] ? $leaf : [continue]} }]
 set db [ord::get_db]
 set tap_master [$db findMaster $macro_tap_buffer]
-set tap_first_master [$db findMaster $macro_tap_first_buffer]
 set latest [expr {$mean - $macro_clock_lead - $macro_tap_delay}]
 set taps {}
 foreach pins $macro_pins {
@@ -112,7 +111,7 @@ foreach pins $macro_pins {
     set tap_chain {}
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / ($stages - 1)}]
-        set tap [odb::dbInst_create $block [expr {$stage ? $tap_master : $tap_first_master}] "macro_clock_tap_${index}_$stage"]
+        set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$stage"]
         set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_${stage}_net"]
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $source_net
@@ -123,21 +122,22 @@ foreach pins $macro_pins {
         set source_net $tap_net
     }
     foreach iterm $pins { $iterm connect $source_net }
-    lappend taps [list [lindex $pins 0] $tap_chain $chain $level]
+    lappend taps [list [lindex $pins 0] $tap_chain $chain $level $index]
 }
 
 
 # Trim each tap
 # A tap whose lead falls short of the aim moves one stage up its branch, and its buffers are
-# spread again along the longer way, in a few rounds. An early macro only costs setup on the
-# registers beside its pins, so no tap moves down.
+# spread again along the longer way, in a few rounds. Where a wire between them would pass
+# $macro_tap_reach um, the tap gains a buffer first. An early macro only costs setup on the registers beside its pins, so no
+# tap moves down.
 for {set round 0} {$round < $macro_tap_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set trimmed {}
     set leads {}
     foreach tap $taps {
-        lassign $tap iterm tap_chain chain level
+        lassign $tap iterm tap_chain chain level index
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set lead [expr {$mean - [clock_arrival $pin core_clk]}]
         lappend leads [format %.0f $lead]
@@ -149,13 +149,27 @@ for {set round 0} {$round < $macro_tap_rounds} {incr round} {
             lassign [[lindex $chain $level] getLocation] from_x from_y
             set to_x [[$iterm getBBox] xMin]
             set to_y [[$iterm getBBox] yMin]
+            set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double([$block getDbUnitsPerMicron])}]
+            while {([llength $tap_chain] - 1) * $macro_tap_reach < $length} {
+                set stage [llength $tap_chain]
+                set end_net [$iterm getNet]
+                set macro_loads [lmap load [$end_net getITerms] { expr {[[$load getInst] getMaster] eq $tap_master ? [continue] : $load} }]
+                set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_${index}_$stage"]
+                set tap_net [odb::dbNet_create $block "macro_clock_tap_${index}_${stage}_net"]
+                $tap_net setSigType CLOCK
+                foreach load $macro_loads { $load disconnect; $load connect $tap_net }
+                [$tap findITerm A] connect $end_net
+                [$tap findITerm Y] connect $tap_net
+                $tap setPlacementStatus PLACED
+                lappend tap_chain $tap
+            }
             set last [expr {[llength $tap_chain] - 1}]
             foreach tap $tap_chain stage [lsearch -all $tap_chain *] {
                 set share [expr {double($stage) / $last}]
                 $tap setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
             }
         }
-        lappend trimmed [list $iterm $tap_chain $chain $level]
+        lappend trimmed [list $iterm $tap_chain $chain $level $index]
     }
     set taps $trimmed
     puts "cts: tap round $round, macro leads $leads ps"

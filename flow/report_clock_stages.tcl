@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set stage_dir $build_dir/final
-load_stage eco
+load_stage $routed_stage
 set ::clock_tree_built 1
 read_mode func
 set block [ord::get_db_block]

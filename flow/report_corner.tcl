@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set stage_dir $build_dir/final
-load_stage eco
+load_stage $routed_stage
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(BELFRY_MODE)] ? $::env(BELFRY_MODE) : "func"}]
 read_mode $mode

@@ -5,7 +5,7 @@ set spef $::env(VIEW_SPEF)
 set mode $::env(BELFRY_MODE)
 set out $::env(HANDOFF_TIMING_DIR)
 file mkdir $out
-load_stage eco
+load_stage $routed_stage
 set ::clock_tree_built 1
 
 # Read the mode on the signed-off parasitics

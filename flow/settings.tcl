@@ -15,6 +15,9 @@ set corner_tags {slow SS typical TT fast FF}
 set vt_flavors {LVT SLVT}
 set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
+# Routed database that the views and reports read
+set routed_stage slew
+
 # Floorplan
 set target_utilization 0.53
 set aspect_ratio 1.5
@@ -111,7 +114,7 @@ set macro_tap_delay 40
 set macro_tap_window 10
 set macro_tap_rounds 5
 set macro_tap_spacing 60
+# Longest wire between two tap buffers after a tap climbs; 1.0's taps drove up to 73 um within
+# the 45 ps clock slew limit, and a 100 um wire reached 100 ps.
+set macro_tap_reach 75
 set macro_tap_buffer BUFx24_ASAP7_75t_L
-# The first buffer of a tap sits on an upper tree net, up to the root buffer's output, so it
-# takes the smaller input pin and leaves the tree's own stages their load.
-set macro_tap_first_buffer BUFx12_ASAP7_75t_L

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set views_dir $::env(VIEWS_DIR)
-load_stage eco
+load_stage $routed_stage
 set block [ord::get_db_block]
 
 # Write the abstract

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set views_dir $::env(VIEWS_DIR)
 set spef $::env(VIEW_SPEF)
-load_stage eco
+load_stage $routed_stage
 set ::clock_tree_built 1
 
 # Drop the port drivers

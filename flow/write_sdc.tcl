@@ -4,7 +4,7 @@ source flow/setup.tcl
 set views_dir $::env(VIEWS_DIR)
 set spef $::env(VIEW_SPEF)
 set mode $::env(BELFRY_MODE)
-load_stage eco
+load_stage $routed_stage
 set ::clock_tree_built 1
 
 # Read the mode as sign-off does

@@ -13,9 +13,9 @@ MACRO_PINS = ("/clk", "/rclk", "/wclk")
 # Stage budget at SS before the derate, from the floorplan document's clock tree section
 # The root buffer stands at the port, and below it every register sits at most MAX_LEVELS levels
 # deep, a clock gate taking the place of one level.
-ROOT_PS = 35.0
+ROOT_PS = 37.0
 LEVEL_PS = 35.0
-WIRE_PS = 5.0
+WIRE_PS = 3.0
 MAX_LEVELS = 8
 
 
