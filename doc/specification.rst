@@ -208,15 +208,56 @@ discarded and counted in BEATS_DISCARDED.
 Lane buffer
 ~~~~~~~~~~~
 
-The lane SRAM is single-ported. Decode reads have priority, and writes from
-the holding register take the other cycles. The decoder needs at most 40
-bits a cycle (an RLE run of one 32-bit value with a one-byte header), which is
-one value word every four rows at most. The null expander reads one 16-bit
-bitmap chunk every 16 rows. Reads therefore take under 40 % of the port, and
-writes get at least 60 % of the cycles. The expander reads its third chunk
-ahead only in a cycle in which no beat write waits. A page becomes visible to the decoder only
-after its last beat is written and the ingress has confirmed its length. A
-dropped page's half is freed without being decoded.
+The lane SRAM is single-ported, and reads have priority over writes. The
+decoder's value reads go first, then the null expander's bitmap chunk reads,
+then the pager's header read, and a beat write takes a cycle in which none of
+them asks for the port. The decoder needs at most 40 bits a cycle (an RLE run
+of one 32-bit value with a one-byte header), which is one value word every
+four rows at most. The null expander reads one 16-bit bitmap chunk every 16
+rows. Reads therefore take under 40 % of the port, and writes get at least
+60 % of the cycles. The expander reads its third chunk ahead only in a cycle
+in which no beat write waits.
+
+Some value reads are decided by the decoder in the cycle before (see Decoder
+and null expander). They take the port in the same order as the other value
+reads, ahead of chunk reads, header reads and beat writes. Each replaces a
+read that the decoder makes anyway (the word after the window, or the next
+page's first word), so the budget above holds. A word that returns before
+the decoder can use it is dropped and read again, which costs a port cycle.
+Such a read can also take a cycle that a write would otherwise have had, and
+the beat then waits a cycle longer.
+
+A beat is written as two lane words at consecutive addresses, the low word
+first. The lane takes the beat's low word into the write data register in
+front of the macro and its high word into the holding register, with the
+beat's address. A pending count holds the number of words still to be
+written (2, 1 or 0). Each cycle without a read writes the next word, and
+``wr_ready`` stays low while a word waits, so the lane accepts at most one
+beat every two cycles and never more than it can hold.
+
+The write data register is loaded from the pending count and ``wr_ready``
+alone, never from the read requests of the cycle:
+
+.. list-table:: Write data register
+   :header-rows: 1
+
+   * - pending count
+     - write data register
+   * - 0, ``wr_ready`` high
+     - loads the low word of the write bus
+   * - 2
+     - holds the low word until it is written
+   * - 1
+     - loads the high word from the holding register in every cycle until
+       it is written
+
+The select does not wait for the decoder's request, because the request into
+the lane SRAM ends the block's longest path and has almost no slack, and the
+select drives all 128 bits of the register. Loading the high word while its
+write waits is harmless, since the holding register does not change until
+the next beat. A page becomes visible to the decoder only after its last
+beat is written and the ingress has confirmed its length. A dropped page's
+half is freed without being decoded.
 
 Decoder and null expander
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,13 +271,31 @@ value stream, whose length it takes from ``value_bytes``, so that words past
 the stream never steer it. A header that would start past the stream is
 taken as one run to the page end.
 
+The decoder reads the word after the window (the far word) before the
+window moves onto it. It makes that read one value early, with the last
+whole value before the word end, so that a run header that begins in the
+last bytes of a word (hybrid columns at widths 29 to 32) is complete by the
+time the run before it ends. While the page's last values lie in the low word, the
+decoder does not read the high word, which keeps the port free for the
+expander's first chunk read of the next page.
+
 Pages follow each other without a bubble. In the cycles before a page's last
 value, the decoder reads the next page's first two value words, keeps the
 first in the window slot that the last values leave free, and decodes the
 next page's first run header from it, so the next page's first value follows
-the last value in the next cycle. For a nullable column the decoder stops at
-the page's dense count, which it takes from the set bits of the bitmap chunks
-that the null expander reads up to three chunks ahead of its walk.
+the last value in the next cycle. In a column without nulls the first of
+these reads goes when three values of the page are left. For a nullable
+column the decoder stops at the page's dense count, which it takes from the
+set bits of the bitmap chunks that the null expander reads up to three
+chunks ahead of its walk. Null rows take no value, so the value queue fills
+and holds the decoder at random, and a read timed by the value count would
+return too early. The decoder therefore times the read from the expander's
+walk. It counts the values that the expander has still to pop, takes the
+bits of the walk's next rows from the expander's registers, and reads the
+next page's first word two cycles before the page's last value leaves, so
+that the word returns with that value. The next page must be ready by the
+cycle of this read. The read is made once a page, and a word that is not
+used is read again as in a column without nulls.
 
 The null expander walks the rows of the page. For a set bitmap bit it takes
 the next dense value, and for a clear bit it emits value 0 with the null flag.
@@ -245,6 +304,31 @@ padded pair has value 0 and null flag 0, and never reaches the row port. A
 value stream shorter than its rows need gives undefined values for the
 missing rows but never stalls the lane. It closes the group's last
 pair with a padding half when the group's row count is odd.
+
+The early far-word read and the timed first read of a nullable page are
+decided a cycle ahead, in registers of the decoder (``far_soon`` and
+``ahead_due``), and in the cycle of the read they only add to the request and
+select the address and tag at the port. The request into the lane SRAM ends
+the block's longest path (38 ps of setup slack at SS in run r32), which has
+no room for the value count, the expander's walk or the window arithmetic.
+The timed read goes ahead of every other value read, and a read that it
+displaces is made again in the next cycle. The early far-word read uses the
+address that the other value reads override, so it goes only in a cycle in
+which none of them asks for the port, and only while the value queue has
+room. Behind a full queue it waits, and when another value read takes the
+cycle, the far word is left to the read with the crossing value.
+
+A word read ahead enters the window only when it cannot overwrite data that
+is still needed. A far word takes the low slot only when the value that
+crosses into it is certain to leave in the cycle of its return, and the next
+page's first word is held before the last value only once the last values no
+longer need its slot. Any other early word is dropped and read again. Both
+timings assume that the lane moves one row a cycle. A stalled row port, a
+chunk that comes late or an empty value queue breaks that, and costs only
+the read, since every read carries the tag of the word it fetches. Release
+1.0 made these reads later, from the value count alone, and lost cycles at
+such page boundaries and word ends (997 rows per 1000 cycles in the boundary
+run of r34).
 
 Lane latency
 ~~~~~~~~~~~~
@@ -273,7 +357,10 @@ every register on the way:
      - crossbar bus register
 
 The skid buffers of the crossbar are sized from this list and the one-cycle
-return of the pop, rounded up to whole pairs.
+return of the pop, rounded up to whole pairs. The reads that the decoder
+decides a cycle ahead add no register to this list, because the decision is
+made before the read is requested and the word takes the same path, so the 7
+cycles and the skid sizing hold.
 
 Row banks and the window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +428,9 @@ the row port accepts row F - 33. While rows leave one a cycle, that is the
 edge at which row F - 32 leaves, so the page is staged 32 rows ahead of the
 row port. A page whose first row is below 33 must be staged before the first
 row leaves. Pages staged by this rule keep every lane at one row a cycle
-across its page boundaries, at every width and in both encodings.
+across its page boundaries, at every width, in both encodings and in
+nullable columns. The one cycle that a lane may lose is that of an RLE run
+of one value (see Decoder and null expander).
 
 The 32 rows cover the way of the page into the decoder and the way of its
 first value to the row port. The last beat passes the input slice, the parse
@@ -349,9 +438,10 @@ stage and the write bus in 3 cycles, its two SRAM writes and the commit take
 at least 2 more, and the pager's header read at least 4. The decoder must see
 the page by the cycle before the current page's last value, so that it can
 read the next page's first word ahead, and a value then takes 12 cycles from
-the decoder to the row port. That is about 24 cycles with an idle SRAM port.
-Beat writes and the header read give way to decode reads, which at wide
-columns delay them by several cycles, and the rule asks for 32.
+the decoder to the row port. A nullable column makes that read two cycles
+before the last value, a cycle earlier. That is about 24 cycles with an idle
+SRAM port. Beat writes and the header read give way to decode reads, which
+at wide columns delay them by several cycles, and the rule asks for 32.
 
 You meet the rule by keeping each column 32 rows and one page ahead of the
 row port. Note that a lane holds two pages, so the next page can only be
