@@ -430,6 +430,38 @@ def test_staging_a_cycle_late_is_flagged():
     assert len(throughput.late_pages(boundary_pages(), staged, rows)) == 2
 
 
+def boundary_column(width, hybrid, nullable, seed):
+    """Six pages of one column, the first of 120 rows and the others of 121 to 175."""
+    rng = random.Random(seed)
+    config = ColumnConfig(True, width, hybrid, nullable, 0)
+    pages = []
+    first = 0
+    for k in range(6):
+        count = 120 if k == 0 else rng.randint(121, 175)
+        rows = [None if nullable and rng.random() < 0.5 else rng.getrandbits(width)
+                for _ in range(count)]
+        pages.append(encode_page(0, config, rows, first, k == 5, rng))
+        first += count
+    scheduler = Scheduler({0: pages})
+    scheduler.run(rng, policy="sequential")
+    return only(0, config), scheduler.beats
+
+
+def test_page_turns_cost_no_cycle_in_any_class():
+    for width, hybrid, nullable in ((17, False, False), (31, True, False), (9, False, True),
+                                    (30, True, True), (32, True, True)):
+        schema, beats = boundary_column(width, hybrid, nullable, width)
+        estimate = throughput.simulate(schema, beats)
+        assert estimate.window_start_row == 0, (width, hybrid, nullable)
+
+        # The window also counts the cycle of the first decode, before any row is released.
+        assert estimate.cycles - estimate.window_start_cycle == estimate.rows + 1
+
+    # check that a page arriving late is seen as a wait
+    schema, beats = boundary_column(30, True, True, 30)
+    assert throughput.simulate(schema, beats, beat_interval=20).window_start_row > 0
+
+
 # committed cases
 
 def test_cases_match_model():

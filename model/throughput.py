@@ -37,8 +37,10 @@ def simulate(schema, beats, stall_limit=5000, beat_interval=2):
     an in-order ingress of one beat a cycle, one beat every two cycles into
     a lane, two page halves a lane, one decoded row a cycle within a window
     of 128 rows past the release point, and one released row a cycle once
-    every enabled lane holds it. Pipeline latency is left out. Raises Stall
-    when no beat or row moves for stall_limit cycles.
+    every enabled lane holds it. Pipeline latency is left out. A page turn
+    costs no cycle in either encoding, with or without nulls, as in the RTL,
+    and the cycle that an RLE run of one value may cost is left out too.
+    Raises Stall when no beat or row moves for stall_limit cycles.
     """
     enabled = [c for c in range(COLUMNS) if schema[c].enable]
     pages_left = {c: 0 for c in enabled}
