@@ -275,9 +275,9 @@ The decoder reads the word after the window (the far word) before the
 window moves onto it. It makes that read one value early, with the last
 whole value before the word end, so that a run header that begins in the
 last bytes of a word (hybrid columns at widths 29 to 32) is complete by the
-time the run before it ends. While the page's last values lie in the low word, the
-decoder does not read the high word, which keeps the port free for the
-expander's first chunk read of the next page.
+time the run before it ends. While the page's last values lie in the low
+word, the decoder does not read the high word, which keeps the port free for
+the expander's first chunk read of the next page.
 
 Pages follow each other without a bubble. In the cycles before a page's last
 value, the decoder reads the next page's first two value words, keeps the
@@ -326,9 +326,9 @@ longer need its slot. Any other early word is dropped and read again. Both
 timings assume that the lane moves one row a cycle. A stalled row port, a
 chunk that comes late or an empty value queue breaks that, and costs only
 the read, since every read carries the tag of the word it fetches. Release
-1.0 made these reads later, from the value count alone, and lost cycles at
-such page boundaries and word ends (997 rows per 1000 cycles in the boundary
-run of r34).
+1.0 timed these reads from the value count and the window alone, and lost
+cycles at such page boundaries and word ends (997 rows per 1000 cycles in
+the boundary run of r34).
 
 Lane latency
 ~~~~~~~~~~~~
