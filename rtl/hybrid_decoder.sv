@@ -373,8 +373,9 @@ module hybrid_decoder (
   // number the next page's words from the slot its first word can take
   // A page's word 0 sits at window word 0 or 1, chosen by the early read of the next page as the
   // slot opposite the word of the page's last value, so the word can be held there before the
-  // end. The first early read never leaves in the cycle of the last value, so the new page takes
-  // its origin from a register.
+  // end. The new page takes its origin from a register: the first early read of a plain page
+  // never leaves in the cycle of the last value, and a timed read of a nullable page that does
+  // carries the origin that origin_next already holds.
   logic origin_pick;
   logic ahead_issue;
   logic origin_new;
