@@ -18,7 +18,16 @@ remove_fillers
 # nets it touches.
 read_mode func
 set_propagated_clock [all_clocks]
+
+# Free the scan controls
+# The functional constraints hold scan_en and test_mode constant, which hides the slew of their
+# buffer trees from the repair while the sign-off checks it (a BUFx2 of the scan_en tree drove
+# 74 ps at SS). They are freed for this session only, and their paths, which shift mode times,
+# are kept out of its setup repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
 repair_routed_slew $repair_slew_margin $platform/rcx_patterns.rules
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Fill and connect
 filler_placement {FILLER* DECAP*}
