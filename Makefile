@@ -231,8 +231,12 @@ $(FINAL)/%_clock_stages.txt: $(ROUTED)/$(DESIGN).def flow/report_clock_stages.tc
 	mkdir -p $(@D)
 	BELFRY_CORNER=$* $(call RUN_PNR,$(@D),flow/report_clock_stages.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	mv $(@D)/log.txt $(@D)/$*_stages_log.txt
+# The chip balanced its neighbours against release 1.0's mean core insertion (run r32), so a
+# later release keeps its mean within 10 ps of it at SS and FF.
+RELEASE_INSERTION := slow=286.0,fast=168.8
 clock-stages: $(CLOCK_STAGES)
-	status=0; python3 scripts/check_insertion.py $(CLOCK_STAGES) > $(FINAL)/insertion.txt || status=1; \
+	status=0; python3 scripts/check_insertion.py --release-mean $(RELEASE_INSERTION) $(CLOCK_STAGES) \
+		> $(FINAL)/insertion.txt || status=1; \
 		cat $(FINAL)/insertion.txt; exit $$status
 
 # Gate-level checks: scan shift through every chain of the routed netlist, and no unknown

@@ -9,6 +9,7 @@ LIMIT_PS = 350.0
 MACRO_LEAD_FF_PS = 40.0
 SS_DERATE = 1.09
 MACRO_PINS = ("/clk", "/rclk", "/wclk")
+RELEASE_SHIFT_PS = 10.0
 
 # Stage budget at SS before the derate, from the floorplan document's clock tree section
 # The root buffer stands at the port, and below it every register sits at most MAX_LEVELS levels
@@ -67,7 +68,7 @@ def split_stages(total, stages):
     ]
 
 
-def check(paths):
+def check(paths, release=None):
     failures = 0
     for path in paths:
         corner, sinks, fabric = read_stages(path)
@@ -85,6 +86,15 @@ def check(paths):
         for label, value in (("mean", mean), ("latest", latest)):
             if value > LIMIT_PS:
                 print(f"check_insertion: FAIL {corner} {label} insertion {value:.1f} ps over {LIMIT_PS:.0f} ps")
+                failures += 1
+
+        # Hold the mean where the chip balanced the released block
+        if release and corner in release:
+            shift = mean - release[corner]
+            print(f"check_insertion: {corner}: mean {shift:+.1f} ps from the released {release[corner]:.1f} ps")
+            if abs(shift) > RELEASE_SHIFT_PS:
+                print(f"check_insertion: FAIL {corner}: the mean moved {shift:+.1f} ps, over "
+                      f"{RELEASE_SHIFT_PS:.0f} ps, so the chip must balance again")
                 failures += 1
 
         # Hold every register within the planned depth
@@ -159,13 +169,17 @@ def self_test():
                  "late_corner": (late_corner, 1), "late_macro": (late_macro, 1),
                  "early_macro": (late_macro.replace("m/clk 141.0", "m/clk 139.0"), 0),
                  "no_hclk": (good.replace("hclk_sink f/CLK 160.0\n", ""), 1)}
-        for name, (text, expect_fail) in cases.items():
+        cases["release_held"] = (good, 0, {"slow": 259.5})
+        cases["release_moved"] = (good, 1, {"slow": 239.0})
+        for name, case in cases.items():
+            text, expect_fail = case[:2]
+            release = case[2] if len(case) > 2 else None
             path = os.path.join(folder, name)
             with open(path, "w") as handle:
                 handle.write(text)
             print(f"check_insertion: self-test {name}")
             try:
-                failed = check([path]) > 0
+                failed = check([path], release) > 0
             except ValueError as error:
                 print(f"check_insertion: FAIL: {error}")
                 failed = True
@@ -179,10 +193,19 @@ def self_test():
 def main():
     if sys.argv[1:] == ["--self-test"]:
         return self_test()
-    if len(sys.argv) < 2:
-        sys.exit("usage: check_insertion.py CORNER_clock_stages.txt ...")
+    arguments = sys.argv[1:]
+    release = None
+    if arguments[:1] == ["--release-mean"] and len(arguments) > 1:
+        try:
+            release = {corner: float(value) for corner, value in
+                       (item.split("=") for item in arguments[1].split(","))}
+        except ValueError:
+            sys.exit(f"check_insertion: FAIL: --release-mean {arguments[1]} is not CORNER=PS,...")
+        arguments = arguments[2:]
+    if not arguments:
+        sys.exit("usage: check_insertion.py [--release-mean slow=PS,fast=PS] CORNER_clock_stages.txt ...")
     try:
-        failures = check(sys.argv[1:])
+        failures = check(arguments, release)
     except (OSError, ValueError) as error:
         print(f"check_insertion: FAIL: {error}")
         return 1
