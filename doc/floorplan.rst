@@ -226,9 +226,10 @@ included, costs about its output transition, 35 ps at SS with the wire to
 the next level. The root buffer drives its long net to the first level and
 five to seven macro taps, and takes 37 ps. The table gives the budget of the
 deepest path. Release 1.0 planned 35 ps for the root and 5 ps for the leaf
-wire. Its root came in at 37.1 ps, and the root of the 2.0 layout at
-38.2 ps with seven taps, over that share, while the leaf wires never passed
-1.6 ps, so 2.0 moves 2 ps from the leaf wire to the root and keeps the total.
+wire. Its root came in at 37.1 ps, and the roots of the 2.0 layouts at
+38.2 to 39.0 ps, over that share, while the leaf wires never passed 1.6 ps,
+so 2.0 moves 2 ps from the leaf wire to the root and keeps the total
+(record r45 and r46).
 
 .. list-table::
    :header-rows: 1
