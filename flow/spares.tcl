@@ -178,7 +178,7 @@ proc build_group {index point} {
 
     set masters [list $spare_tie_cell]
     dict for {master count} $spare_group { lappend masters {*}[lrepeat $count $master] }
-    set tie_net [odb::dbNet_create $block "spare_${index}_tie"]
+    set tie_net [odb::dbNet_create $block "spare_${index}_low"]
     set serial 0
     foreach master_name $masters {
         set master [$db findMaster $master_name]

@@ -203,12 +203,12 @@ def self_test():
 
     tie_pins = "( spare_0_tie L ) ( spare_0_INVx2_1 A ) ( spare_0_SDFHx1_2 D ) ( spare_0_SDFHx1_2 SE ) ( spare_0_SDFHx1_3 D ) ( spare_0_SDFHx1_3 SE )"
     spare_nets = {
-        "tied": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ( spare_0_SDFHx1_3 SI ) ;"],
-        "scan input on a chain": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ;",
+        "tied": [f"- spare_0_low {tie_pins} ( spare_0_SDFHx1_2 SI ) ( spare_0_SDFHx1_3 SI ) ;"],
+        "scan input on a chain": [f"- spare_0_low {tie_pins} ( spare_0_SDFHx1_2 SI ) ;",
                                   "- scan_q_u_x ( u_x.q7 QN ) ( spare_0_SDFHx1_3 SI ) + ROUTED M2 ( 100 100 ) ( 200 * ) ;"],
-        "scan input on a port": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ;",
+        "scan input on a port": [f"- spare_0_low {tie_pins} ( spare_0_SDFHx1_2 SI ) ;",
                                  "- scan_in\\[0\\] ( PIN scan_in[0] ) ( spare_0_SDFHx1_3 SI ) ;"],
-        "output into a chain": [f"- spare_0_tie {tie_pins} ( spare_0_SDFHx1_2 SI ) ( spare_0_SDFHx1_3 SI ) ;",
+        "output into a chain": [f"- spare_0_low {tie_pins} ( spare_0_SDFHx1_2 SI ) ( spare_0_SDFHx1_3 SI ) ;",
                                 "- spare_q ( spare_0_SDFHx1_3 QN ) ( u_x.q0 SI ) ;"],
     }
 
