@@ -45,6 +45,14 @@
   int encoded_byte [MOST_RUNS];
   bit encoded_repeats [MOST_RUNS];
 
+  // Lanes by which a built pass is turned from its own, to repeat it on other lanes
+  int lane_turn = 0;
+
+  // Class passes that the boundary run repeats on every lane. A value that ends at a lane word's
+  // end, or up to 15 bits past it, lost a cycle in these passes when the decoder missed it as
+  // crossing, and each lane has a decoder of its own.
+  localparam int LANE_REPEATS [3] = '{56, 89, 101};
+
   // Totals by class, in the order of each class's first pass
   string class_order [$];
   longint class_rows [string];
@@ -339,7 +347,7 @@
       bit hybrid;
       c = columns == 1 ? pass % 8 : k;
       hybrid = encoding == ENCODING_ALTERNATE ? 1'((k + pass) % 2) : encoding == ENCODING_HYBRID;
-      case_schema[c] = {21'd0, 3'((k + pass) % lanes), null_percent > 0, hybrid, 5'(width - 1), 1'b1};
+      case_schema[c] = {21'd0, 3'((k + pass + lane_turn) % lanes), null_percent > 0, hybrid, 5'(width - 1), 1'b1};
       boundary_pages[c] = page_count;
       for (int p = 0; p <= page_count; p++)
         boundary_first[c][p] = p == 0 || p == page_count ? set_first[p] : set_first[p] + stagger * k;
@@ -470,19 +478,28 @@
       fail($sformatf("%s: passes below one row a cycle, by class:%s", run, short.substr(0, short.len() - 2)));
   endfunction
 
-  // Stream one pass of a class as one column, plain and hybrid, and as six columns
-  task automatic run_class_passes(string name, int width, int null_percent, int shape, int pass);
-    string what;
-    longint rate;
-    what = $sformatf("boundary pass %0d, %s at width %0d, six columns", pass, name, width);
-    build_staged_pass(what, 6, width, ENCODING_ALTERNATE, null_percent, shape, pass, pass);
-    run_staged_pass({name, ", six columns"}, what, rate);
-    for (int hybrid = 0; hybrid < 2; hybrid++) begin
-      what = $sformatf("boundary pass %0d, %s at width %0d, one column, %s", pass + 1 + hybrid, name, width,
-                       encoding_name(hybrid));
-      build_staged_pass(what, 1, width, hybrid, null_percent, shape, pass + 1 + hybrid, pass + 1 + hybrid);
-      run_staged_pass({name, ", one column"}, what, rate);
+  // Stream the passes of a class at one width as six columns and as one column, plain and hybrid
+  task automatic run_class_passes(string kind, int null_percent, int shape, int pass);
+    for (int layout = 0; layout < 3; layout++) begin
+      string what;
+      longint rate;
+      build_class_pass(pass + layout, kind, null_percent, shape, what);
+      run_staged_pass({kind, layout == 0 ? ", six columns" : ", one column"}, what, rate);
     end
+  endtask
+
+  // Build class pass n again, as six columns or one column, plain or hybrid
+  task automatic build_class_pass(int pass, string kind, int null_percent, int shape, output string what);
+    int width;
+    int layout;
+    width = CLASS_WIDTHS[pass / 15];
+    layout = pass % 3;
+    what = $sformatf("boundary pass %0d, %s at width %0d, %s", pass, kind, width,
+                     layout == 0 ? "six columns" : {"one column, ", encoding_name(layout == 2)});
+    if (lane_turn > 0)
+      what = {what, $sformatf(", lanes turned by %0d", lane_turn)};
+    build_staged_pass(what, layout == 0 ? 6 : 1, width, layout == 0 ? ENCODING_ALTERNATE : layout - 1, null_percent,
+                      shape, pass, pass);
   endtask
 
   // Report a class once its last pass has run, and note it when a pass lost a cycle
@@ -534,7 +551,7 @@
     // Run each class with nulls at the widths where trial sets lost cycles
     foreach (kinds[k]) begin
       foreach (CLASS_WIDTHS[i]) begin
-        run_class_passes(kinds[k], CLASS_WIDTHS[i], densities[k], shapes[k], 15 * i + 3 * k);
+        run_class_passes(kinds[k], densities[k], shapes[k], 15 * i + 3 * k);
         if (finished)
           return;
       end
@@ -590,6 +607,19 @@
       string sweep_class;
       build_sweep_pass(REPEAT_SEEDS[i], REPEAT_PASSES[i], sweep_class, what);
       run_staged_pass(name, $sformatf("%s, seed %0d", what, REPEAT_SEEDS[i]), rate);
+    end
+    close_class(name);
+
+    // Repeat class passes on every lane
+    name = "passes repeated on every lane";
+    foreach (LANE_REPEATS[i]) begin
+      int k;
+      k = LANE_REPEATS[i] % 15 / 3;
+      for (lane_turn = 1; lane_turn < lanes; lane_turn++) begin
+        build_class_pass(LANE_REPEATS[i], kinds[k], densities[k], shapes[k], what);
+        run_staged_pass(name, what, rate);
+      end
+      lane_turn = 0;
     end
     close_class(name);
     if (finished)
