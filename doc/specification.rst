@@ -392,6 +392,10 @@ are grouped in classes:
    * - trial sets and sweep passes that lost cycles on release 1.0
      - as drawn
      - one column, or six as drawn
+   * - passes repeated on every lane
+     - 29, 31 and 32
+     - three one-column hybrid passes of the null classes, each on the
+       five lanes that its class leaves out
 
 No page of these passes holds an RLE run of one value, which is the only
 page content that may cost a cycle (see Decoder and null expander), so every
