@@ -143,3 +143,60 @@ width 31, lost one cycle each. No check holds the design to these cases.
 check took 940 s in ``so-mut2`` against 765 s in ``so-mut``. Gatesim repeats
 each run on both netlists from four starts, and the gate-level runs of this
 test were not timed here.
+
+Release 2.0
+-----------
+
+The page-boundary fix adds the decoder's timed reads, the far-word read a
+value ahead and the registered ``confined`` flag, and the lane buffer's write
+data register now loads by the pending count alone. Both change the text of
+the RTL, so the draw differs from that of 1.0. The sign-off's mutants check
+on the merged RTL of release 2.0 caught 26 of 30 over all modules and 17 of
+20 in control logic (run ``sig_mut`` of record "r44: the bench of release
+2.0"). None of the lane buffer's four mutants survived. Seven survived:
+
+.. code-block:: text
+
+   survivor 20 (all): rtl/hybrid_decoder.sv:62: g_lane[5].u_lane.u_decoder.cfg_width_m1[0] stuck at 1 in '5'(i) <= cfg_width_m1'
+   survivor 26 (all): rtl/hybrid_decoder.sv:395: bit 4 of '~cfg_width_m1' stuck at 1 in 'bit_pos[6:0] >= {2'b11, ~cfg_width_m1}' ... crossing (lane 3)
+   survivor 27 (all): rtl/hybrid_decoder.sv:330: '{14'd0, left[2:0]} <= run_left' stuck at 1, in the logic of ... promoted_move (lane 4)
+   survivor 28 (all): rtl/row_crossbar.sv:234: u_crossbar.bus_valid_q[5] stuck at 0 in '|bus_valid_q'
+   survivor 100 (control): rtl/null_expander.sv:281: source_out[1] stuck at 1 as the condition of 'if (!chunk_valid)' ... bits_stay
+   survivor 103 (control): rtl/hybrid_decoder.sv:417: '~cur_has' stuck at 0 in '~cur_has & next_valid' ... moving (lane 4)
+   survivor 107 (control): rtl/ordered_merge.sv:161: u_merge.release_pair inverted ... released_end_q
+
+Five are the survivors of 1.0 under new numbers, with the reasons given
+above: 20 (mask bit 30, proved equal), 28 (crossbar idle term), 100
+(expander's idle chunk register), 103 (far word between runs) and 107 (merge's
+flag reload).
+
+Survivor 26 lies in 1.0 logic, but ``far_take`` of the fix reads it. With
+the same change in every lane's decoder, the boundary run lost cycles in
+class passes 56, 89 and 101, which run on lanes 2 and 5, and none on lane 3.
+The boundary run therefore repeats these three passes on the other five
+lanes. The change in lane 3 alone then loses 4 cycles in 3 of the repeated
+passes, and the run fails. In run ``sig_mut2`` of the same record the bench
+catches 27 of 30 mutants over all modules and 17 of 20 in control logic,
+and six survive: 20, 27, 28, 100, 103 and 107.
+
+Survivor 27 lies in logic of the fix and stays as a listed miss. It sets
+``confined`` for one cycle when a run ends with at most four values left on
+the page and the promoted run holds fewer of them. The flag only holds off
+``need_high`` and allows ``hold_take`` in that cycle. By the reasoning below
+neither can cost a cycle that the specification does not allow, but this is
+not a proof, and the sign-off's own proof did not decide the mutant.
+
+- ``need_high`` is needed in that cycle when the window moved with the
+  promote and the far word was not fetched. ``need_far`` fetches it in the
+  promote cycle unless the decoder is within three values of the page end,
+  and then the promoted run holds a single value. That is an RLE run of one
+  value, which may cost a cycle.
+- ``hold_take`` needs the next page's early word to return in that cycle
+  into the slot that is not the low one. The early read picks that slot when
+  the page's last values are taken to lie in the low word. A page whose last
+  values reach the high word takes the low slot instead, so the held word
+  should replace nothing that the page still needs.
+
+With the change in every lane's decoder, the boundary run (before the
+repeated passes were added), the full sweeps of seeds 2 to 5 and the stall
+passes with ``+long_stalls`` lost no cycle and no row.
