@@ -42,3 +42,6 @@ r40,2026-12-22,ac4d70c,eco,-510,-172820,17.5,,,,,ECO 1 with the registered RTL p
 r41,2026-12-22,ac4d70c,bench,,,,,,,,make eco1-sweep on the registered RTL patch (seed 1): patched RTL 1000 rows per 1000 cycles (652683 rows in 652683 cycles; none lost); frozen RTL 999 (40 cycles lost)
 r42,2026-12-22,ac4d70c+,bench,,,,,,,,ECO 1 early requests gated with the lane buffer's write path idle (not committed): test=boundary 999 (15 of 16 items; 76 cycles lost in 5 passes from held far-word reads); full sweep 999 (1 cycle lost)
 r43,2026-12-22,5bfa966,bench,,,,,,,,make boundary-sweep (seed 1) after ECO 1 left the tree: the RTL of release 1.0 from its commit and the same RTL in the tree both give 999 rows per 1000 cycles (652683 rows in 652723 cycles; 20 of 512 passes and 9 of 260 trial sets lost cycles); 42 s for both
+r44,2026-12-22,73b5bff,bench,,,,,,,,release 2.0 bench: test=boundary 1000 over 24 classes (203576 rows; no cycle lost; 1.0 RTL 998 with 16 classes failing); 12 of 12 runs pass in 29.9 s of simulation; mutants 27/30 and 17/20 (mutant 27 promoted_move lane 4 listed); lines 99.02 % branches 98.62 %; make boundary-sweep at 0872dd1: 1000 and 999 for 1.0 (40 lost)
+r45,2026-12-22,ae8d87c+,final,30.6,0,19.8,,0,,221844,first 2.0 layout without spare cells on 1.0's floorplan: placed worst +75.5 ps with the lane SRAM address and write data registers among the worst before the write-data re-time; routed setup +30.6 ps at SS and hold +19.8 ps at FF (flow); clock tree one level deeper (1208 leaves; 2546 registers nine levels down) and mean insertion 299.1/175.7 ps at SS/FF, 13.1/6.9 ps over 1.0; make clock-stages failed
+r46,2026-12-22,5291afb,final,50.4,0,19.6,,0,,221282,2.0 layout with 36 spare groups (756 cells), tap buffers added where a climbing tap's wire would pass 75 um, a slew stage at SS with the scan controls freed, and 2 ps of the clock budget moved to the root; flow setup +50.4 ps at SS, hold +19.6/+21.9 ps at FF func/shift; mean insertion 282.3/165.9 ps; least macro lead 45.6 ps at FF; sign-off slack +50.7/+19.7 ps and electrical 13 of 13 on the layout before the tie-net rename
