@@ -47,7 +47,7 @@ synth: $(FLOW)/synth/$(DESIGN).synth.v
 
 # Floorplan, power grid and scan swap
 FLOORPLAN_INPUTS := $(FLOW)/synth/$(DESIGN).synth.v $(CONSTRAINTS) $(FLOW_COMMON) \
-	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl runs/handoff/footprint-1.0.txt
 $(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/$(DESIGN).synth.v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 $(FLOW)/floorplan/$(DESIGN).odb: $(FLOW)/floorplan/inputs.sha256

@@ -1,38 +1,25 @@
 # Belfry-CPD pin plan
 
-proc ports_like {block patterns} {
-    set found {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { lappend found $name; break }
-        }
-    }
-    return $found
+# Place every pin where release 1.0 has it
+# The chip has placed four copies of 1.0, so each signal pin keeps 1.0's layer, shape and place.
+# 1.0 derived them from the data flow: page ingress on the west edge south of the SRAM row, row
+# output on the east edge, AHB, scan, test and resets on the south edge, and both clocks at the
+# north midpoint on M5. The reference gives each pin's shape in microns.
+set reference [open $footprint_reference]
+set placed 0
+while {[gets $reference line] >= 0} {
+    if {[lindex $line 0] ne "pin"} continue
+    lassign $line - name direction layer edge order x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
 }
+close $reference
 
-set die [$block getDieArea]
-set die_width_um [expr {double([$die xMax]) / $dbu}]
-set die_height_um [expr {double([$die yMax]) / $dbu}]
-
-# Place the clocks
-# Both clocks come from the chip spine at the north midpoint, on M7 so the trunk can run
-# over the SRAM row without a via down.
-set middle [expr {$die_width_um / 2}]
-place_pin -pin_name core_clk -layer $clock_pin_layer \
-    -location [list [expr {$middle - $clock_pin_spacing / 2}] $die_height_um] -force_to_die_boundary
-place_pin -pin_name hclk -layer $clock_pin_layer \
-    -location [list [expr {$middle + $clock_pin_spacing / 2}] $die_height_um] -force_to_die_boundary
-
-# Page ingress on the west edge
-# The pins stay south of the SRAM row, where the ingress slice sits.
-set band_top [expr {$lane_y - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_like $block {pg_*}] -region left:0-[format %.3f $band_top]
-
-# Row output on the east edge
-set_io_pin_constraint -pin_names [ports_like $block {row_*}] -region right:*
-
-# AHB, scan, test and resets on the south edge
-set_io_pin_constraint -pin_names [ports_like $block {ahb_* scan_* test_mode core_rst_n hresetn}] -region bottom:*
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Check that no pin was left out
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+}
+if {$placed != $signal_pins} { error "pins: $footprint_reference places $placed of $signal_pins signal pins" }
+puts "pins: $placed pins placed as in release 1.0"

@@ -44,10 +44,8 @@ set macro_halo 1.0
 set channel_mouth_depth 6.0
 
 # Pins
-set pin_hor_layer M4
-set pin_ver_layer M5
-set clock_pin_layer M5
-set clock_pin_spacing 2.0
+# Release 1.0's pins, which the chip has placed, from its LEF abstract
+set footprint_reference runs/handoff/footprint-1.0.txt
 
 # Routing layers
 set signal_layers M2-M7
