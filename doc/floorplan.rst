@@ -53,8 +53,14 @@ Pins
 ----
 
 Pins sit on M4 on the west and east edges and on M5 on the south edge, at
-least two tracks apart. The clocks sit on M7, so that their trunk runs south
-over the SRAM row without a via down.
+least two tracks apart. The clocks sit on M5 at the north midpoint, where the
+trunk starts south over the SRAM row.
+
+Release 1.0 placed the pins by these sides and the pin placer's order. The
+chip has placed four copies of 1.0, so from release 2.0 the floorplan places
+every pin at exactly 1.0's layer, shape and place, read from the footprint
+reference ``runs/handoff/footprint-1.0.txt``, and ``make footprint`` compares
+each release's abstract with it.
 
 .. list-table::
    :header-rows: 1
