@@ -275,7 +275,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version 0x01
+     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x02 for
+       release 2.0, 0x01 for release 1.0
    * - 0x004
      - APPLY
      - RW

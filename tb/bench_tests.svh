@@ -98,6 +98,7 @@
   // First reset of both domains
   task automatic power_on();
     bit [31:0] id;
+    int version;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     hclk_cycles(6);
@@ -110,7 +111,9 @@
     ahb_read_check(ADDR_STATUS, 32'hF, 32'h2, "STATUS after power-on");
     ahb_read(ADDR_ID, id);
     lanes = id[11:8];
-    check(id[31:16] == 16'hBCD0 && id[15:12] == 0 && id[7:0] == 8'h01 && lanes >= 6 && lanes <= 8,
+    version = 2;
+    void'($value$plusargs("id_version=%d", version));
+    check(id[31:16] == 16'hBCD0 && id[15:12] == 0 && id[7:0] == 8'(version) && lanes >= 6 && lanes <= 8,
           $sformatf("ID reads %08h", id));
     $display("[bench] out of reset, ID %08h, %0d lanes", id, lanes);
   endtask
