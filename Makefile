@@ -452,7 +452,8 @@ handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
 # Full boundary sweep
 # The bench's sweep (every width in both encodings and as six columns, with no nulls and at each
 # null density, then 60 mixed and 200 hybrid trial sets) runs on the current RTL and on the RTL
-# of release 1.0, taken from its commit, each in its own folder with a summary. It fails when the
+# of release 1.0, taken from its commit, each in its own folder with a summary. The bench
+# expects the ID version of the RTL it runs, 1 for release 1.0. It fails when the
 # simulator fails, a log line is not understood or the figure is missing; lost cycles are its
 # result and fail nothing. Neither CI nor sign-off runs it. The two RTLs run at once, one
 # simulation each.
@@ -465,7 +466,8 @@ boundary-sweep:
 	mkdir -p $(BOUNDARY_SWEEP)/sources
 	git archive $(RELEASE_1_0) rtl | tar -x -C $(BOUNDARY_SWEEP)/sources
 	$(SIM_ENV) python3 scripts/boundary_sweep.py --design design.json --rtl current=$(RTL_DIR) \
-		--rtl release_1.0=$(BOUNDARY_SWEEP)/sources/rtl --work $(BOUNDARY_SWEEP) --seed $(BOUNDARY_SWEEP_SEED) --jobs 2
+		--rtl release_1.0=$(BOUNDARY_SWEEP)/sources/rtl --plusarg release_1.0=+id_version=1 \
+		--work $(BOUNDARY_SWEEP) --seed $(BOUNDARY_SWEEP_SEED) --jobs 2
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV)

@@ -348,7 +348,7 @@ def write_file_list(folder, design, rtl):
     return file_list
 
 
-def sweep(name, rtl, design, bench, folder, seed):
+def sweep(name, rtl, design, bench, folder, seed, extra=()):
     """Run the sweep on one RTL and write its log and summary; return the failures."""
     os.makedirs(folder, exist_ok=True)
     for stale in ("command.txt", "sim.log", "summary.txt"):
@@ -366,7 +366,7 @@ def sweep(name, rtl, design, bench, folder, seed):
             handle.write("\n".join(lines) + "\n")
         return [str(problem)], lines
     arguments = [word.format(files=file_list, top=design["bench"]["top"], seed=seed) for word in shlex.split(template)]
-    plusargs = [f"+test={TEST}", f"+seed={seed}", f"+period_ns={design['clocks'][0]['period_ns']}"]
+    plusargs = [f"+test={TEST}", f"+seed={seed}", *extra, f"+period_ns={design['clocks'][0]['period_ns']}"]
     command = shlex.join(words + arguments + plusargs)
     with open(os.path.join(folder, "command.txt"), "w") as handle:
         handle.write(command + "\n")
@@ -489,6 +489,8 @@ def main():
     parser.add_argument("--design", help="design description whose bench runs")
     parser.add_argument("--rtl", action="append", default=[], metavar="NAME=FOLDER",
                         help="an RTL folder to sweep, with the name of its folder of results")
+    parser.add_argument("--plusarg", action="append", metavar="NAME=+ARGUMENT",
+                        help="one more bench plusarg for the RTL of that name, such as its ID version")
     parser.add_argument("--work", help="folder of the results, one folder below it for each RTL")
     parser.add_argument("--seed", type=int, default=1, help="seed of the bench and the simulator")
     parser.add_argument("--jobs", type=int, default=2, help=f"simulations at once, at most {MOST_JOBS}")
@@ -516,9 +518,16 @@ def main():
         if not name or not os.path.isdir(folder):
             parser.error(f"--rtl {item}: give NAME=FOLDER with an existing folder")
         runs.append((name, folder))
+    extra = {}
+    for item in args.plusarg or []:
+        name, _, plusarg = item.partition("=")
+        if name not in dict(runs) or not plusarg.startswith("+"):
+            parser.error(f"--plusarg {item}: give NAME=+ARGUMENT for a NAME of --rtl")
+        extra.setdefault(name, []).append(plusarg)
     status = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = {name: pool.submit(sweep, name, folder, design, bench, os.path.join(args.work, name), args.seed)
+        jobs = {name: pool.submit(sweep, name, folder, design, bench, os.path.join(args.work, name), args.seed,
+                                  extra.get(name, ()))
                 for name, folder in runs}
         for name, job in jobs.items():
             failures, lines = job.result()
