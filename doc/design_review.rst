@@ -288,11 +288,12 @@ its reports, a trial of the tree and the hand-off views.
 ECO 1
 -----
 
-These rows come from the review of the plan for ECO 1, which holds the row
-rate at page boundaries as a functional ECO on the 1.0 layout. Runs r34 to
-r37 show how far each covering test or run has gone. The layout checks have
-passed on a test patch only, since the present RTL patch misses setup as an
-ECO (r35).
+These rows come from the review of the plan for ECO 1, which was to hold
+the row rate at page boundaries as a functional ECO on the 1.0 layout. The
+ECO was not made (records r34 to r37 and r40), and its scripts left the tree
+after commit e725ba9. E1, E2 and E3 went with the ECO, since release 2.0 is
+laid out anew and builds its clock tree, chains and netlist from the RTL.
+E4 and E5 still apply to 2.0, with the covering runs named below.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +315,8 @@ ECO (r35).
        Setup and hold are repaired on the extracted layout for every path at
        a register of a touched net, and the clock stage check runs on the ECO
        layout.
-     - ``flow/eco1.tcl``; sign-off ``frozen`` (clock tree) and the clock
-       stage check of ``make eco1-own-checks``, passed on a test patch
+     - went with the ECO (``flow/eco1.tcl`` at e725ba9, passed on a test
+       patch only)
    * - E2
      - serious
      - New flops lengthen the chains over the lanes, a removed flop cuts its
@@ -324,9 +325,8 @@ ECO (r35).
      - Removed flops are bypassed, chain ends move until the eight chains
        lie within one flop, a chain report is written for the ECO layout,
        and shift hold at FF is repaired on every changed link.
-     - ``flow/eco_chains.tcl``, ``flow/eco1_shift.tcl``; chain check and
-       scan shift simulation from the ECO chain report in ``make
-       eco1-own-checks``, passed on a test patch
+     - went with the ECO (``flow/eco_chains.tcl`` at e725ba9, passed on a
+       test patch only)
    * - E3
      - serious
      - A page-turn fix changes the enables of the decoder's slot-word clock
@@ -334,8 +334,8 @@ ECO (r35).
        equivalence fails and the netlist still loses the cycle.
      - Every clock gate enable is an endpoint of the patch like a register
        input; the gate and its branch stay, and no gate is added.
-     - ``make eco1-patch`` (the patched netlist proves equal to the new
-       synthesis; r35 replaced the slot gate enables); sign-off ``equiv``
+     - went with the ECO (``make eco1-patch`` at e725ba9, r35); in 2.0 the
+       gate enables come from synthesis, and sign-off ``equiv`` proves them
    * - E4
      - serious
      - A fix that needs more than 32 rows of lead would pass a bench that
@@ -343,8 +343,9 @@ ECO (r35).
        to 1.0's rule, still loses cycles.
      - 1.0's staging rule is the bar, and the bench stages every next page at
        1.0's latest edge. The rule may change only to allow later staging.
-     - bench run ``test=boundary`` (r34: 997 on the frozen RTL, 1000 on the
-       patched RTL)
+     - applies to 2.0: bench run ``test=boundary`` stages every next page at
+       1.0's latest edge (r34: 997 on the 1.0 RTL; r44: 1000 on 2.0, 998 on
+       1.0 with the longer run)
    * - E5
      - serious
      - Several hundred new passes at the end of the workload run would
@@ -353,5 +354,91 @@ ECO (r35).
      - The new passes go into a run of their own, limited to the classes and
        trial seeds that lost cycles; the full sweep is a bench test outside
        CI and sign-off.
-     - bench run ``test=boundary`` beside an unchanged workload run (r34);
-       the full sweep by ``make eco1-sweep`` (r38, r41)
+     - applies to 2.0: bench run ``test=boundary`` beside a workload run
+       that no longer holds the boundary passes (r44); the full sweep by
+       ``make boundary-sweep`` (r43, r44, r47)
+
+Release 2.0
+-----------
+
+These rows come from the review of the plan for release 2.0, which takes the
+ECO 1 fix into the RTL and lays the block out again inside 1.0's outline and
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - A re-timed write path whose port decision drives the SRAM's inputs
+       directly meets the macro taps, which run about 70 ps early at SS: a
+       request path with 1.0's 38 ps of slack ends at about -32 ps at the
+       macro pin.
+     - The decision still ends at the address, chip enable and write enable
+       registers beside the macro pins. The write data register loads the
+       next pending half every cycle from the registered pending count, so
+       its select no longer follows the request.
+     - commit ae8d87c, on the placed timing of r45 (address and write data
+       registers among the worst endpoints); r46 (none among the 40 worst
+       on the routed layout); sign-off ``slack`` (r47)
+   * - D2
+     - serious
+     - A change of the lane buffer makes a hybrid page at width 30 lose a row
+       at a page turn. The sweep measured the RTL before that change, the
+       boundary run holds only width 31, and 2.0 would ship the loss.
+     - The boundary run holds hybrid widths 29 to 32, and the full sweep runs
+       again on the final RTL, where 1000 is a condition of release.
+     - bench run ``test=boundary`` (r44); ``make boundary-sweep`` on the
+       released RTL (r47)
+   * - D3
+     - minor
+     - The locked boundary goal lands before the bench change, so either no
+       run prints the figure or the workload run's old check prints 1000
+       where r34 measured 997.
+     - The goal is copied into the project in the commit that adds the
+       boundary run and the RTL change and takes the figure off the workload
+       run.
+     - commit d7c7ded; sign-off ``lock`` and ``goals`` (r47)
+   * - D4
+     - minor
+     - After the first step ``signoff/pending`` is empty while 1.0's row rate
+       miss is known, and views of unsigned 2.0 RTL could be handed to the
+       chip.
+     - The row ``boundary_rows_per_kcycle`` stays in ``signoff/pending`` from
+       the first step until 2.0 closes it, and the README sends the chip to
+       1.0's commit and views until release.
+     - commits 5bfa966 to the release commit; ``signoff/pending`` and the
+       README of the release (r47)
+   * - D5
+     - minor
+     - Removing every ECO 1 target and script also removes the sweep, which
+       the release needs.
+     - The sweep stays as ``make boundary-sweep``, runnable on the current
+       RTL and on 1.0's RTL from its commit.
+     - ``make boundary-sweep`` (r43 on 1.0's RTL, r44 and r47 on 2.0's)
+   * - D6
+     - minor
+     - A mutant that returns the new read decision to 1.0's timing gives
+       correct rows and 997; a run that only prints the figure lets it
+       survive.
+     - The boundary run fails on any lost cycle that the specification does
+       not allow, class by class.
+     - bench run ``test=boundary`` (r44: 1.0's decision at nullable page
+       starts gives 999 and fails seven classes)
+   * - D7
+     - minor
+     - A new tree 20 ps later than 1.0's moves all four copies against the
+       DMA and filter engines, costing setup on ``row_`` and hold on ``pg_``
+       at the chip.
+     - The mean core insertion stays within 10 ps of 1.0's at SS and FF; a
+       larger shift is listed, and the integration notes give the amount.
+     - ``make clock-stages`` (``--release-mean``, self-test at -9.5 and
+       +11.0 ps; r45 measured +13.1 ps before the tree was mended; r46,
+       r47)
+
