@@ -404,7 +404,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_F
 # target fails at the end. Short excerpts go to runs/handoff/ for the record.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_RECORD := runs/handoff
+HANDOFF_RECORD := runs/handoff-2.0
 HANDOFF_BUILD ?= unnamed build
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(addprefix views/,$(notdir $(VIEW_FILES) $(VIEW_CHECKS))) \
