@@ -614,6 +614,22 @@ Floorplan and clock tree
 The outline, pin plan, macro placement, power grid and clock tree are
 derived in :doc:`floorplan`.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries about 1 % of its instances as spare cells, in groups of
+21 named ``spare_*``, spread over the standard-cell area with more in the
+lane band and around the merge. They exist so that a fault found after
+tape-out can be fixed by changing metal and vias only: the new logic is
+wired from spare gates and flops that already stand on the base layers, and
+the masks below the first metal stay as they are. Spare gate inputs are
+tied low and the gates are kept as built; spare flops hang on ``core_clk``
+with their data and scan inputs tied, and they are on no scan chain. A
+metal-only change cuts the tie of each input it uses, routes the new nets to
+the spare pins, and is then proved equal to the changed RTL and signed off
+like the block. The floorplan document gives the groups and where they
+stand.
+
 Timing budget
 -------------
 
