@@ -5,10 +5,68 @@ Belfry-CPD is delivered as a hard block for the query pipes of the NIC, and
 the chip carries four copies. This document gives what chip integration
 needs to rebuild the block's views, place and connect a copy, clock it, time
 it at the chip, test it and feed its supply. Every figure names the run that
-gave it. Unless a row says otherwise, the figures come from run r32, the
-whole sign-off of commit e182cb7 (``make signoff`` from a clean checkout,
-with the release run on the same build), and the reports that ``make
-handoff`` gathered from that build.
+gave it. Release 2.0 (commit e57c7ff) replaces release 1.0 (commit e182cb7)
+in every copy. The next section gives what changes for the chip, with 2.0's
+figures from run r47, the whole sign-off of e57c7ff (``make signoff`` from a
+clean checkout, with the release run r48 on the same build), and the reports
+that ``make handoff`` gathered from that build. The later sections describe
+the block as both releases have it, and where a figure differs they give
+1.0's from run r32 unless a row names r47.
+
+Release 2.0 for the chip
+------------------------
+
+Release 2.0 holds one row a cycle across every page boundary that the
+staging rule allows, in nullable and hybrid columns too. The staging rule,
+the ports, the registers and the protocols are those of 1.0, and the ID
+register reads version 0x02 in place of 0x01. The block was laid out again
+inside 1.0's footprint, so every copy that the chip has placed takes the 2.0
+abstract without a move, while the timing views, SPEF, netlists, GDS and
+power are new and must replace 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 (r32)
+     - 2.0 (r47)
+   * - outline, origin, pins (name, direction, layer, shape, edge, order)
+     - 231.120 x 156.060 um, 637 signal pins
+     - the same; ``make footprint`` passes
+   * - ``core_clk`` mean insertion at SS / TT / FF
+     - 286.0 / 211.0 / 168.8 ps
+     - 282.3 / 207.1 / 164.8 ps
+   * - ``core_clk`` earliest to latest at SS
+     - 271.7 to 301.1 ps
+     - 270.1 to 304.3 ps
+   * - ``hclk`` mean insertion at SS / TT / FF
+     - 163.8 / 122.8 / 99.6 ps
+     - 140.0 / 104.5 / 84.8 ps
+   * - least macro clock lead at FF
+     - 50.4 ps
+     - 45.3 ps
+   * - power at TT, workload activity
+     - 84.4 mW; 41.4 mW with the macros at the estimates
+     - 84.4 mW; 41.5 mW with the macros at the estimates
+   * - static IR drop of the block, VDD / VSS
+     - 1.80 % / 1.62 %
+     - 1.51 % / 1.60 %
+   * - worst setup slack at SS, hold slack at FF
+     - +38.0 ps, +16.8 ps
+     - +35.7 ps, +18.4 ps
+   * - spare cells
+     - none
+     - 756 in 36 groups (floorplan document, "Spare cells")
+
+The mean ``core_clk`` insertion moved 3.7 ps earlier at SS and 4.0 ps at FF,
+within the 10 ps that the chip's balance of the DMA and filter engines
+allows, so the chip needs no new balance of ``core_clk``. The ``hclk`` tree
+arrives 23.8 ps earlier at SS and 14.8 ps at FF. The AHB budgets are
+1.25 ns each way and were not balanced against the block's tree; if the
+chip's fabric timing counted on 1.0's ``hclk`` arrival, take the new figures.
+Replace the Liberty, SPEF and SDC views of every copy with 2.0's, and time
+the chip again with them; the port budgets of ``pg_`` and ``row_`` count
+from 2.0's mean register arrival.
 
 Views
 -----
@@ -138,7 +196,8 @@ written from the 1.0 abstract (commit e182cb7). ``make footprint``
 (``scripts/compare_abstract.py``) compares the block's abstract with it and
 lists every pin that is missing, new or moved. It runs with the own checks of
 ``make signoff`` and with ``make views``, so a moved footprint fails both. The
-1.0 abstract passes it. The 2.0 abstract has not been built yet.
+1.0 abstract passes it, and so does the 2.0 abstract of r47, whose floorplan
+places every pin from the reference.
 
 Clocks
 ------
@@ -456,8 +515,8 @@ not estimates.
 Open items
 ----------
 
-The block is signed off (run r32). These items stay open, and each is
-listed in the README with its figure:
+Release 2.0 is signed off (run r47), as 1.0 was (run r32). These items
+stay open, and each is listed in the README with its figure:
 
 - The macros' timing and power rest on typical-only views and placeholder
   power, as above. Power, IR drop and the timing at the macro pins are
@@ -474,10 +533,10 @@ listed in the README with its figure:
 - LVS traces the layout's metal and vias to the cells' pins, since the kit
   has no LVS deck, and takes the macros as black boxes. Each sign-off run
   judges DRC on 77 of the die's 384 windows with the kit's deck, and leaves
-  37,429 markers of 14 rules that stock blocks break too unjudged.
-- The row rate across page boundaries is checked for columns without nulls
-  and without RLE runs of one value. In trial passes outside any check,
-  16 of 60 page sets of a single column, nullable in about half of them,
-  fell to 995 to 998 rows per 1000 cycles, and two of 200 hybrid sets at
-  width 31 lost one cycle each (record "Mutant survivors of the RTL
-  freeze").
+  the markers of rules that stock blocks break too unjudged (36,856 markers
+  of 12 rules in r47).
+- The row rate across page boundaries is held to 1000 in every class of
+  the boundary run and over the full sweep in 2.0 (r47); 1.0 lost a cycle
+  now and then in nullable and hybrid columns (997 in r34, 999 in r41).
+  One mutant in logic of the fix survives, with its reason in the record
+  "Mutant survivors of the RTL freeze".

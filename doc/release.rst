@@ -1,5 +1,116 @@
-Belfry-CPD 1.0 release notes
-============================
+Belfry-CPD release notes
+========================
+
+Release 2.0
+-----------
+
+Release 2.0 of Belfry-CPD is commit e57c7ff. Run r47 built it from a clean
+checkout with ``make signoff SIGNOFF_FLAGS="--record -j 8"``, and run r48 ran
+``signoff run signoff/belfry_cpd.toml --release`` on the same build. Commits
+after e57c7ff change only records, documents and the place of the hand-off
+excerpts.
+
+What changed
+~~~~~~~~~~~~
+
+- The decoder decides the first read of a nullable page's successor and the
+  far word of a run that crosses a word a cycle ahead, in registers, so a
+  lane holds one row a cycle across every page boundary that the staging
+  rule allows. 1.0 lost a cycle now and then in nullable and hybrid columns
+  (997 in the boundary run of r34, 999 in the full sweep of r41); 2.0 gives
+  1000 in both. The staging rule, the 7-cycle lane latency and the merge's
+  skid sizing are unchanged.
+- The lane buffer's write data register loads from the registered pending
+  count alone, so its 128-bit select no longer follows the read requests.
+- The ID register reads version 0x02.
+- The block is laid out again with 1.0's floorplan, power grid and clock
+  structure, and keeps 1.0's outline and every pin's layer, shape and place.
+- 756 spare cells in 36 groups stand ready for metal-only changes (floorplan
+  document, "Spare cells").
+- The flow adds a slew repair at SS on the routed block, places pins from
+  1.0's footprint, and adds buffers to macro clock taps that climb their
+  branch.
+- The boundary run of the bench holds 24 classes, hybrid widths 29 to 32
+  among them, and fails on any lost cycle; the workload run no longer gives
+  the boundary figure. ``make boundary-sweep`` runs the full sweep on the
+  current RTL and on 1.0's.
+
+Sign-off result
+~~~~~~~~~~~~~~~
+
+Run r47, ``make signoff`` from a clean checkout of e57c7ff, ended in
+**SIGNOFF PASS** with 27 groups passed (lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable; the clean checkout had no lock
+beside it), and every project check passed: scan shift through all eight
+chains, the four-state reset check with its self-tests, the clock stage check
+with the shift from 1.0's insertion, the footprint check, Vt mix,
+utilization, spare cells and clock trunk layers. The release run r48 on the
+same build ended in **SIGNOFF PASS** with 29 groups passed: the same 27, and
+lock and record, which compared the run's figures with those recorded in
+``runs/signoff.csv`` and passed all 17 items. ``make boundary-sweep`` on the same RTL gave 1000 rows per 1000
+cycles over 652,683 rows, none lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0, run r32
+     - 2.0, run r47
+   * - worst setup slack at SS, 1.1 GHz with the grade's derates
+     - +38.0 ps
+     - +35.7 ps
+   * - worst hold slack at FF, func / shift
+     - +16.8 ps / +22.8 ps
+     - +18.4 ps / +22.1 ps
+   * - static IR drop, VDD / VSS
+     - 1.80 % / 1.62 %
+     - 1.51 % / 1.60 %
+   * - power at TT, workload activity
+     - 84.4 mW; 41.4 mW with the macros at the estimates
+     - 84.4 mW; 41.5 mW with the macros at the estimates
+   * - ``core_clk`` mean insertion delay at SS / TT / FF
+     - 286.0 / 211.0 / 168.8 ps
+     - 282.3 / 207.1 / 164.8 ps
+   * - cells at synthesis, registers, spare cells
+     - 55,878, 13,561, none
+     - 58,196, 13,585, 756
+   * - rows per 1000 cycles, workload / boundary run / full sweep
+     - 1000 / 997 (r34) / 999 (r41)
+     - 1000 / 1000 / 1000
+   * - mutation score, all modules / control
+     - 90.0 % / 75.0 %
+     - 90.0 % / 85.0 %
+   * - line and branch coverage
+     - 99.0 % / 98.6 %
+     - 99.0 % / 98.6 %
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The same views as 1.0, built by ``make views`` and ``make handoff`` on the
+r47 build: the abstract and footprint checks passed, the view check passed
+at SS and FF (1,214 port checks each) and failed its shifted copy as it
+must, and the hand-off folder held the 49 files of its manifest, none
+missing or empty (``runs/handoff-2.0/``). The timing views, SPEF, netlists
+and power are new; the LEF footprint is 1.0's.
+
+Known limits
+~~~~~~~~~~~~
+
+- The macros have typical-only timing views and placeholder power: timing
+  at their pins, power and IR drop are estimates. Budget 41.5 mW a copy at
+  TT.
+- The timing views' clock-to-output arcs carry no derate: derate the
+  block's cell at the chip as a kit cell of each corner.
+- Six mutants survive the bench (three of 30 over all modules, three of 20
+  in control); five are 1.0's, and one lies in logic of the fix, with its
+  reason in the record "Mutant survivors of the RTL freeze".
+- No metal-only change has been tried on the spare cells.
+- Not computed: stuck-at coverage, LVS with device extraction, DRC beyond
+  the windows that each sign-off run draws, and glitch power.
+
+Release 1.0
+-----------
 
 Release 1.0 of Belfry-CPD is commit e182cb7. Run r32 built it from a
 clean checkout with ``make signoff SIGNOFF_FLAGS="--record -j 8"``, and run
@@ -8,7 +119,7 @@ Commits after e182cb7 change only records, documents and the generator of a
 record.
 
 Contents
---------
+~~~~~~~~
 
 - ``belfry_cpd``: one flat block on ASAP7 at 1.1 GHz (``core_clk``) with an
   AHB-Lite slave at 400 MHz (``hclk``). It takes encoded column pages on a
@@ -29,7 +140,7 @@ Contents
   ``flow/`` and ``tools/``; the project's own checks in ``scripts/``.
 
 Sign-off result
----------------
+~~~~~~~~~~~~~~~
 
 Run r32, ``make signoff`` from a clean checkout of e182cb7, ended in
 **SIGNOFF PASS** with 28 groups passed (frozen, antenna, rebuilt, levels,
@@ -70,7 +181,7 @@ levels and faults not applicable).
 The README's table of targets gives every figure against its target.
 
 Views delivered
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` and ``make handoff`` build them from a clean checkout after
 ``make signoff``; the integration notes give each file and how it is built.
@@ -92,7 +203,7 @@ empty (``runs/handoff/``).
   trunk report, with a manifest that ``make handoff`` checks.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The macros have typical-only timing views and placeholder power: timing
   at their pins, power and IR drop are estimates, and the sign-off counts

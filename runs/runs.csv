@@ -45,3 +45,5 @@ r43,2026-12-22,5bfa966,bench,,,,,,,,make boundary-sweep (seed 1) after ECO 1 lef
 r44,2026-12-22,73b5bff,bench,,,,,,,,release 2.0 bench: test=boundary 1000 over 24 classes (203576 rows; no cycle lost; 1.0 RTL 998 with 16 classes failing); 12 of 12 runs pass in 29.9 s of simulation; mutants 27/30 and 17/20 (mutant 27 promoted_move lane 4 listed); lines 99.02 % branches 98.62 %; make boundary-sweep at 0872dd1: 1000 and 999 for 1.0 (40 lost)
 r45,2026-12-22,ae8d87c+,final,30.6,0,19.8,,0,,221844,first 2.0 layout without spare cells on 1.0's floorplan: placed worst +75.5 ps with the lane SRAM address and write data registers among the worst before the write-data re-time; routed setup +30.6 ps at SS and hold +19.8 ps at FF (flow); clock tree one level deeper (1208 leaves; 2546 registers nine levels down) and mean insertion 299.1/175.7 ps at SS/FF, 13.1/6.9 ps over 1.0; make clock-stages failed
 r46,2026-12-22,5291afb,final,50.4,0,19.6,,0,,221282,2.0 layout with 36 spare groups (756 cells), tap buffers added where a climbing tap's wire would pass 75 um, a slew stage at SS with the scan controls freed, and 2 ps of the clock budget moved to the root; flow setup +50.4 ps at SS, hold +19.6/+21.9 ps at FF func/shift; mean insertion 282.3/165.9 ps; least macro lead 45.6 ps at FF; sign-off slack +50.7/+19.7 ps and electrical 13 of 13 on the layout before the tie-net rename
+r47,2026-12-23,e57c7ff,signoff,35.7,0,18.4,,0,13760,105814,release 2.0 make signoff SIGNOFF_FLAGS="--record -j 8" from a clean checkout: SIGNOFF PASS with 27 groups (lock not applicable there) and every project check passing; exit 0 in 45 min 32 s; hold +22.1 ps in shift; mean insertion 282.3/207.1/164.8 ps (-3.7 and -4.0 ps from 1.0 at SS and FF); least macro lead 45.3 ps at FF; IR drop 1.51/1.60 %; 84.4 mW; footprint held; views and hand-off pass; make boundary-sweep 1000 (1.0's RTL 999)
+r48,2026-12-23,e57c7ff,signoff,35.7,0,18.4,,0,13760,105814,release run of 2.0 on the r47 build beside the project's lock (signoff run --release): SIGNOFF PASS with 29 groups, lock and record passing; 43 min 3 s
