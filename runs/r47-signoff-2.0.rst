@@ -26,7 +26,6 @@ Sign-off, r47
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        36 of 36 items passed, 221 s
    PASS  electrical   13 of 13 items passed, 217 s
    PASS  clocks       16 of 16 items passed, 767 s
