@@ -21,9 +21,10 @@ version 0x02. Run r47, `make signoff` from a clean checkout of that commit,
 ended in SIGNOFF PASS with 27 groups passed and every project check
 passing, and the target exited 0. The release run r48, `signoff run
 --release` on the same build beside the project's lock, ended in SIGNOFF
-PASS with 29 groups passed. `make boundary-sweep` gives 1000 rows per 1000 cycles over 652,683
-rows on the released RTL, against 999 for 1.0's. The open items below are
-limits and weaknesses that stay with the release; none is a failing check.
+PASS with 29 groups passed. `make boundary-sweep` gives 1000 rows per 1000
+cycles over 652,683 rows on the released RTL, against 999 for 1.0's. The
+open items below are limits and weaknesses that stay with the release; none
+is a failing check.
 
 Release 1.0 is commit e182cb7 (runs r32 and r33), and the chip has placed
 four copies of it. 2.0 keeps its footprint; what changes for the chip is in
@@ -41,6 +42,7 @@ lost cycles again (r42). The records `runs/r34-eco1-layout.rst` and
 e725ba9. Release 2.0 takes the fix into the RTL and re-times the lane's
 write-data register, so its select follows the registered pending count and
 not the read requests (records r44 to r47).
+
 The release notes are in `doc/release.rst`.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
