@@ -200,7 +200,7 @@ model-tests:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci: model-tests check-scripts ci-bench ci-flow
+ci: model-tests check-scripts ci-bench ci-eco ci-flow
 
 # Whole sign-off from a clean build
 # The project's checks run even when the sign-off fails, and either failure fails the target.
@@ -468,6 +468,39 @@ boundary-sweep:
 	$(SIM_ENV) python3 scripts/boundary_sweep.py --design design.json --rtl current=$(RTL_DIR) \
 		--rtl release_1.0=$(BOUNDARY_SWEEP)/sources/rtl --plusarg release_1.0=+id_version=1 \
 		--work $(BOUNDARY_SWEEP) --seed $(BOUNDARY_SWEEP_SEED) --jobs 2
+
+# Release 2.1
+# The patches in eco/eco2 change copies of the 2.0 RTL and testbench, and the ECO script
+# re-wires spare cells in a copy of the routed 2.0 database. Its later stages reuse the rules
+# above in a second make call with its own folders, so 2.0 and 2.1 are built and checked alike.
+ECO := eco2
+ECO_DIR := build/$(ECO)
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+.PHONY: eco2-sources eco2-synth ci-eco
+
+# Patch the sources
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*) design.json $(ECO_PATCHES) scripts/eco_sources.py)
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
+eco2-sources: $(ECO_DIR)/design.json
+
+# Synthesize the patched RTL with the 2.0 script
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/design.json FORCE
+	$(call content_stamp,$(ECO_DIR)/rtl/*.sv $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+$(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
+	rm -rf $(@D)/stages $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(ECO_DIR)/rtl/*.sv $(@D)/rtl/
+	STAGE_DIR=$(@D) RTL_FILES="$$(ls $(@D)/rtl/*.sv)" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
+	@$(call SYNTH_SUMMARY,$(@D))
+eco2-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
+
+# Sign-off groups of the patched sources
+ci-eco: eco2-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN)_$(ECO)_sources
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV)
