@@ -460,9 +460,10 @@ def synthetic_gds(path, change=None):
     top.shapes(layer["V1"]).insert(db.Box(4100, 4400, 4172, 4472))
     top.shapes(layer["M3"]).insert(db.Box(29900, 4400, 29972, 12000))
     top.shapes(layer["M5"]).insert(db.Box(0, 20000, 80000, 20480))
+    strap = top.shapes(layer["M1"]).insert(db.Box(10000, 10000, 10072, 10800))
 
     if change == "M1":
-        top.shapes(layer["M1"]).insert(db.Box(10000, 10000, 10072, 10800))
+        strap.box = db.Box(10000, 10000, 10072, 11000)
     elif change == "M5":
         top.shapes(layer["M5"]).insert(db.Box(0, 30000, 80000, 30480))
     elif change == "M3":
@@ -537,7 +538,7 @@ def self_test():
             return arguments("masks", path(f"{case}.gds"), path(def_name), table, reference=path("base.gds"),
                              allow=allow, out=path(f"masks_{case}.txt"))
 
-        expect("masks with one M1 shape added", command_masks, 1, masks("M1"))
+        expect("masks with one M1 shape lengthened", command_masks, 1, masks("M1"))
         expect("masks with one M5 shape added", command_masks, 1, masks("M5"))
         expect("masks with an M2 wire and a V1 via added", command_masks, 0, masks("M2V1"))
         with open(path("masks_M2V1.txt")) as handle:
