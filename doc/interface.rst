@@ -247,20 +247,30 @@ full pairs follow each other without a gap in numbering.
 AHB-Lite slave
 --------------
 
-The slave answers 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
-addresses with zero wait states and OKAY, except in the cases of the
-register table and after a fabric reset. IDLE and BUSY transfers get OKAY
-with zero wait states. A transfer of another size gets ERROR. The slave
-ignores ``ahb_haddr[1:0]``, since AHB-Lite requires a word transfer to be
-aligned. An ERROR
-response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` high,
-then both high. A transfer that gets ERROR changes nothing.
+The slave answers word transfers (``ahb_hsize`` = 2) with zero wait states
+and OKAY, except in the cases under Requests that meet and after a fabric
+reset. IDLE and BUSY transfers get OKAY with zero wait states. An
+ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp``
+high, then both high. A transfer that gets ERROR changes nothing.
+
+In release 2.1 a byte or halfword read (``ahb_hsize`` = 0 or 1) gets exactly
+the response, wait states and data that a word read to the same address
+gets in the same state. The slave drives the whole register on
+``ahb_hrdata``, and the master takes the byte lanes of its transfer from
+it. Byte and halfword writes get ERROR, and so does every transfer with
+``ahb_hsize`` of 3 to 7. Release 2.0 answers every transfer that is not a
+word with ERROR.
+
+AHB-Lite allows byte transfers at byte offsets 0 to 3, halfword transfers
+at offsets 0 and 2, and word transfers at offset 0. The slave does not
+check the offset and ignores ``ahb_haddr[1:0]`` for every size.
 
 Reads return the value that the register holds once every earlier write has
 completed, including a write in the directly preceding transfer. Unmapped
-addresses read as 0 and ignore writes, with OKAY. A write to ID, STATUS or a
-counter gets OKAY and changes nothing, also while the core is in reset.
-Bits 31:11 of a COLUMN register read as 0 and ignore writes.
+addresses read as 0, and a word write to them gets OKAY and changes
+nothing. A word write to ID, STATUS or a counter gets OKAY and changes
+nothing, also while the core is in reset. Bits 31:11 of a COLUMN register
+read as 0 and ignore writes.
 
 Register map
 ~~~~~~~~~~~~
@@ -275,8 +285,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x02 for
-       release 2.0, 0x01 for release 1.0
+     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x03 for
+       release 2.1, 0x02 for release 2.0, 0x01 for release 1.0
    * - 0x004
      - APPLY
      - RW
@@ -322,6 +332,9 @@ synchronizers, so they lag the core by up to three ``hclk`` cycles.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
+
+A write in this table is a word write, since a narrow write gets ERROR in
+every state.
 
 .. list-table::
    :header-rows: 1
@@ -397,4 +410,9 @@ Reset and first access
        transfer in its data phase when ``hresetn`` falls is lost, and its
        response is not defined
      - a transfer whose address phase ends up to edge 3 after ``hresetn``
-       rises waits with ``ahb_hreadyout`` low, then completes with OKAY
+       rises waits with ``ahb_hreadyout`` low until edge 4. From there it is
+       answered as a transfer whose address phase ends at edge 4, so OKAY
+       completes at edge 5 and ERROR at edge 6. In release 2.1 a byte or
+       halfword read held this way is served as its word read would be, and
+       a narrow write or a size above a word gets ERROR. In release 2.0
+       every held transfer that is not a word gets ERROR.
