@@ -521,6 +521,32 @@ The ordering rules apply to enabled columns only. Beats for a disabled
 column may come at any point, and a disabled column's page is never checked
 for its length, so it cannot raise ERROR.
 
+Register access
+---------------
+
+The AHB-Lite slave answers word transfers. In release 2.1 it serves a byte
+or halfword read as a word read to the same address and gives ERROR to
+narrow writes and to sizes above a word, while release 2.0 gives ERROR to
+every transfer that is not a word. Bits 7:0 of the ID register give the
+release (0x03 for 2.1, 0x02 for 2.0). The rules and the register map are in
+:doc:`interface`, section AHB-Lite slave.
+
+The AHB run of the testbench (``+test=ahb``) checks the reset values, IDLE
+and BUSY cycles, read-back in the next transfer, unmapped and read-only
+addresses, and the snapshot and apply rules. For release 2.1 it reads every
+register with bytes at offsets 0 to 3 and halfwords at offsets 0 and 2, and
+compares each read with a word read to the same address in the same state:
+in normal operation, in the cycle after a write, with the core in reset,
+with a snapshot pending, with an apply pending, and held over a fabric
+reset. It also checks that narrow writes and transfers of sizes 3 to 7 get
+ERROR and change nothing. Every run of the testbench reads ID after
+power-on and checks its version against the release under test.
+
+The Python reference model covers only the data path (page format, ingress
+outcomes, decode, merge, ordering and throughput). It does not model the
+AHB slave, the ID register or transfer sizes, and uses only the field
+layout of the COLUMN registers, to write the schema of its test cases.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -562,7 +588,9 @@ schema table while the core keeps decoding with its shadow.
 
 After ``hresetn`` rises, a transfer whose address phase ends before the
 fabric reset has released is held in its data phase with ``ahb_hreadyout``
-low, and then completes normally, so that it is never lost.
+low. It is then answered as a transfer whose address phase ends at the
+first edge after the release, so that it is never lost. In release 2.1 that
+makes a held byte or halfword read a word read, where 2.0 gives it ERROR.
 
 .. list-table:: Crossings
    :header-rows: 1
