@@ -145,7 +145,7 @@ final: $(FINAL)/$(DESIGN).gds $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt 
 	$(FINAL)/shift_slow_timing.txt $(FINAL)/shift_fast_timing.txt
 	cat $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) | tee $(FINAL)/clock_trunk.txt
-	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def $(USED_SPARES)
 
 # Equivalence of the placed netlist with the RTL
 EQUIV := $(FLOW)/equivalence
@@ -178,6 +178,8 @@ check-scripts:
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
 	python3 scripts/check_spares.py --self-test
+	python3 scripts/check_held_wires.py --self-test
+	python3 scripts/layout_digest.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/worst_paths.py --self-test
@@ -203,6 +205,8 @@ ci-bench:
 ci: model-tests check-scripts ci-bench ci-eco ci-flow
 
 # Whole sign-off from a clean build
+# Release 2.0 is rebuilt and signed off, then the change of release 2.1 runs on its database and is
+# signed off in turn.
 # The project's checks run even when the sign-off fails, and either failure fails the target.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off run.
 SIGNOFF_FLAGS ?=
@@ -211,17 +215,23 @@ signoff: clean-flow
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco2-final || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
 # Project checks of the routed block
 # Every check runs, and the target fails at the end if any of them failed.
+# A metal-only change names the spares that it used in USED_SPARES (--used and its list).
 OWN_CHECKS := scan-shift reset-check netlist-self-tests clock-stages footprint
+PLACED_DEF := $(FLOW)/place/$(DESIGN).def
+USED_SPARES :=
 own-checks: final
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def || status=1; \
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def $(USED_SPARES) || status=1; \
 	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def || status=1; \
-	python3 scripts/check_spares.py $(FLOW)/place/$(DESIGN).def $(FINAL)/$(DESIGN).def || status=1; \
+	python3 scripts/check_spares.py $(PLACED_DEF) $(FINAL)/$(DESIGN).def $(USED_SPARES) || status=1; \
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) || status=1; \
 	exit $$status
 
@@ -502,8 +512,88 @@ eco2-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
 ci-eco: eco2-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN)_$(ECO)_sources
 
+# Reference of the taped-out 2.0
+# The masks of 2.1 must fit the base layers that the chip took, so the rebuilt 2.0 is held to the
+# committed digest of its layers and placement before anything else, and the change stops on any
+# difference.
+LAYOUT_REFERENCE := runs/reference-2.0/layout.txt
+ECO_MASKS := V1,M2,V2,M3,V3,M4
+.PHONY: eco2-reference eco2-plan eco2 eco2-final eco2-own-checks eco2-masks
+$(ECO_DIR)/reference_check.txt: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(LAYOUT_REFERENCE) scripts/layout_digest.py
+	mkdir -p $(@D)
+	python3 scripts/layout_digest.py compare $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(LAYOUT_REFERENCE) \
+		-j $(THREADS) > $@.new || { cat $@.new; echo "eco2: the rebuilt 2.0 differs from its reference"; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
+eco2-reference: $(ECO_DIR)/reference_check.txt
+
+ifndef ECO_LAYOUT
+# Find the change in the routed 2.0 database
+ECO_PLAN := $(ECO_DIR)/plan
+$(ECO_PLAN)/edits.tcl: $(ECO_DIR)/reference_check.txt $(ECO_DIR)/synth/$(DESIGN).synth.v $(ROUTED)/$(DESIGN).def \
+		scripts/eco2_plan.py
+	mkdir -p $(@D)
+	python3 scripts/eco2_plan.py --routed-netlist $(ROUTED_NETLIST) --routed-def $(ROUTED)/$(DESIGN).def \
+		--patched-netlist $(ECO_DIR)/synth/$(DESIGN).synth.v --liberty $(LIBERTY) --edits $@.new \
+		--report $(@D)/change.txt > $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }
+	@cat $(@D)/log.txt
+	mv $@.new $@
+eco2-plan: $(ECO_PLAN)/edits.tcl
+
+# Wire the spares and route the touched nets
+# The router works in a copy in which every other wire near the change is held; the routed nets
+# are spliced into the layout of the change, and the result is read back as the routed stage.
+$(ECO_FLOW)/eco/spliced.def: $(ECO_PLAN)/edits.tcl $(ROUTED_DB) flow/eco2.tcl scripts/eco2_splice.py \
+		$(CONSTRAINTS) $(FLOW_COMMON)
+	mkdir -p $(@D)
+	ECO_START=$(ROUTED_DB) ECO_EDITS=$< FLOW_DIR=$(ECO_FLOW) $(call RUN_PNR,$(@D),flow/eco2.tcl) || \
+		{ tail -20 $(@D)/log.txt; exit 1; }
+	python3 scripts/eco2_splice.py $(@D)/unrouted.def $(@D)/routed_nets.def $(@D)/eco_nets.txt --out $@
+$(ECO_FLOW)/slew/$(DESIGN).def: $(ECO_FLOW)/eco/spliced.def flow/eco2_finish.tcl scripts/check_held_wires.py
+	mkdir -p $(@D)
+	ECO_SPLICED=$< FLOW_DIR=$(ECO_FLOW) $(call RUN_PNR,$(@D),flow/eco2_finish.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/route_check.txt $(@D)/timing.txt
+	python3 scripts/check_held_wires.py $(FINAL)/$(DESIGN).def $@ --touched $(ECO_FLOW)/eco/eco_nets.txt
+eco2: $(ECO_FLOW)/slew/$(DESIGN).def
+endif
+
+# Final views and the project's checks of the 2.1 layout
+# The later stages run the rules above in a second make call with the change's folders; 2.0's
+# scan chains and clock trunk stand, since the change keeps every cell and the clock tree.
+ECO_VARS = -o $(ECO_FLOW)/slew/$(DESIGN).def ECO_LAYOUT=1 FLOW=$(ECO_FLOW) FLOW_DIR=$(ECO_FLOW) \
+	DFT=$(ECO_DIR)/dft SCAN_CHAINS=$(FLOW)/place/scan_chains.txt TRUNK_NETS=$(TRUNK_NETS) PLACED_DEF=$(FLOW)/place/$(DESIGN).def \
+	USED_SPARES="--used $(ECO_DIR)/plan/change.txt" CHECK_RTL_DIR=$(ECO_DIR)/rtl SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	SIGNOFF_OUT=build/signoff/$(DESIGN)_$(ECO) VIEWS=$(ECO_DIR)/views HANDOFF=$(ECO_DIR)/handoff \
+	HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_RECORD=runs/handoff-2.1 EQUIV=$(ECO_DIR)/equivalence
+ifdef FLOW_DIR
+export FLOW_DIR
+endif
+eco2-final: eco2
+	$(MAKE) $(ECO_VARS) final
+	$(MAKE) eco2-masks
+
+# Masks of the change
+# A per-layer comparison of the 2.1 GDS with the 2.0 reference fails on any change outside V1 to M4
+# and on any moved cell, and lists the masks that change.
+$(ECO_DIR)/masks.txt: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FLOW)/final/$(DESIGN).def $(ECO_DIR)/reference_check.txt
+	python3 scripts/layout_digest.py masks $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FLOW)/final/$(DESIGN).def \
+		$(LAYOUT_REFERENCE) --reference-gds $(FINAL)/$(DESIGN).gds --allow $(ECO_MASKS) --out $@.new -j $(THREADS) || \
+		{ rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+eco2-masks: $(ECO_DIR)/masks.txt
+
+eco2-own-checks: eco2-final
+	status=0; \
+	$(MAKE) $(ECO_VARS) own-checks || status=1; \
+	python3 scripts/check_floorplan.py $(ECO_FLOW)/final/$(DESIGN).def $(FLOW)/place/scan_chains.txt || status=1; \
+	python3 scripts/check_held_wires.py $(FINAL)/$(DESIGN).def $(ECO_FLOW)/final/$(DESIGN).def \
+		--touched $(ECO_FLOW)/eco/eco_nets.txt || status=1; \
+	exit $$status
+
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV) \
+		$(ECO_DIR)
 
 .DELETE_ON_ERROR:
 

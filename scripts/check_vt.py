@@ -14,12 +14,22 @@ PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 SPARE_PREFIX = "spare_"
 
 
-def check(layout):
+def read_used(path):
+    """Spare cells that a change put to use, from its list of spares, pins and nets."""
+    with open(path) as handle:
+        return {line.split()[1] for line in handle if line.startswith("spare ")}
+
+
+def check(layout, used=frozenset()):
     counts = {"SLVT": 0, "LVT": 0}
     left_out = {"physical": 0, "spare": 0, "macro": 0}
+    failures = []
+    missing = sorted(name for name in used if name not in layout.components or not name.startswith(SPARE_PREFIX))
+    if missing:
+        failures.append(f"{len(missing)} used spares are not spare cells of the layout, such as {missing[0]}")
     for name, item in layout.components.items():
         master = item["master"]
-        if name.startswith(SPARE_PREFIX):
+        if name.startswith(SPARE_PREFIX) and name not in used:
             left_out["spare"] += 1
         elif master.startswith(PHYSICAL_CELLS):
             left_out["physical"] += 1
@@ -33,8 +43,7 @@ def check(layout):
     share = counts["SLVT"] / total if total else 1.0
     print(f"check_vt: {total} logic instances, {counts['SLVT']} SLVT ({100 * share:.1f} %), {counts['LVT']} LVT; "
           f"not counted: {left_out['spare']} spare, {left_out['physical']} tap, fill and decap, "
-          f"{left_out['macro']} macros")
-    failures = []
+          f"{left_out['macro']} macros; {len(used)} used spares counted as logic")
     if total == 0:
         failures.append("no logic instances")
     elif share > SLVT_LIMIT:
@@ -61,6 +70,8 @@ def self_test():
              ("26 % SLVT, under 25 % only with spares", layout_text(26, 74, spares=21), False),
              ("26 % SLVT, under 25 % only with macros", layout_text(26, 74, macros=10), False),
              ("spares alone", layout_text(0, 0, spares=21), False)]
+    used_cases = [("used spare counted as logic", layout_text(25, 74, spares=21), {"spare_0_INVx2_1"}, True),
+                  ("used spare missing from the layout", layout_text(25, 75), {"spare_0_INVx2_1"}, False)]
     misses = 0
     with tempfile.TemporaryDirectory() as folder:
         for label, text, should_pass in cases:
@@ -71,13 +82,22 @@ def self_test():
             verdict = "ok" if passed == should_pass else "MISS"
             misses += verdict == "MISS"
             print(f"self-test: {label}: {'passes' if passed else 'fails'} ... {verdict}")
-    print(f"{len(cases) - misses} passed, {misses} failed")
+        for label, text, used, should_pass in used_cases:
+            path = os.path.join(folder, "case.def")
+            with open(path, "w") as handle:
+                handle.write(text)
+            passed = not check(layout_def.read(path), used)
+            verdict = "ok" if passed == should_pass else "MISS"
+            misses += verdict == "MISS"
+            print(f"self-test: {label}: {'passes' if passed else 'fails'} ... {verdict}")
+    print(f"{len(cases) + len(used_cases) - misses} passed, {misses} failed")
     return 1 if misses else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?")
+    parser.add_argument("--used", help="list of the spares, pins and nets of a change; its spares count as logic")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -85,7 +105,8 @@ def main():
     if not args.def_file:
         parser.error("give a placed or routed DEF")
     print(f"check_vt: reading {args.def_file}")
-    failures = check(layout_def.read(args.def_file))
+    used = read_used(args.used) if args.used else frozenset()
+    failures = check(layout_def.read(args.def_file), used)
     for failure in failures:
         print(f"check_vt: FAIL {failure}")
     print(f"check_vt: {'FAIL' if failures else 'PASS'}")
