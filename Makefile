@@ -318,7 +318,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(VIEWS)/footprint_check.txt \
 	$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
-.PHONY: views handoff footprint
+.PHONY: views handoff layout-views layout-handoff views-2.0 handoff-2.0 footprint
 
 # Set the view threads
 # THREADS is part of the stage stamps, so it changes for these targets alone and the routed
@@ -405,7 +405,7 @@ $(VIEWS)/view_check_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/check/block_%.t
 
 # The sign-off SPEF is named here, so that make never takes a missing one for an
 # intermediate file and skips it.
-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
+layout-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $(VIEW_FILES) $(VIEW_CHECKS)
 	@ls -l $(VIEW_FILES) | awk '{ printf "views: %-40s %12d bytes\n", $$9, $$5 }'
 
 # Hand-off folder
@@ -419,7 +419,8 @@ HANDOFF_BUILD ?= unnamed build
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(addprefix views/,$(notdir $(VIEW_FILES) $(VIEW_CHECKS))) \
 	$(foreach run,$(HANDOFF_TIMING),$(foreach part,setup hold clocks ports,timing/$(run)/$(part).rpt)) \
-	ir_drop.txt power.txt clock_trunk.txt sources.txt
+	ir_drop.txt power.txt clock_trunk.txt sources.txt $(notdir $(HANDOFF_EXTRA))
+HANDOFF_EXTRA :=
 $(HANDOFF_WORK)/%: private THREADS = $(VIEW_THREADS)
 
 # Time each mode at each corner on the sign-off SPEF
@@ -434,10 +435,11 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call handoff_timing,$(mode))))
 # Gather the folder
 # The sign-off's own path reports are taken where its run left them, and the flow's otherwise;
 # sources.txt says which.
-handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
+layout-handoff: layout-views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/views
 	cp $(VIEW_FILES) $(VIEW_CHECKS) $(HANDOFF)/views/
+	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF)/)
 	status=0; \
 	for run in $(HANDOFF_TIMING); do \
 		mode=$${run%_*}; corner=$${run#*_}; folder=$(HANDOFF)/timing/$$run; mkdir -p $$folder; \
@@ -458,6 +460,12 @@ handoff: views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(run)/ports.rpt)
 	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF_FILES) || status=1; \
 	python3 scripts/handoff.py excerpts $(HANDOFF) $(HANDOFF_RECORD) --build "$(HANDOFF_BUILD)" || status=1; \
 	exit $$status
+
+# Views and hand-off of each release
+# make views and make handoff build release 2.1; views-2.0 and handoff-2.0 build 2.0 from its own
+# database.
+views-2.0: layout-views
+handoff-2.0: layout-handoff
 
 # Full boundary sweep
 # The bench's sweep (every width in both encodings and as six columns, with no nulls and at each
@@ -590,6 +598,23 @@ eco2-own-checks: eco2-final
 	python3 scripts/check_held_wires.py $(FINAL)/$(DESIGN).def $(ECO_FLOW)/final/$(DESIGN).def \
 		--touched $(ECO_FLOW)/eco/eco_nets.txt || status=1; \
 	exit $$status
+
+# Views and hand-off of release 2.1
+# The chip keeps 2.0's abstract, since the change moved no pin and no cell. The abstract written
+# from the 2.1 database must hold the same statements (its supply pins come first), and 2.0's file
+# then stands in the 2.1 views, checked again for the footprint. The timing views take the 2.1
+# sign-off's own extraction, and the hand-off carries the list of masks that change.
+views: eco2-final $(VIEWS)/$(DESIGN).lef
+	$(MAKE) $(ECO_VARS) layout-views
+	sort $(VIEWS)/$(DESIGN).lef > $(ECO_DIR)/views/work/abstract_2.0.sorted
+	sort $(ECO_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/views/work/abstract_2.1.sorted
+	cmp $(ECO_DIR)/views/work/abstract_2.0.sorted $(ECO_DIR)/views/work/abstract_2.1.sorted || \
+		{ echo "views: the 2.1 abstract differs from 2.0's"; exit 1; }
+	cp $(VIEWS)/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef
+	$(MAKE) $(ECO_VARS) layout-views
+	cp $(ECO_DIR)/masks.txt $(ECO_DIR)/views/masks.txt
+handoff: views
+	$(MAKE) $(ECO_VARS) HANDOFF_EXTRA=$(ECO_DIR)/masks.txt layout-handoff
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV) \

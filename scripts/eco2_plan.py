@@ -226,6 +226,8 @@ def main():
     parser.add_argument("--edits", required=True, help="database edits to write (Tcl)")
     parser.add_argument("--report", required=True, help="spares, pins and nets of the change")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--miswire", action="store_true",
+                        help="wire the held transfer's term to the wrong polarity of held, to see the check fail")
     args = parser.parse_args()
     random.seed(args.seed)
 
@@ -380,6 +382,10 @@ def main():
         sources[signal] = best[3]
         log(f"signal {signal}: net {best[3]} ({len(found)} candidates), layers {sorted(layers(best[3]))}")
 
+    if args.miswire:
+        log("miswired on purpose: the held term takes NOT held")
+        sources["held"] = sources["not_held"]
+
     # Choose the spare group nearest the change
     groups = collections.defaultdict(dict)
     for name, (master, x, y, orient) in components.items():
@@ -441,6 +447,25 @@ def main():
     # ID bit 0: NOT(read value OR ID) inverted by the group's INVx2, which drives the net out
     gate("NOR2x1", {"A": sources["read_bit0"], "B": sources["is_id"]}, "eco2_id_bit0_low")
     gate("INVx2", {"A": "eco2_id_bit0_low"}, "eco2_id_bit0")
+
+    # Check the rules of a spare-cell change
+    # Every input of a used gate is wired by the change, so none is left on the tie net or a rail,
+    # and a net that leaves the group is driven by a buffer or an INVx2, since an x1 gate reaches
+    # the slew limit at about 25 um of wire.
+    group_cells = set(groups[group])
+    loads_of = collections.defaultdict(list)
+    for name, master, inputs, output in gates:
+        for net in inputs.values():
+            loads_of[net].append(name)
+    repin_nets = {"eco2_narrow_read_out": size_pin[0], "eco2_id_bit0": id_pin[0]}
+    for name, master, inputs, output in gates:
+        free = [pin for pin, direction in cells[master][0].items() if direction == "input" and pin not in inputs]
+        if free:
+            raise SystemExit(f"eco2_plan: {name} has inputs {free} that the change leaves free")
+        loads = loads_of[output] + ([repin_nets[output]] if output in repin_nets else [])
+        leaves = [load for load in loads if load not in group_cells]
+        if leaves and not master.startswith(("BUFx2", "INVx2")):
+            raise SystemExit(f"eco2_plan: {output} leaves group {group} but is driven by {master}")
 
     # Check the edited netlist against the patched synthesis
     edits = {}
