@@ -31,6 +31,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
 endef
 
+# Stages of the flow
+# The make call of the 2.1 layout (ECO_LAYOUT) takes its routed stage from the change and
+# builds none of these.
+ifndef ECO_LAYOUT
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 $(FLOW)/synth/inputs.sha256: FORCE
@@ -122,6 +126,7 @@ $(FLOW)/slew/$(DESIGN).def: $(FLOW)/slew/inputs.sha256
 	$(call RUN_PNR,$(@D),flow/slew.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/timing.txt
 slew: $(FLOW)/slew/$(DESIGN).def
+endif
 
 # Final views: routed DEF and GDS, functional timing at SS, TT and FF, scan shift at SS and FF,
 # the clock trunk and Vt reports
@@ -568,7 +573,7 @@ endif
 # Final views and the project's checks of the 2.1 layout
 # The later stages run the rules above in a second make call with the change's folders; 2.0's
 # scan chains and clock trunk stand, since the change keeps every cell and the clock tree.
-ECO_VARS = -o $(ECO_FLOW)/slew/$(DESIGN).def ECO_LAYOUT=1 FLOW=$(ECO_FLOW) FLOW_DIR=$(ECO_FLOW) \
+ECO_VARS = ECO_LAYOUT=1 FLOW=$(ECO_FLOW) FLOW_DIR=$(ECO_FLOW) \
 	DFT=$(ECO_DIR)/dft SCAN_CHAINS=$(FLOW)/place/scan_chains.txt TRUNK_NETS=$(TRUNK_NETS) PLACED_DEF=$(FLOW)/place/$(DESIGN).def \
 	USED_SPARES="--used $(ECO_DIR)/plan/change.txt" CHECK_RTL_DIR=$(ECO_DIR)/rtl SIGNOFF_CONFIG=$(ECO_CONFIG) \
 	SIGNOFF_OUT=build/signoff/$(DESIGN)_$(ECO) VIEWS=$(ECO_DIR)/views HANDOFF=$(ECO_DIR)/handoff \

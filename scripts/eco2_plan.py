@@ -227,7 +227,7 @@ def main():
     parser.add_argument("--report", required=True, help="spares, pins and nets of the change")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--miswire", action="store_true",
-                        help="wire the held transfer's term to the wrong polarity of held, to see the check fail")
+                        help="wire the held transfer's term to the live write, to see the check fail")
     args = parser.parse_args()
     random.seed(args.seed)
 
@@ -294,9 +294,9 @@ def main():
     narrow_held = (MASK ^ held_write) & (MASK ^ held_size[2]) & (MASK ^ held_size[1])
     is_id = (held & all_zero(held_address)) | ((MASK ^ held) & all_zero(address))
     signals = {
-        "size_live[2]": size[2], "size_live[1]": size[1], "read_live": MASK ^ write, "not_held": MASK ^ held,
+        "size_live[2]": size[2], "size_live[1]": size[1], "write_live": write, "held": held,
         "not_size_held[2]": MASK ^ held_size[2], "not_size_held[1]": MASK ^ held_size[1],
-        "read_held": MASK ^ held_write, "held": held, "is_id": is_id,
+        "read_held": MASK ^ held_write, "is_id": is_id,
     }
 
     # Collect the fan-in of the response and read-data registers
@@ -357,34 +357,51 @@ def main():
     log(f"ID bit 0: {mux} pin {id_pin[1]} takes the read value OR the ID select in place of net {id_pin[2]}")
 
     # Pick a source net for each signal
-    # A source must lie within M1 to M4 and be no port, so that its whole net can be rerouted there.
-    # The nearest driver to the change wins.
+    # Candidates are the nets of the fan-in and every net that carries a register or port through
+    # buffers and inverters, such as the scan hold buffers. A source must lie within M1 to M4 and
+    # be no port, so that its whole net can be rerouted there. An x1 driver reaches the slew limit
+    # on the wire to the spare group, so a stronger driver wins, and then the nearest.
     anchor = [place(size_pin[0]), place(id_pin[0])]
     center = (sum(point[0] for point in anchor) / 2, sum(point[1] for point in anchor) / 2)
+    carried = set(cone)
+    stack = [net for net in cone if net not in routed.driver or routed.is_register(routed.driver[net][0])]
+    visited = set(stack)
+    while stack:
+        net = stack.pop()
+        for name, pin in routed.loads.get(net, []):
+            master, pins = routed.instances[name]
+            if master.startswith(("BUF", "INV", "HB")) and pins.get("Y") and pins["Y"] not in visited:
+                visited.add(pins["Y"])
+                carried.add(pins["Y"])
+                stack.append(pins["Y"])
+
+    def drive(net):
+        match = re.search(r"x(\d+)", routed.instances[routed.driver[net][0]][0])
+        return int(match.group(1)) if match else 1
+
     sources = {}
     for signal, value in signals.items():
         found = []
-        for net in cone:
-            if old.net(net) != value or net in routed.alias:
-                continue
-            if net not in routed.driver or net in ("1'b0", "1'b1"):
+        for net in carried:
+            if net in routed.alias or net not in routed.driver or old.net(net) != value:
                 continue
             within = layers(net) <= ALLOWED_LAYERS
-            driver = routed.driver[net][0]
-            x, y = place(driver)
-            found.append((not within, math.hypot(x - center[0], y - center[1]), len(routed.loads[net]), net))
+            x, y = place(routed.driver[net][0])
+            found.append((not within, drive(net) < 2, math.hypot(x - center[0], y - center[1]),
+                          len(routed.loads[net]), net))
         if not found:
             raise SystemExit(f"eco2_plan: no net carries {signal}")
         found.sort()
         best = found[0]
         if best[0]:
-            raise SystemExit(f"eco2_plan: every net of {signal} has wiring above M4: {[item[3] for item in found]}")
-        sources[signal] = best[3]
-        log(f"signal {signal}: net {best[3]} ({len(found)} candidates), layers {sorted(layers(best[3]))}")
+            raise SystemExit(f"eco2_plan: every net of {signal} has wiring above M4: {[item[-1] for item in found]}")
+        sources[signal] = best[-1]
+        log(f"signal {signal}: net {best[-1]} driven by {routed.instances[routed.driver[best[-1]][0]][0]} "
+            f"({len(found)} candidates), layers {sorted(layers(best[-1]))}")
 
     if args.miswire:
-        log("miswired on purpose: the held term takes NOT held")
-        sources["held"] = sources["not_held"]
+        log("miswired on purpose: the held term takes the live write")
+        sources["held"] = sources["write_live"]
 
     # Choose the spare group nearest the change
     groups = collections.defaultdict(dict)
@@ -392,7 +409,7 @@ def main():
         match = re.fullmatch(r"spare_(\d+)_(\w+?)_(\d+)", name)
         if match:
             groups[int(match.group(1))][name] = (master, x, y)
-    need = collections.Counter({"NOR2x1": 2, "INVx2": 2, "NAND2x1": 3, "OAI22x1": 1, "BUFx2": 1})
+    need = collections.Counter({"NOR2x1": 3, "INVx2": 3, "NAND2x1": 2, "OAI22x1": 1, "BUFx2": 1})
 
     def unused(name):
         master, pins = routed.instances[name]
@@ -424,11 +441,10 @@ def main():
         return pool[kind].pop(0)
 
     # Build the change
-    # Narrow read: NOT(size[2] OR size[1]) AND read AND NOT held, or the same of the held
-    # transfer, as OAI22 of four ORs; the buffer drives the net out of the group.
+    # Narrow read: NOT(size[2] OR size[1]) AND NOT(write OR held), or the same of the held transfer,
+    # as OAI22 of four ORs; the buffer drives the net out of the group.
     low_net = f"spare_{group}_low"
     gates = []
-    nets = {}
 
     def gate(kind, inputs, output):
         name = take(kind)
@@ -438,7 +454,8 @@ def main():
 
     gate("NOR2x1", {"A": sources["size_live[2]"], "B": sources["size_live[1]"]}, "eco2_size_live_word")
     gate("INVx2", {"A": "eco2_size_live_word"}, "eco2_size_live_high")
-    gate("NAND2x1", {"A": sources["read_live"], "B": sources["not_held"]}, "eco2_live_write")
+    gate("NOR2x1", {"A": sources["write_live"], "B": sources["held"]}, "eco2_live_read")
+    gate("INVx2", {"A": "eco2_live_read"}, "eco2_live_write")
     gate("NAND2x1", {"A": sources["not_size_held[2]"], "B": sources["not_size_held[1]"]}, "eco2_size_held_high")
     gate("NAND2x1", {"A": sources["read_held"], "B": sources["held"]}, "eco2_held_write")
     gate("OAI22x1", {"A1": "eco2_size_live_high", "A2": "eco2_live_write", "B1": "eco2_size_held_high",

@@ -15,3 +15,9 @@ start = "build/flow/final/belfry_cpd.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 2.1 is a metal-only change that re-wires spare cells on V1 to M4"
+
+# Nets that the change re-pins: 11 nets of 2.0 and the 10 outputs of the used spares
+[[goal]]
+figure = "nets_rerouted"
+min = 21
+max = 21
