@@ -184,6 +184,7 @@ check-scripts:
 	python3 scripts/check_utilization.py --self-test
 	python3 scripts/check_spares.py --self-test
 	python3 scripts/check_held_wires.py --self-test
+	python3 scripts/drc_windows.py --self-test
 	python3 scripts/layout_digest.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
