@@ -1,6 +1,6 @@
 --- a/tb/bench_ahb.svh
 +++ b/tb/bench_ahb.svh
-@@ -122,6 +122,75 @@
+@@ -122,6 +122,77 @@
      rdata = transfer_rdata[0];
    endtask
  
@@ -50,8 +50,10 @@
 +  function automatic string case_text(int k);
 +    if (k == 0)
 +      return "word";
++    if (k < 5)
++      return $sformatf("byte at offset %0d", case_offset(k));
 +    if (k < NARROW_CASES)
-+      return $sformatf("%s at offset %0d", k < 5 ? "byte" : "halfword", case_offset(k));
++      return $sformatf("halfword at offset %0d", case_offset(k));
 +    return $sformatf("size %0d", case_size(k));
 +  endfunction
 +
