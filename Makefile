@@ -523,8 +523,10 @@ $(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
 eco2-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
 
 # Sign-off groups of the patched sources
+# The patched bench runs in CI beside 2.0's. Its mutants and coverage take about ten minutes more,
+# so they run in the whole sign-off of the release.
 ci-eco: eco2-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN)_$(ECO)_sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_$(ECO)_sources
 
 # Reference of the taped-out 2.0
 # The masks of 2.1 must fit the base layers that the chip took, so the rebuilt 2.0 is held to the
