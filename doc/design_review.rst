@@ -442,3 +442,109 @@ pins.
        +11.0 ps; r45 measured +13.1 ps before the tree was mended; r46,
        r47)
 
+
+Release 2.1
+-----------
+
+These rows come from the review of the plan for release 2.1, which serves
+byte and halfword reads and reads ID version 0x03 by a metal-only change on
+2.0's spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - With M1 among the held layers of ``[frozen]``, the first used spare
+       fails the check: its output has no via in 2.0, and the new V1 via
+       counts as a shape on M1, V1 and M2.
+     - ``[frozen]`` holds V4 to M9 only. M1 and the base layers are held by
+       a per-layer comparison with 2.0's GDS, which fails on any change
+       outside V1 to M4, and each new V1 via keeps its M1 enclosure inside
+       the pin.
+     - ``make eco2-masks`` (self-test on a changed M1 and an added M5 shape;
+       r50 and r51: M1 unchanged, V1 to M4 change); sign-off ``frozen``
+       (r50, r51)
+   * - F2
+     - serious
+     - Destroying and rerouting a net on M2 to M4 removes its wiring above
+       M4, and an AHB port net cannot route below M5, so the fallback would
+       put the M5 straps and the trunk's layers on the mask list.
+     - The change script logs each touched net's layers and takes only
+       sources that lie within M1 to M4 and are no port nets, and the whole
+       touched net is rerouted there. A net with wiring above M4 would keep
+       its shapes and gain a branch, and the script stops rather than cut
+       one.
+     - ``scripts/eco2_plan.py`` (the list of touched nets and their layers
+       in r50); ``scripts/check_held_wires.py`` (self-test on a touched net
+       routed on M5)
+   * - F3
+     - serious
+     - A rebuild of 2.0 after a tool update or at another thread count
+       differs from the 2.0 that the chip took, every check still passes,
+       and the new masks no longer fit the base layers.
+     - The committed digest of 2.0's layers and placement is the reference.
+       The change stops when the rebuilt 2.0 differs from it, and the mask
+       comparison runs against it.
+     - ``make eco2-reference`` (the second clean build of e57c7ff equal to
+       the table; the self-test fails on a changed layer); r51
+   * - F4
+     - serious
+     - A narrow read of a counter while the core is in reset would get OKAY
+       if only the size check were patched, while its word read gets ERROR.
+     - A narrow read gets exactly the response, wait states and data of a
+       word read to the same address in the same state, and the bench
+       compares each narrow read with such a word read.
+     - the AHB run of the 2.1 bench (r49: it fails on 2.0's RTL and passes
+       on 2.1's RTL and routed netlist)
+   * - F5
+     - minor
+     - Spare gates are x1, and a NOR2x1 reaches 70 ps of slew at SS at about
+       25 um of wire.
+     - A net that leaves its group is driven by a spare ``BUFx2`` or
+       ``INVx2``, and the sources of the spare inputs are the strongest
+       drivers that carry each signal.
+     - ``scripts/eco2_plan.py`` stops on a weak driver out of the group;
+       sign-off ``electrical`` (r50: 19 pins over on the first layout, none
+       after the fix; r51)
+   * - F6
+     - minor
+     - The held layers skip V1 to M4 and the clock tree check compares
+       cells, places and sinks, so another net's rewiring on those layers
+       goes unseen.
+     - The configuration holds ``nets_rerouted`` to the 21 re-pinned nets,
+       every other net is compared with its 2.0 wiring, and the clock stage
+       and trunk checks run on the 2.1 layout.
+     - sign-off ``frozen`` and ``goals`` (r51); ``scripts/check_held_wires.py``
+       (107,134 nets held in r50 and r51); ``make eco2-own-checks`` (r51)
+   * - F7
+     - minor
+     - The sign-off draws 77 of 384 DRC windows, so the new wiring may go
+       unchecked.
+     - The router's count on the finished layout is 0, and the record says
+       which re-pinned nets the windows cover, with a second draw for the
+       rest.
+     - ``flow/eco2_finish.tcl`` (0 violations, 0 wiring faults);
+       ``scripts/drc_windows.py`` on the draws of r50 and r51
+   * - F8
+     - minor
+     - Halfword reads at offsets 1 and 3 are not legal AHB-Lite transfers,
+       and no narrow transfer is held over a fabric reset.
+     - Halfword reads at offsets 0 and 2 only, and a narrow read held over a
+       fabric reset is tested, with its response in the reset table.
+     - the AHB run of the 2.1 bench (r49); interface document, "AHB-Lite
+       slave"
+   * - F9
+     - minor
+     - The views read the parasitics of the 2.0 sign-off, so 2.1's views
+       would pair 2.0's SPEF with the 2.1 netlist, and the patched bench
+       runs only in ``make signoff``.
+     - 2.1's views take the extraction of the 2.1 sign-off, and CI runs the
+       patched bench too.
+     - ``make views`` and ``make handoff`` (r51); ``make ci-eco`` in CI

@@ -411,22 +411,83 @@ follows.
        spare cells, groups and flops.
    * - ``scripts/check_vt.py``
      - Leaves spares out of the specification's SLVT share, with taps, fill,
-       decap and macros, and reports them apart.
+       decap and macros, and reports them apart. The spares that a change
+       used (``--used``) count as logic.
    * - ``scripts/check_utilization.py``
      - Counts spares in the placed area, since they hold rows, and reports
        their share apart.
    * - ``scripts/check_spares.py``
      - Compares the spares of the placed DEF with a later DEF, and fails on
-       a spare that is removed, resized, added or unplaced.
+       a spare that is removed, resized, added or unplaced. With ``--used``
+       it names each spare that a change used and fails on one that is no
+       spare of the layout.
 
 The netlist of the equivalence check keeps the spares. They drive no
 output, and the check passes with them in place.
 
-To make a metal-only change, you pick the spare cells nearest the logic to
-change. You then take their inputs off the group's tie net and connect them
-and their outputs to the changed nets. Lock every instance, so that no cell
-moves, remove the wires of each changed net, and route those nets again
-incrementally. The router can also move wires of nearby nets, which stays
-within the metal layers. Then compare the base layers of the new GDS with
-the taped-out one. They must be identical, and the whole sign-off runs
-again.
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change on the spares keeps every cell of the taped-out layout where it is,
+so only masks from V1 up can change. Release 2.1 changed V1 to M4 only, and
+its method is the one to reuse:
+
+#. Rebuild the released layout from its commit and compare it with the
+   committed digest of its layers and placement (``runs/reference-2.0``).
+   The change stops on any difference, because masks made on another base
+   would not fit the wafers.
+#. Find the change by query. ``scripts/eco2_plan.py`` simulates the fan-in
+   of the changed registers in the routed netlist against the synthesis of
+   the patched RTL, finds the gate inputs that take the new terms by their
+   function, never by net name, and picks each source net among the nets
+   that carry the needed signal, directly or through buffers and inverters.
+   A source must lie within M1 to M4 and must not be a port net, and a
+   stronger driver wins over a nearer one, because an x1 gate reaches the
+   70 ps slew limit on the wire to a group 15 um away.
+#. Build the logic from the nearest group that holds the cells. Every input
+   of a used gate is wired by the change, and a net that leaves the group is
+   driven by a ``BUFx2`` or an ``INVx2``. The script checks the edited
+   netlist against the patched synthesis on 4,096 random states before it
+   writes the edits.
+#. Route the touched nets on M2 to M4 (``flow/eco2.tcl``). The router moves
+   wires of other nets to make way, so in a scratch session every other net
+   with wire near the change becomes a special net whose shapes the router
+   keeps. Each new V1 via keeps its M1 enclosure inside the pin, so M1 stays
+   as taped out. The routed nets are spliced into the layout, which is read
+   back and checked for opens and rule violations.
+#. Check what was held. ``scripts/check_held_wires.py`` compares every
+   other net, the pins, the supply wiring and the components with the
+   released layout, the ``[frozen]`` table of the sign-off holds V4 to M9,
+   the clock tree and the base layers, and ``scripts/layout_digest.py masks``
+   compares the new GDS with the reference, layer by layer, fails on any
+   change outside V1 to M4 and lists the masks that change.
+
+Filler cells stay as they are, since every used spare was placed with the
+block. The spare and Vt checks take the list of used spares (``--used``):
+the spare check names them, and the Vt check counts them as logic.
+
+Release 2.1 used ten spares of group 17, the nearest group that held the
+cells, 13.5 um from the gates that the change re-pins (record r50):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - job
+   * - ``spare_17_NOR2x1_10``, ``spare_17_INVx2_1``
+     - the live transfer's size is 2 or 3 (``ahb_hsize[2]`` or
+       ``ahb_hsize[1]`` set)
+   * - ``spare_17_NOR2x1_11``, ``spare_17_INVx2_2``
+     - the live transfer is a write or a held transfer is pending
+   * - ``spare_17_NAND2x1_7``, ``spare_17_NAND2x1_8``
+     - the same two terms of the held transfer
+   * - ``spare_17_OAI22x1_15``
+     - the narrow read, live or held
+   * - ``spare_17_BUFx2_5``
+     - drives the narrow read out of the group, to the size check's OR
+   * - ``spare_17_NOR2x1_12``, ``spare_17_INVx2_3``
+     - bit 0 of the read value OR the ID select, to the hold mux of
+       ``hrdata_q[0]``, so ID reads version 0x03
+
+The other ten cells of group 17 keep their inputs on its tie net, and the
+other 35 groups are unused.

@@ -5,13 +5,64 @@ Belfry-CPD is delivered as a hard block for the query pipes of the NIC, and
 the chip carries four copies. This document gives what chip integration
 needs to rebuild the block's views, place and connect a copy, clock it, time
 it at the chip, test it and feed its supply. Every figure names the run that
-gave it. Release 2.0 (commit e57c7ff) replaces release 1.0 (commit e182cb7)
-in every copy. The next section gives what changes for the chip, with 2.0's
-figures from run r47, the whole sign-off of e57c7ff (``make signoff`` from a
-clean checkout, with the release run r48 on the same build), and the reports
-that ``make handoff`` gathered from that build. The later sections describe
-the block as both releases have it, and where a figure differs they give
-1.0's from run r32 unless a row names r47.
+gave it. Release 2.1 is a metal-only change on release 2.0 (commit e57c7ff),
+which replaced release 1.0 (commit e182cb7) in every copy. The next section
+gives what 2.1 changes for the chip, from run r51 (``make signoff`` from a
+clean checkout, which signs off both releases) and the release run r52. The
+section after it gives what 2.0 changed against 1.0, with 2.0's figures from
+run r47 and the reports that ``make handoff`` gathered from that build. The
+later sections describe the block as the releases have it, and where a
+figure differs they give 1.0's from run r32 unless a row names r47.
+
+Release 2.1 for the chip
+------------------------
+
+Release 2.1 serves byte and halfword AHB reads as word reads, with the
+response, wait states and data that a word read to the same address gets in
+the same state, where 2.0 answered them with ERROR. Narrow writes and sizes
+above a word still get ERROR, and the ID register reads version 0x03. The
+interface document, section "AHB-Lite slave", gives the rule. A processor's
+byte or halfword load of a status register or a debug port's narrow read now
+completes, and software that read the ID to tell 2.0 from 1.0 must also take
+0x03.
+
+The change was made on the spare cells of the taped-out 2.0 layout, so the
+chip needs new masks for V1, M2, V2, M3, V3 and M4 only. The base layers, M1
+and V4 to M9 are as taped out, every cell is where 2.0 placed it, and the
+clock tree is 2.0's. The list of masks that change comes with the hand-off
+(``masks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.0 (r51)
+     - 2.1 (r51)
+   * - outline, pins, abstract
+     - 231.120 x 156.060 um, 637 signal pins
+     - the same; 2.0's abstract, and ``make footprint`` passes
+   * - masks
+     - all
+     - V1, M2, V2, M3, V3, M4 change; XOR area 7.1 um2 in all
+   * - ``core_clk`` mean insertion at SS / TT / FF
+     - 282.3 / 207.1 / 164.8 ps
+     - the same
+   * - ``hclk`` worst setup slack at SS, hold slack at FF
+     - +577.6 ps, +18.4 ps
+     - +577.5 ps, +18.7 ps
+   * - power at TT, workload activity
+     - 84.4 mW
+     - 84.4 mW
+   * - static IR drop, VDD / VSS
+     - 1.51 % / 1.60 %
+     - 1.51 % / 1.60 %
+
+The netlist, the SPEF, the timing views and the GDS are new. Replace the
+Liberty, SPEF, SDC and netlist views of every copy with 2.1's, and time the
+chip again with them. The clock arrival at the block's registers is 2.0's,
+so no clock balance changes. The paths that the change touches are on
+``hclk`` and end at the response and read-data registers of the AHB slave,
+which keep over 570 ps of setup slack at SS.
 
 Release 2.0 for the chip
 ------------------------
@@ -73,7 +124,11 @@ Views
 
 Nothing that ``make`` builds is kept in the repository. The views rebuild
 from a clean checkout with the installed tools named in ``tools/README.rst``
-and the ``signoff`` command:
+and the ``signoff`` command. ``make views`` and ``make handoff`` build
+release 2.1 into ``build/eco2/views/`` and ``build/eco2/handoff/``, with
+2.0's abstract and the list of masks that change. ``make views-2.0`` and
+``make handoff-2.0`` build 2.0 from its own database into the folders
+below:
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +176,8 @@ block's own timing (``scripts/check_views.py``). ``make handoff`` adds the
 sign-off timing reports of each mode and corner, the port budgets, the IR
 drop of each rail, the power by group and the clock trunk report into
 ``build/handoff/``, writes a manifest of the folder and checks the folder
-against it. Short excerpts of each report are kept in ``runs/handoff/``.
+against it. Short excerpts of each report are kept in ``runs/handoff/``
+(1.0), ``runs/handoff-2.0/`` and ``runs/handoff-2.1/``.
 
 The timing views carry a setup and a hold arc at each input and a late and
 an early clock-to-output arc at each output, against ``core_clk`` or

@@ -1,6 +1,90 @@
 Belfry-CPD release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 of Belfry-CPD is a metal-only change on the 2.0 layout. Run r51
+built 2.0 from a clean checkout of commit 81a16b5, held it to the committed
+reference of the taped-out 2.0, made the change and signed off both
+releases with ``make signoff SIGNOFF_FLAGS="--record -j 8"``, and run r52
+ran ``signoff run signoff/belfry_cpd_eco2.toml --release`` on the same
+build.
+
+What changed
+~~~~~~~~~~~~
+
+- A byte or halfword read gets the response, wait states and data that a
+  word read to the same address gets in the same state. 2.0 answered it
+  with ERROR. Narrow writes and sizes above a word keep ERROR (interface
+  document, "AHB-Lite slave").
+- The ID register reads version 0x03.
+- Ten spare cells of group 17 make the change, wired on M2 to M4. Masks V1,
+  M2, V2, M3, V3 and M4 change; the base layers, M1 and V4 to M9 are as
+  taped out. No cell was added, removed, moved or resized, and the clock
+  tree and the footprint are 2.0's.
+- The AHB run of the bench compares every narrow read with the word read in
+  the same state, in every state of the interface document (record r49).
+
+Sign-off result
+~~~~~~~~~~~~~~~
+
+Run r51, ``make signoff`` from a clean checkout of 81a16b5, ended in
+**SIGNOFF PASS** for both configurations, and every project check passed
+on both layouts. The release run r52 of the 2.1 configuration on the same
+build ended in **SIGNOFF PASS**. The figures of the two releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0, run r51
+     - 2.1, run r51
+   * - worst setup slack at SS, 1.1 GHz with the grade's derates
+     - +35.7 ps
+     - +36.4 ps
+   * - worst hold slack at FF, func
+     - +18.4 ps
+     - +18.7 ps
+   * - ``hclk`` worst setup slack at SS
+     - +577.6 ps
+     - +577.5 ps
+   * - worst slew at SS on a new net
+     - none
+     - 62.3 ps (``spare_17_NAND2x1_8/A``)
+   * - static IR drop, VDD / VSS
+     - 1.51 % / 1.60 %
+     - 1.51 % / 1.60 %
+   * - power at TT, workload activity
+     - 84.4 mW
+     - 84.4 mW
+   * - ``core_clk`` mean insertion delay at SS / TT / FF
+     - 282.3 / 207.1 / 164.8 ps
+     - 282.3 / 207.1 / 164.8 ps
+   * - masks that change
+     - 
+     - V1, M2, V2, M3, V3, M4
+   * - nets rerouted, cells added, removed, moved or resized
+     - 
+     - 21, none
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make views`` and ``make handoff`` build 2.1 from the ECO database with the
+extraction of the 2.1 sign-off, hand off 2.0's abstract (the abstract of the
+2.1 database holds the same statements) with the list of masks, and keep
+2.0's views buildable as ``views-2.0`` and ``handoff-2.0``
+(``runs/handoff-2.1/``).
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of 2.0 below stand. No DRC window draw covers every shape of
+the change: the default draw of the sign-off holds shapes of 6 of the 21
+touched nets, and the draw of ``--seed 4`` shapes of all 21 (record r50);
+the router's own check found no violation on the whole layout.
+
 Release 2.0
 -----------
 
