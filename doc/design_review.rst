@@ -522,7 +522,7 @@ byte and halfword reads and reads ID version 0x03 by a metal-only change on
        every other net is compared with its 2.0 wiring, and the clock stage
        and trunk checks run on the 2.1 layout.
      - sign-off ``frozen`` and ``goals`` (r51); ``scripts/check_held_wires.py``
-       (107,134 nets held in r50 and r51); ``make eco2-own-checks`` (r51)
+       (107,135 nets held in r51); ``make eco2-own-checks`` (r51)
    * - F7
      - minor
      - The sign-off draws 77 of 384 DRC windows, so the new wiring may go

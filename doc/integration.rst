@@ -43,7 +43,7 @@ clock tree is 2.0's. The list of masks that change comes with the hand-off
      - the same; 2.0's abstract, and ``make footprint`` passes
    * - masks
      - all
-     - V1, M2, V2, M3, V3, M4 change; XOR area 7.1 um2 in all
+     - V1, M2, V2, M3, V3, M4 change; XOR area 6.4 um2 in all
    * - ``core_clk`` mean insertion at SS / TT / FF
      - 282.3 / 207.1 / 164.8 ps
      - the same
@@ -202,6 +202,10 @@ because the path crosses between the clocks. The views are the more
 pessimistic in each of these, by up to 17 ps at FF and 35 ps at SS. The
 check fails, as it must, on a copy of the view with one arc shifted (at
 ``pg_tdata[32]``). ``runs/handoff/view_check.txt`` holds the summary.
+The 2.1 views (r51) pass the same check at both corners with the same 618
+listed differences, up to 19.2 ps at FF and 47.8 ps at SS (``scan_out[0]``);
+their worst slack in each port class is 2.0's within 1 ps
+(``runs/handoff-2.1/view_check.txt``).
 
 Outline and pins
 ----------------
@@ -581,7 +585,8 @@ stay open, and each is listed in the README with its figure:
   chip derates the block's cell as a kit cell of each corner.
 - The views are up to 35 ps more pessimistic than the block's own timing
   at 618 of the 1,214 port checks at SS (up to 17 ps at FF), for the causes
-  that the view check lists.
+  that the view check lists; those of 2.1 by up to 47.8 ps at SS and
+  19.2 ps at FF (r51).
 - The insertion check traces each bank's read clock pin and not its write
   clock pin, which sits on the same net 0.14 um away.
 - No stuck-at coverage has been computed, since no ATPG runs here. Scan

@@ -5,11 +5,12 @@ Release 2.1
 -----------
 
 Release 2.1 of Belfry-CPD is a metal-only change on the 2.0 layout. Run r51
-built 2.0 from a clean checkout of commit 81a16b5, held it to the committed
+built 2.0 from a clean checkout of commit efeb8de, held it to the committed
 reference of the taped-out 2.0, made the change and signed off both
 releases with ``make signoff SIGNOFF_FLAGS="--record -j 8"``, and run r52
 ran ``signoff run signoff/belfry_cpd_eco2.toml --release`` on the same
-build.
+build. Commits after efeb8de change only records, documents and the command
+line that the worst-path script writes into its record.
 
 What changed
 ~~~~~~~~~~~~
@@ -29,7 +30,7 @@ What changed
 Sign-off result
 ~~~~~~~~~~~~~~~
 
-Run r51, ``make signoff`` from a clean checkout of 81a16b5, ended in
+Run r51, ``make signoff`` from a clean checkout of efeb8de, ended in
 **SIGNOFF PASS** for both configurations, and every project check passed
 on both layouts. The release run r52 of the 2.1 configuration on the same
 build ended in **SIGNOFF PASS**. The figures of the two releases:

@@ -76,39 +76,45 @@ touched, so none needed a branch.
 Routing
 -------
 
-``flow/eco2.tcl`` routed the 21 nets on M2 to M4 while 3,187 other nets with
+``flow/eco2.tcl`` routed the 21 nets on M2 to M4 while 3,188 other nets with
 wire within 5 um of the change's cells were held as special wiring. A first
 try without the hold let the router move a neighbour (``_023462_``, an M3 jog
 of 0.25 um), which is why the hold exists. The router ended with 0
 violations; read back, the layout had 0 wiring faults and 0 rule violations
-(``detailed_route -check_only``). ``check_held_wires`` found 107,134 nets, 639
+(``detailed_route -check_only``). ``check_held_wires`` found 107,135 nets, 639
 pins, the supply wiring and 222,408 components equal to 2.0, and every
 touched net on M1 to M4.
 
-.. list-table:: Masks that change (``make eco2-masks``)
+.. list-table:: Masks that change (``make eco2-masks``), 6.38 um2 of XOR in all
    :header-rows: 1
 
    * - mask
      - XOR polygons
      - XOR area (um2)
    * - V1
-     - 96
-     - 0.031
+     - 73
+     - 0.024
    * - M2
      - 79
-     - 0.734
+     - 0.602
    * - V2
-     - 111
-     - 0.036
+     - 98
+     - 0.032
    * - M3
-     - 105
-     - 2.694
+     - 98
+     - 2.311
    * - V3
-     - 104
-     - 0.045
+     - 96
+     - 0.041
    * - M4
-     - 51
-     - 3.535
+     - 48
+     - 3.372
+
+The held-net counts and the mask table above are those of the final
+layout of the change, read from its rebuild in r51, whose DEF has the same
+sha256 as this run's (``46dd77aa...``). An earlier edition of this record
+gave figures of an intermediate layout (3,187 and 107,134 nets held, 7.1
+um2 of XOR).
 
 M1, V0 and every base layer are unchanged, so each new V1 via kept its M1
 enclosure inside the pin. V4 to M9 are unchanged too, and the sign-off's
@@ -182,6 +188,7 @@ Not checked here
 ----------------
 
 A whole sign-off of the configuration on this build (``signoff run
-signoff/belfry_cpd_eco2.toml -j 8``, with the bench patch of commit 100dcac)
-passed every group that it had finished when r51 began, bench, coverage,
-power, IR drop and DRC among them; the sign-off of record is r51.
+signoff/belfry_cpd_eco2.toml -j 8`` into its own folder, with the bench
+patch of commit 100dcac) passed 29 groups in 51 min 54 s and failed only
+``record``, because ``runs/signoff.csv`` held no figures of the
+configuration yet. The sign-off of record is r51.

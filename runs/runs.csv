@@ -47,3 +47,7 @@ r45,2026-12-22,ae8d87c+,final,30.6,0,19.8,,0,,221844,first 2.0 layout without sp
 r46,2026-12-22,5291afb,final,50.4,0,19.6,,0,,221282,2.0 layout with 36 spare groups (756 cells), tap buffers added where a climbing tap's wire would pass 75 um, a slew stage at SS with the scan controls freed, and 2 ps of the clock budget moved to the root; flow setup +50.4 ps at SS, hold +19.6/+21.9 ps at FF func/shift; mean insertion 282.3/165.9 ps; least macro lead 45.6 ps at FF; sign-off slack +50.7/+19.7 ps and electrical 13 of 13 on the layout before the tie-net rename
 r47,2026-12-23,e57c7ff,signoff,35.7,0,18.4,,0,13760,105814,release 2.0 make signoff SIGNOFF_FLAGS="--record -j 8" from a clean checkout: SIGNOFF PASS with 27 groups (lock not applicable there) and every project check passing; exit 0 in 45 min 32 s; hold +22.1 ps in shift; mean insertion 282.3/207.1/164.8 ps (-3.7 and -4.0 ps from 1.0 at SS and FF); least macro lead 45.3 ps at FF; IR drop 1.51/1.60 %; 84.4 mW; footprint held; views and hand-off pass; make boundary-sweep 1000 (1.0's RTL 999)
 r48,2026-12-23,e57c7ff,signoff,35.7,0,18.4,,0,13760,105814,release run of 2.0 on the r47 build beside the project's lock (signoff run --release): SIGNOFF PASS with 29 groups, lock and record passing; 43 min 3 s
+r49,2026-12-23,d80c315,bench,,,,,,,,release 2.1 bench (eco/eco2/tb.patch): the AHB run compares every narrow read of 17 registers with the word read in six states and refuses 272 narrow writes and sizes 3 to 7; on 2.0's RTL 0 of 12 runs pass (ID reads bcd00602; a byte read of ID gets ERROR); on the patched RTL 12 of 12 in 35.2 s; mutants 27/30 and 17/20 with 2.0's six survivors; lines 99.02 % branches 98.62 %; six hand mutants of the changed logic all fail the AHB run
+r50,2026-12-23,d2435c8+,eco,36.4,0,18.7,,0,13760,,release 2.1 change on the 2.0 build (make eco2-final): rebuilt 2.0 equal to the layout reference; first layout with nine spares failed electrical (19 pins over 70 ps at SS, 82.1 ps worst, x1 sources 14 um from the group); ten spares of group 17 with strong sources: worst new-net slew 62.3 ps; 21 nets rerouted on M2 to M4 with 3187 neighbours held; router 0 violations and 0 wiring faults; masks V1 M2 V2 M3 V3 M4 change, M1 and base layers unchanged; DRC draws default and seeds 2 to 4 pass (seed 4 holds shapes of all 21 nets); whole sign-off of the configuration 29 groups passed with record not yet written
+r51,2026-12-23,efeb8de,signoff,36.4,0,18.7,,0,13760,105814,release 2.1 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: 2.0 SIGNOFF PASS with 28 groups and its project checks passing; rebuilt 2.0 equal to the layout reference (46 rows); the change on 10 spares with masks V1 M2 V2 M3 V3 M4 (6.4 um2 XOR); 2.1 SIGNOFF PASS with 29 groups (frozen 16 of 16; nets_rerouted 21) and its project checks passing (107135 nets held); exit 0 in 1 h 55 min; 2.0 setup +35.7 ps hold +18.4 ps; hclk setup +577.5 ps; power 84.4 mW; IR 1.51/1.60 %; views and hand-off of 2.1 pass (view check at SS and FF; 50 files)
+r52,2026-12-23,efeb8de,signoff,36.4,0,18.7,,0,13760,105814,release run of 2.1 on the r51 build beside the lock (signoff run signoff/belfry_cpd_eco2.toml --release -j 8): SIGNOFF PASS with 30 groups; record 17 of 17 against runs/signoff.csv; 47 min
