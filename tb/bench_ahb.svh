@@ -122,6 +122,77 @@
     rdata = transfer_rdata[0];
   endtask
 
+  // Record a transfer's outcome
+  typedef struct packed {
+    bit resp;
+    bit [7:0] waits;
+    bit [7:0] error_waits;
+    bit [31:0] rdata;
+  } outcome_t;
+
+  function automatic outcome_t transfer_outcome(int i);
+    outcome_t outcome;
+    outcome.resp = transfer_resp[i];
+    outcome.waits = 8'(transfer_waits[i]);
+    outcome.error_waits = 8'(transfer_error_waits[i]);
+    outcome.rdata = transfer_rdata[i];
+    return outcome;
+  endfunction
+
+  function automatic string outcome_text(outcome_t outcome);
+    if (outcome.resp == ERROR)
+      return $sformatf("ERROR after %0d wait states", outcome.waits);
+    return $sformatf("OKAY %08h after %0d wait states", outcome.rdata, outcome.waits);
+  endfunction
+
+  // Compare two outcomes
+  // The data bus is not defined at the end of an ERROR response, so it is left out there.
+  function automatic bit same_outcome(outcome_t a, outcome_t b);
+    return a.resp == b.resp && a.waits == b.waits && a.error_waits == b.error_waits && (a.resp == ERROR || a.rdata == b.rdata);
+  endfunction
+
+  // Number the size cases
+  // Case 0 is the word, 1 to 4 are bytes at offsets 0 to 3, 5 and 6 halfwords at offsets 0
+  // and 2, and 7 to 11 the sizes 3 to 7.
+  localparam int NARROW_CASES = 7;
+  localparam int SIZE_CASES = 12;
+
+  function automatic bit [2:0] case_size(int k);
+    return k == 0 ? 3'd2 : k < 5 ? 3'd0 : k < 7 ? 3'd1 : 3'(k - 4);
+  endfunction
+
+  function automatic bit [11:0] case_offset(int k);
+    return k >= 1 && k < 5 ? 12'(k - 1) : k == 6 ? 12'd2 : 12'd0;
+  endfunction
+
+  function automatic string case_text(int k);
+    if (k == 0)
+      return "word";
+    if (k < 5)
+      return $sformatf("byte at offset %0d", case_offset(k));
+    if (k < NARROW_CASES)
+      return $sformatf("halfword at offset %0d", case_offset(k));
+    return $sformatf("size %0d", case_size(k));
+  endfunction
+
+  task automatic ahb_outcome(bit [11:0] addr, bit write, bit [31:0] wdata, bit [2:0] size, output outcome_t outcome);
+    @(negedge hclk);
+    set_transfer(0, addr, write, wdata, size);
+    ahb_sequence(1);
+    outcome = transfer_outcome(0);
+  endtask
+
+  // Write, then read in the next address phase
+  task automatic write_then_read(bit [11:0] write_addr, bit [31:0] wdata, bit [2:0] write_size, bit [11:0] read_addr,
+                                 bit [2:0] read_size, output outcome_t written, output outcome_t read);
+    @(negedge hclk);
+    set_transfer(0, write_addr, 1'b1, wdata, write_size);
+    set_transfer(1, read_addr, 1'b0, 0, read_size);
+    ahb_sequence(2);
+    written = transfer_outcome(0);
+    read = transfer_outcome(1);
+  endtask
+
   task automatic ahb_write(bit [11:0] addr, bit [31:0] wdata);
     bit resp;
     bit [31:0] rdata;
