@@ -412,8 +412,10 @@ Resets
 active low. Either may be asserted at any time and independently of the
 other. Each passes through a two-flop synchronizer, so assertion and release
 take effect on a clock edge and the handshake outputs change only after one.
-The specification's section "Clocks, resets and crossings" gives the full
-count; in rising edges of the domain's clock after the reset changes:
+Hold ``core_rst_n`` and ``hresetn`` low for at least two rising edges of
+their own clock. The specification's section "Clocks, resets and crossings"
+gives the full count; in rising edges of the domain's clock after the reset
+changes:
 
 .. list-table::
    :header-rows: 1

@@ -222,6 +222,8 @@ What happens to an accepted beat:
    * - ``pg_tlast`` on beat ceil(L/2)
      - page committed to its lane, PAGES_ACCEPTED + 1
 
+With no column enabled, every beat is discarded and no row leaves.
+
 Beats of a malformed page after the fault is found count in
 BEATS_DISCARDED. When several beats are discarded and one of them is a page's
 fault, the counts are those of the table applied beat by beat in arrival
@@ -291,7 +293,7 @@ Register map
      - APPLY
      - RW
      - write any value: start an apply. Bit 0 reads 1 while an apply is
-       pending.
+       pending. Once bit 0 reads 0, STATUS bit 2 gives the apply's outcome.
    * - 0x008
      - STATUS
      - RO
@@ -322,6 +324,8 @@ Register map
      - RW
      - bit 0 ENABLE, bits 5:1 WIDTH (width - 1), bit 6 ENCODING (0 plain
        bit-packed, 1 hybrid), bit 7 NULLABLE, bits 10:8 LANE
+
+Bits that the table does not name read as 0.
 
 While the core is in reset, STATUS bits 1 to 3 read 0, once the
 synchronizers have passed the reset. The core counters are 32 bits, wrap,
@@ -372,7 +376,12 @@ every state.
      - core reset
      - A pending apply completes after the reset ends (the core is then
        idle). An apply that was loading when the reset came leaves the
-       shadow invalid until the request is seen again.
+       shadow invalid until the request is seen again. An apply whose
+       acknowledge reaches the AHB side before the reset clears it is
+       complete, and the reset then leaves the shadow invalid until the next
+       apply. Otherwise the apply completes after the reset. Which of the two
+       happens depends on how the reset falls against the acknowledge, so
+       the order is free, and STATUS bit 2 tells which came.
    * - apply, before the core starts the load
      - fabric reset
      - The apply is abandoned. The previous shadow and STATUS bit 2 stay as
@@ -388,9 +397,25 @@ every state.
        mix of the two tables, and STATUS bit 2 tells which outcome came.
        The core drops its acknowledge, and no new request can start until
        it has.
+   * - snapshot
+     - core reset
+     - The snapshot completes. The holding registers take the counters as
+       they stood just before the reset or as they stand once it ends,
+       depending on how the reset falls against the core's copy, so the
+       order is free.
+   * - snapshot
+     - fabric reset
+     - The request falls when the fabric reset takes effect. The holding
+       registers keep the previous copy or take a new one, depending on how
+       the reset falls against the core's copy, so the order is free. The
+       core drops its acknowledge, and no new snapshot can start until it
+       has.
 
 Reset and first access
 ----------------------
+
+Hold ``core_rst_n`` and ``hresetn`` low for at least two rising edges of
+their own clock.
 
 .. list-table::
    :header-rows: 1
