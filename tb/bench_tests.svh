@@ -333,6 +333,10 @@
     bit [31:0] short_schema [8];
     bit [31:0] widths_schema [8];
     bit [31:0] values [8];
+    if ($test$plusargs("meeting_only")) begin
+      apply_meeting_sweep();
+      return;
+    end
     load_case("widths");
     schema_of_case(widths_schema);
     load_case("short");
@@ -584,6 +588,7 @@
     end
 
     apply_behind_last_pair();
+    apply_meeting_sweep();
   endtask
 
   // An apply written while the last page is in its lane waits until that page's rows have
@@ -628,6 +633,222 @@
         check_case_end(0, what);
         shadow_schema = table_mirror;
       end
+  endtask
+
+  // Pages that meet the load of an apply
+  // Columns 0 and 2 are plain and nullable, on lanes 0 and 2. A lead group of lead_rows rows in one page
+  // of each column comes first when lead_rows is not 0, then a group of two rows in a two-beat
+  // page of each column, column 0's page whole before column 2's.
+  int meeting_lead_beats = 0;
+
+  task automatic build_meeting_pages(string what, int lead_rows);
+    int columns [2] = '{0, 2};
+    int sets;
+    case_name = what;
+    for (int i = 0; i < 8; i++)
+      case_schema[i] = 32'(i) << 8;
+    foreach (columns[k])
+      case_schema[columns[k]] = {21'd0, 3'(2 * k), 2'b10, 5'(random_range(0, 31)), 1'b1};
+
+    // Cut the groups
+    sets = lead_rows > 0 ? 2 : 1;
+    built_set_count = sets;
+    built_set_first[0] = 0;
+    built_set_first[sets - 1] = lead_rows;
+    built_set_first[sets] = lead_rows + 2;
+    for (int s = 0; s < sets; s++)
+      built_set_last[s] = 1'b1;
+    case_row_count = lead_rows + 2;
+    for (int r = 0; r < case_row_count; r++)
+      case_rows[r] = {3'd0, r == lead_rows - 1 || r == lead_rows + 1, 8'hFF, 256'd0};
+
+    // Build the pages, and give each two-row page a stream of one or two words
+    foreach (columns[k]) begin
+      int c;
+      int value_bytes;
+      c = columns[k];
+      for (int s = 0; s < sets; s++)
+        build_page(c, s, built_set_first[s], built_set_first[s + 1] - built_set_first[s], 1'b1);
+      value_bytes = int'(built_words[c][sets - 1][0][31:16]);
+      value_bytes = value_bytes == 0 ? 16 : value_bytes > 32 ? 32 : value_bytes;
+      built_words[c][sets - 1][0][31:16] = 16'(value_bytes);
+      built_length[c][sets - 1] = 2 + (value_bytes + 15) / 16;
+    end
+
+    // Interleave the lead pages beat by beat, then send the two-row pages one after the other
+    case_beat_count = 0;
+    if (lead_rows > 0)
+      for (int k = 0; k < 64; k++)
+        foreach (columns[i]) begin
+          int c;
+          c = columns[i];
+          if (k < (built_length[c][0] + 1) / 2) begin
+            case_beats[case_beat_count] = {k == (built_length[c][0] + 1) / 2 - 1, 3'(c), built_words[c][0][2 * k + 1],
+                                           built_words[c][0][2 * k]};
+            case_beat_count++;
+          end
+        end
+    meeting_lead_beats = case_beat_count;
+    foreach (columns[i]) begin
+      int c;
+      c = columns[i];
+      for (int k = 0; k < 2; k++) begin
+        case_beats[case_beat_count] = {k == 1, 3'(c), built_words[c][sets - 1][2 * k + 1], built_words[c][sets - 1][2 * k]};
+        case_beat_count++;
+      end
+    end
+    case_counts[0] = case_beat_count;
+    case_counts[1] = case_row_count;
+    case_counts[2] = 2 * sets;
+    for (int i = 3; i < 6; i++)
+      case_counts[i] = 0;
+  endtask
+
+  // Wait for the rows and the apply under time limits, and list what went wrong
+  task automatic finish_meeting(output string problems);
+    bit [31:0] apply;
+    bit [31:0] status;
+    int waited;
+
+    // Wait for the rows
+    for (waited = 0; waited < 2000 && row_index < rows_expected; waited++)
+      @(negedge core_clk);
+    core_cycles(50);
+    send_on = 1'b0;
+
+    // Wait for the apply to finish loading
+    for (int i = 0; i < 40; i++) begin
+      ahb_read(ADDR_APPLY, apply);
+      if (!apply[0])
+        break;
+    end
+    hclk_cycles(4);
+    ahb_read(ADDR_STATUS, status);
+    read_counters();
+
+    // Compare with the case
+    problems = "";
+    if (row_index < rows_expected)
+      problems = {problems, $sformatf(", %0d of %0d rows", row_index, rows_expected)};
+    if (send_next < send_end)
+      problems = {problems, $sformatf(", %0d of %0d beats taken", send_next, send_end)};
+    if (counter_value[0] != counter_base[0] + case_counts[2])
+      problems = {problems, $sformatf(", PAGES_ACCEPTED +%0d of %0d", counter_value[0] - counter_base[0], case_counts[2])};
+    if (counter_value[1] != counter_base[1])
+      problems = {problems, $sformatf(", PAGES_DROPPED +%0d", counter_value[1] - counter_base[1])};
+    if (counter_value[2] != counter_base[2])
+      problems = {problems, $sformatf(", BEATS_DISCARDED +%0d", counter_value[2] - counter_base[2])};
+    if (counter_value[3] != counter_base[3] + case_row_count)
+      problems = {problems, $sformatf(", ROWS_OUT +%0d of %0d", counter_value[3] - counter_base[3], case_row_count)};
+    if (status[STATUS_ERROR])
+      problems = {problems, ", STATUS.ERROR set"};
+    if (!status[STATUS_VALID])
+      problems = {problems, ", STATUS.SCHEMA_VALID low"};
+    if (apply[0])
+      problems = {problems, ", APPLY still pending"};
+    $display("[bench] %s: %0d of %0d rows, counters %0d accepted, %0d dropped, %0d discarded, STATUS %h", case_name,
+             row_index, rows_expected, counter_value[0] - counter_base[0], counter_value[1] - counter_base[1],
+             counter_value[2] - counter_base[2], status[3:0]);
+    drop_stream();
+    shadow_schema = table_mirror;
+  endtask
+
+  // Offer the two-row pages offset cycles after the core turns idle with an apply pending. The
+  // rows are held at the row port while APPLY is written, so the apply waits for them, and the
+  // core is idle from the edge after the one that takes the last lead row.
+  task automatic meet_after_rows(int offset, output string problems);
+    string what;
+    int lead_rows;
+    bit found;
+    what = $sformatf("apply: pages %0d cycles after the core turns idle with an apply pending", offset);
+    lead_rows = random_range(20, 100);
+    build_meeting_pages(what, lead_rows);
+    core_reset_pulse(what);
+    apply_case(what);
+    counters_as_base();
+
+    // Stream the lead pages with the row port held
+    row_hold = 1'b1;
+    start_stream(0, READY_ALWAYS, 100);
+    send_end = meeting_lead_beats;
+    for (int i = 0; i < 2000 && send_next < send_end; i++)
+      @(negedge core_clk);
+    core_cycles(100);
+    ahb_write(ADDR_APPLY, 1);
+    applies++;
+    ahb_read_check(ADDR_APPLY, 32'h1, 32'h1, {what, ": APPLY pending while rows are held"});
+
+    // Find the edge that takes the last lead row
+    row_hold = 1'b0;
+    found = 1'b0;
+    for (int i = 0; i < 2000 && !found; i++) begin
+      @(posedge core_clk);
+      found = row_take && row_index == lead_rows - 1;
+    end
+    if (!found) begin
+      problems = $sformatf(", the last of %0d lead rows never left (%0d rows)", lead_rows, row_index);
+      drop_stream();
+      return;
+    end
+
+    // Offer the pages offset edges after the core turns idle
+    repeat (offset + 1) @(posedge core_clk);
+    send_end = case_beat_count;
+    finish_meeting(problems);
+  endtask
+
+  // Offer the two-row pages offset core cycles after an APPLY write to an idle core, counted
+  // from the first core edge after the hclk edge that ends the write
+  task automatic meet_after_write(int offset, output string problems);
+    string what;
+    what = $sformatf("apply: pages %0d core cycles after an APPLY write to an idle core", offset);
+    build_meeting_pages(what, 0);
+    core_reset_pulse(what);
+    apply_case(what);
+    counters_as_base();
+    start_stream(0, READY_ALWAYS, 100);
+    send_end = 0;
+    core_cycles(20);
+
+    // Count from the hclk edge that ends the write's data phase
+    @(negedge hclk);
+    set_transfer(0, ADDR_APPLY, 1'b1, 1);
+    fork
+      ahb_sequence(1);
+      begin
+        repeat (2) @(posedge hclk);
+        repeat (offset + 1) @(posedge core_clk);
+        send_end = case_beat_count;
+      end
+    join
+    applies++;
+    finish_meeting(problems);
+    if (transfer_resp[0] != OKAY)
+      problems = {", the APPLY write got ERROR", problems};
+  endtask
+
+  // Sweep the pages over the apply's load, from the core turning idle with an apply pending
+  // and from an APPLY write to an idle core. Every page is well formed and its column stays
+  // enabled, so each must be committed and each row must leave.
+  task automatic apply_meeting_sweep();
+    for (int method = 0; method < 2; method++) begin
+      string failing;
+      failing = "";
+      for (int offset = 0; offset <= 4; offset++) begin
+        string problems;
+        string found;
+        if (method == 0)
+          meet_after_rows(offset, problems);
+        else
+          meet_after_write(offset, problems);
+        found = problems == "" ? "" : problems.substr(2, problems.len() - 1);
+        $display("[bench] %s: %s", case_name, found == "" ? "holds" : {"FAILS with ", found});
+        if (found != "")
+          failing = {failing, $sformatf("\n[bench]   offset %0d: %s", offset, found)};
+      end
+      check(failing == "", {method == 0 ? "apply: pages offered as the core turns idle with an apply pending are lost"
+                                        : "apply: pages offered just after an APPLY write to an idle core are lost", failing});
+    end
   endtask
 
   // Rows of a page whose last values cross into a new lane word. Kind 0 ends the
