@@ -27,6 +27,18 @@
   bit feed_ended [8][BOUNDARY_MOST_PAGES];
   int beat_page [MAX_BEATS];
 
+  // Columns whose pages go as fast as pg_tready allows, with no staging edge. Such a column
+  // sends nothing from STREAMED_HOLD rows before a staged last beat falls due, so that the
+  // input slice has room for that beat at its edge while the column's earlier beats still
+  // wait in the ingress ahead of it. A lane takes a beat within about three cycles, and
+  // with fewer rows the slice can still be full at the edge.
+  localparam int STREAMED_HOLD = 4;
+  bit [7:0] boundary_streamed = '0;
+
+  // Edge of the last streamed beat taken, and the cycles from it to each staged last beat
+  longint streamed_edge = -1;
+  longint boundary_behind [8][BOUNDARY_MOST_PAGES];
+
   // Window rows and cycles of the boundary passes of the run
   longint boundary_total_rows = 0;
   longint boundary_total_cycles = 0;
@@ -99,30 +111,39 @@
     bit pick_last;
     int soon;
     int soon_first;
+    bit hold_streamed;
 
     // Note the rows and last beats taken at the coming edge
     rows_taken = row_index + int'(row_take);
     if (row_take)
       boundary_row_cycle[row_index] = core_cycle + 1;
-    if (beat_take && pg_tlast)
+    if (beat_take && pg_tlast) begin
       boundary_staged[pg_tdest][beat_page[send_next]] = core_cycle + 1;
+      if (!boundary_streamed[pg_tdest] && streamed_edge >= 0)
+        boundary_behind[pg_tdest][beat_page[send_next]] = core_cycle + 1 - streamed_edge;
+    end
+    if (beat_take && boundary_streamed[pg_tdest])
+      streamed_edge = core_cycle + 1;
 
     slot_free = send_end == send_next + int'(pg_tvalid) && (beat_take || !pg_tvalid);
     pick = -1;
     pick_last = 1'b0;
     soon = 0;
     soon_first = 0;
+    hold_streamed = 1'b0;
 
     // Take a last beat that falls due, and note the ones about to
     for (int c = 0; c < 8; c++) begin
       int page;
       int due_row;
       page = feed_page[c];
-      if (page == 0 || page >= boundary_pages[c] || feed_beat[c] != boundary_beats(c, page) - 1)
+      if (boundary_streamed[c] || page == 0 || page >= boundary_pages[c] || feed_beat[c] != boundary_beats(c, page) - 1)
         continue;
       if (!feed_open[c] && !boundary_may_start(c, rows_taken))
         continue;
       due_row = boundary_first[c][page] - staging_lead;
+      if (rows_taken >= due_row - STREAMED_HOLD)
+        hold_streamed = 1'b1;
       if (rows_taken >= due_row - 5 && (soon == 0 || boundary_first[c][page] < soon_first))
         soon_first = boundary_first[c][page];
       if (rows_taken >= due_row - 3)
@@ -144,6 +165,8 @@
       for (int c = 0; c < 8; c++) begin
         int page;
         page = feed_page[c];
+        if (boundary_streamed[c])
+          continue;
         if (page >= boundary_pages[c] || page > 0 && feed_beat[c] == boundary_beats(c, page) - 1)
           continue;
         if (boundary_first[c][page] > soon_first && (soon > 1 || soon > 0 && (!boundary_fresh(c) || pg_tready !== 1'b1)))
@@ -154,9 +177,17 @@
           pick = c;
       end
 
-    // Send first pages whole
-    if (pick >= 0 && !pick_last && feed_page[pick] == 0)
-      pick_last = feed_beat[pick] == boundary_beats(pick, 0) - 1;
+    // Or a beat of a streamed column when it has waited longer, so that its beats alternate
+    // with the staged column's body beats and both lanes write at their own rate
+    if (!pick_last && !hold_streamed)
+      for (int c = 0; c < 8; c++)
+        if (boundary_streamed[c] && feed_page[c] < boundary_pages[c] && (feed_open[c] || boundary_may_start(c, rows_taken))
+            && (pick < 0 || feed_recent[c] < feed_recent[pick]))
+          pick = c;
+
+    // Send first pages and streamed pages whole
+    if (pick >= 0 && !pick_last && (feed_page[pick] == 0 || boundary_streamed[pick]))
+      pick_last = feed_beat[pick] == boundary_beats(pick, feed_page[pick]) - 1;
     if (slot_free && pick >= 0)
       boundary_queue(pick, pick_last);
   endfunction
@@ -294,7 +325,7 @@
     int misses;
     misses = 0;
     for (int c = 0; c < 8; c++)
-      for (int p = 1; p < boundary_pages[c]; p++) begin
+      for (int p = 1; p < boundary_pages[c] && !boundary_streamed[c]; p++) begin
         longint due;
         due = boundary_row_cycle[boundary_first[c][p] - staging_lead - 1] + 1;
         if (boundary_staged[c][p] != due) begin
@@ -326,6 +357,7 @@
     counters_as_base();
 
     // Start every column at its first page
+    streamed_edge = -1;
     for (int c = 0; c < 8; c++) begin
       feed_page[c] = 0;
       feed_beat[c] = 0;
