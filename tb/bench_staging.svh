@@ -520,6 +520,178 @@
     end
   endfunction
 
+  // Passes of a staged column behind a streamed one: the staged column, its width and lane,
+  // the streamed column and its lane, and the seed of the pass. Each of these seeds lost one
+  // or two cycles on release 2.1.
+  localparam int STREAMED_PASS_PAGES = 5;
+  localparam int STREAMED_PASSES = 3;
+  localparam int STREAMED_STAGED [STREAMED_PASSES] = '{1, 6, 1};
+  localparam int STREAMED_WIDTHS [STREAMED_PASSES] = '{25, 29, 30};
+  localparam int STREAMED_STAGED_LANES [STREAMED_PASSES] = '{0, 4, 0};
+  localparam int STREAMED_COLUMNS [STREAMED_PASSES] = '{4, 3, 4};
+  localparam int STREAMED_LANES [STREAMED_PASSES] = '{1, 5, 1};
+  localparam int STREAMED_SEEDS [STREAMED_PASSES] = '{184, 121, 110};
+
+  // Build a plain page of column c of up to 512 rows, with about null_percent of its rows null
+  // when the column is nullable, and its value stream padded to least_bytes
+  function automatic void build_long_page(int c, int page, int first, int count, bit group_last, int null_percent,
+                                          int least_bytes);
+    bit [31:0] config_word;
+    int width;
+    bit nullable;
+    bit present [512];
+    bit [31:0] dense [512];
+    int dense_count;
+    int value_bytes;
+    int bitmap_words;
+    int length;
+    int next;
+    config_word = case_schema[c];
+    width = int'(config_word[5:1]) + 1;
+    nullable = config_word[7];
+
+    // Draw the nulls and values
+    dense_count = 0;
+    for (int r = 0; r < count; r++) begin
+      present[r] = !nullable || !chance(null_percent);
+      if (present[r]) begin
+        dense[dense_count] = random_value(width);
+        dense_count++;
+      end
+    end
+
+    // Pack the values and pad the stream
+    stream_length = 0;
+    for (int i = 0; i < 2048; i++)
+      stream_bytes[i] = '0;
+    for (int i = 0; i < dense_count; i++)
+      stream_put_bits(i * width, dense[i], width);
+    stream_length = (dense_count * width + 7) / 8;
+    value_bytes = stream_length < least_bytes ? least_bytes : stream_length;
+    for (int i = stream_length; i < value_bytes; i++)
+      stream_bytes[i] = 8'(random_word());
+
+    // Lay out the header, bitmap and value words
+    bitmap_words = nullable ? (count + 127) / 128 : 0;
+    length = 1 + bitmap_words + (value_bytes + 15) / 16;
+    built_words[c][page][0] = {95'd0, group_last, 16'(value_bytes), 16'(count)};
+    for (int w = 1; w <= bitmap_words; w++)
+      built_words[c][page][w] = '0;
+    for (int r = 0; r < count; r++)
+      if (nullable)
+        built_words[c][page][1 + r / 128][r % 128] = present[r];
+    for (int k = 0; k < value_bytes; k++)
+      built_words[c][page][1 + bitmap_words + k / 16][8 * (k % 16) +: 8] = stream_bytes[k];
+    for (int w = length; w < 128; w++)
+      built_words[c][page][w] = {random_word(), random_word(), random_word(), random_word()};
+    built_length[c][page] = length;
+    if (length > 128)
+      fail($sformatf("page builder: column %0d page %0d takes %0d words", c, page, length));
+
+    // Note the expected rows
+    next = 0;
+    for (int r = 0; r < count; r++) begin
+      case_rows[first + r][256 + c] = !present[r];
+      case_rows[first + r][32 * c +: 32] = present[r] ? dense[next] : 32'd0;
+      if (present[r])
+        next++;
+    end
+  endfunction
+
+  // Build a pass of a staged column and a streamed one. The staged column is plain and
+  // nullable, in pages of 250 to 400 rows, each next page staged at its latest edge. The
+  // streamed column is plain at width 32, in pages of 150 rows whose streams are padded to
+  // 1,120 to 1,248 bytes, so that each page takes 36 to 40 beats and its lane writes most of
+  // the time.
+  task automatic build_streamed_pass(string what, int staged, int width, int staged_lane, int streamed,
+                                     int streamed_lane, int seed);
+    int rows;
+    int pages;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 29);
+    case_name = what;
+    for (int c = 0; c < 8; c++) begin
+      case_schema[c] = 32'(c) << 8;
+      boundary_pages[c] = 0;
+    end
+    case_schema[staged] = {21'd0, 3'(staged_lane % lanes), 2'b10, 5'(width - 1), 1'b1};
+    case_schema[streamed] = {21'd0, 3'(streamed_lane % lanes), 2'b00, 5'd31, 1'b1};
+
+    // Cut both columns
+    boundary_pages[staged] = STREAMED_PASS_PAGES;
+    boundary_first[staged][0] = 0;
+    for (int p = 0; p < STREAMED_PASS_PAGES; p++)
+      boundary_first[staged][p + 1] = boundary_first[staged][p] + random_range(250, 400);
+    rows = boundary_first[staged][STREAMED_PASS_PAGES];
+    boundary_pages[streamed] = (rows + 149) / 150;
+    for (int p = 0; p < boundary_pages[streamed]; p++)
+      boundary_first[streamed][p] = 150 * p;
+    boundary_first[streamed][boundary_pages[streamed]] = rows;
+    case_row_count = rows;
+    for (int r = 0; r < rows; r++)
+      case_rows[r] = {3'd0, r == rows - 1, 8'hFF, 256'd0};
+
+    // Build the pages
+    pages = 0;
+    foreach (boundary_pages[c])
+      for (int p = 0; p < boundary_pages[c]; p++) begin
+        build_long_page(c, p, boundary_first[c][p], boundary_first[c][p + 1] - boundary_first[c][p],
+                        p == boundary_pages[c] - 1, c == staged ? random_range(5, 30) : 0,
+                        c == streamed ? random_range(1120, 1248) : 0);
+        boundary_staged[c][p] = -1;
+        boundary_behind[c][p] = -1;
+        pages++;
+      end
+    boundary_streamed = 8'd1 << streamed;
+    case_counts[0] = 0;
+    case_counts[1] = rows;
+    case_counts[2] = pages;
+    for (int i = 3; i < 6; i++)
+      case_counts[i] = 0;
+  endtask
+
+  // Stage pages of one column while another column's beats stream through the ingress at its
+  // lane's write rate. Each pass must keep one row a cycle, and at least one staged last beat
+  // must follow a streamed beat closely, or the pass did not test the ingress order.
+  // +streamed_seed=N draws pass i from seed N + i instead of its own.
+  task automatic run_streamed_passes();
+    string name;
+    int seed;
+    name = "staged pages behind a streamed column";
+    seed = -1;
+    void'($value$plusargs("streamed_seed=%d", seed));
+    for (int i = 0; i < STREAMED_PASSES; i++) begin
+      string what;
+      longint rate;
+      int close;
+      int boundaries;
+      what = $sformatf("boundary pass with column %0d staged at width %0d on lane %0d behind column %0d streamed on lane %0d",
+                       STREAMED_STAGED[i], STREAMED_WIDTHS[i], STREAMED_STAGED_LANES[i] % lanes, STREAMED_COLUMNS[i],
+                       STREAMED_LANES[i] % lanes);
+      build_streamed_pass(what, STREAMED_STAGED[i], STREAMED_WIDTHS[i], STREAMED_STAGED_LANES[i], STREAMED_COLUMNS[i],
+                          STREAMED_LANES[i], seed < 0 ? STREAMED_SEEDS[i] : seed + i);
+      run_staged_pass(name, what, rate);
+
+      // Count the last beats that came close behind a streamed beat
+      close = 0;
+      boundaries = 0;
+      for (int p = 1; p < STREAMED_PASS_PAGES; p++) begin
+        longint behind;
+        behind = boundary_behind[STREAMED_STAGED[i]][p];
+        $display("[bench] %s: page %0d staged %0d cycles after a beat of column %0d", what, p, behind, STREAMED_COLUMNS[i]);
+        boundaries++;
+        if (behind >= 0 && behind <= 8)
+          close++;
+      end
+      boundary_streamed = '0;
+      check(close > 0, $sformatf("%s: no staged page came within 8 cycles of a streamed beat", what));
+      check(rate >= 1000, $sformatf("%s: %0d cycles lost at %0d page boundaries, %0d of them close behind streamed beats",
+                                    what, window_last - window_first + 1 - window_rows, boundaries, close));
+      if (finished)
+        return;
+    end
+    close_class(name);
+  endtask
+
   // Every class of page boundary, each next page staged at its latest edge and held to one row
   // a cycle, then the stall passes, whose rows are checked but not their rate
   task automatic test_boundary_classes();
@@ -536,6 +708,12 @@
     $display("[bench] boundary: next pages staged %0d rows ahead", staging_lead);
     boundary_total_rows = 0;
     boundary_total_cycles = 0;
+    if ($test$plusargs("streamed_only")) begin
+      run_streamed_passes();
+      if (!finished)
+        report_boundary_figure();
+      return;
+    end
 
     // Run six columns without nulls at each width, drawn from the run's seed
     name = "no nulls, six columns, plain and hybrid";
@@ -625,18 +803,26 @@
     if (finished)
       return;
 
+    // Stage pages behind another column's beats
+    run_streamed_passes();
+    if (finished)
+      return;
+
     // Stall the row port
     test_boundary_stall();
     if (finished)
       return;
+    report_boundary_figure();
+  endtask
 
-    // Give the figure over every class, then fail on the classes that lost cycles
+  // Give the figure over every class, then fail on the classes that lost cycles
+  function automatic void report_boundary_figure();
     $display("[bench] boundary: %0d rows in %0d cycles over %0d classes", boundary_total_rows, boundary_total_cycles,
              class_order.size());
     $display("FIGURE boundary_rows_per_kcycle %0d", boundary_total_rows * 1000 / boundary_total_cycles);
     if (classes_short != "")
       fail($sformatf("boundary: passes below one row a cycle, by class:%s", classes_short.substr(0, classes_short.len() - 2)));
-  endtask
+  endfunction
 
   // Build pass n of the sweep of a run seed. The passes go by density, then by layout (one column
   // plain, one column hybrid, six columns alternating, six columns hybrid), then by width.
