@@ -34,6 +34,8 @@ module ahb_control #(
   input  logic [31:0]           beats_discarded,
   input  logic [31:0]           rows_out,
   output logic                  cfg_load,
+  output logic                  apply_hold,
+  output logic                  apply_hold_next,
   output logic [7:0]            col_active,
   output logic [7:0][2:0]       col_lane,
   output logic [7:0]            col_nullable,
@@ -57,7 +59,7 @@ module ahb_control #(
   localparam logic [6:0] ADDR_COLUMN_BLOCK    = 7'h08;
 
   localparam logic [3:0]  LANE_COUNT = 4'(LANES);
-  localparam logic [31:0] ID_VALUE = {16'hBCD0, 4'h0, LANE_COUNT, 8'h03};
+  localparam logic [31:0] ID_VALUE = {16'hBCD0, 4'h0, LANE_COUNT, 8'h04};
 
   // Crossing signals
   logic apply_request_q;
@@ -382,6 +384,19 @@ module ahb_control #(
   apply_state_t apply_state_q;
 
   assign cfg_load = apply_state_q == APPLY_LOAD;
+
+  // Hold the ingress's page check from the load to the commit, so that no beat is judged
+  // against the cleared flags; beats accepted just before the load then wait for the new shadow.
+  assign apply_hold = (apply_state_q == APPLY_LOAD) | (apply_state_q == APPLY_WAIT1) |
+                      (apply_state_q == APPLY_WAIT2) | (apply_state_q == APPLY_WAIT3);
+
+  always_comb begin
+    case (apply_state_q)
+      APPLY_IDLE:                           apply_hold_next = apply_request_core & core_idle_q;
+      APPLY_LOAD, APPLY_WAIT1, APPLY_WAIT2: apply_hold_next = apply_request_core;
+      default:                              apply_hold_next = 1'b0;
+    endcase
+  end
 
   // Shadow of the table, and the lane view derived from it
   logic             shadow_clk;

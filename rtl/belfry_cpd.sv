@@ -97,6 +97,8 @@ module belfry_cpd #(
 
   // Schema shadow and lane configuration
   logic                  cfg_load;
+  logic                  apply_hold;
+  logic                  apply_hold_next;
   logic [7:0]            col_active;
   logic [7:0][2:0]       col_lane;
   logic [7:0]            col_nullable;
@@ -172,6 +174,8 @@ module belfry_cpd #(
     .col_active      (col_active),
     .col_lane        (col_lane),
     .col_nullable    (col_nullable),
+    .apply_hold      (apply_hold),
+    .apply_hold_next (apply_hold_next),
     .wr_valid        (wr_valid),
     .wr_data         (wr_data),
     .wr_first        (wr_first),
@@ -330,6 +334,8 @@ module belfry_cpd #(
     .beats_discarded (beats_discarded),
     .rows_out        (rows_out),
     .cfg_load        (cfg_load),
+    .apply_hold      (apply_hold),
+    .apply_hold_next (apply_hold_next),
     .col_active      (col_active),
     .col_lane        (col_lane),
     .col_nullable    (col_nullable),
