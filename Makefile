@@ -32,9 +32,6 @@ define content_stamp
 endef
 
 # Stages of the flow
-# The make call of the 2.1 layout (ECO_LAYOUT) takes its routed stage from the change and
-# builds none of these.
-ifndef ECO_LAYOUT
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 $(FLOW)/synth/inputs.sha256: FORCE
@@ -117,16 +114,25 @@ $(FLOW)/eco/$(DESIGN).def: $(FLOW)/eco/inputs.sha256
 	@cat $(@D)/timing.txt
 eco: $(FLOW)/eco/$(DESIGN).def
 
+# Hold ECO in scan shift at FF on the routed block
+SCAN_ECO_INPUTS := $(FLOW)/eco/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
+	flow/scan_eco.tcl flow/report_timing.tcl
+$(FLOW)/scan_eco/inputs.sha256: $(FLOW)/eco/$(DESIGN).def FORCE
+	$(call content_stamp,$(SCAN_ECO_INPUTS))
+$(FLOW)/scan_eco/$(DESIGN).def: $(FLOW)/scan_eco/inputs.sha256
+	BELFRY_CORNER=fast $(call RUN_PNR,$(@D),flow/scan_eco.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/shift_timing.txt
+scan_eco: $(FLOW)/scan_eco/$(DESIGN).def
+
 # Slew ECO at SS on the routed block
-SLEW_INPUTS := $(FLOW)/eco/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
+SLEW_INPUTS := $(FLOW)/scan_eco/$(DESIGN).def $(CONSTRAINTS) $(FLOW_COMMON) tools/pnr_hooks.tcl \
 	flow/slew.tcl flow/report_timing.tcl
-$(FLOW)/slew/inputs.sha256: $(FLOW)/eco/$(DESIGN).def FORCE
+$(FLOW)/slew/inputs.sha256: $(FLOW)/scan_eco/$(DESIGN).def FORCE
 	$(call content_stamp,$(SLEW_INPUTS))
 $(FLOW)/slew/$(DESIGN).def: $(FLOW)/slew/inputs.sha256
 	$(call RUN_PNR,$(@D),flow/slew.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/timing.txt
 slew: $(FLOW)/slew/$(DESIGN).def
-endif
 
 # Final views: routed DEF and GDS, functional timing at SS, TT and FF, scan shift at SS and FF,
 # the clock trunk and Vt reports
@@ -150,7 +156,7 @@ final: $(FINAL)/$(DESIGN).gds $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt 
 	$(FINAL)/shift_slow_timing.txt $(FINAL)/shift_fast_timing.txt
 	cat $(FINAL)/slow_timing.txt $(FINAL)/fast_timing.txt
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) | tee $(FINAL)/clock_trunk.txt
-	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def $(USED_SPARES)
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def
 
 # Equivalence of the placed netlist with the RTL
 EQUIV := $(FLOW)/equivalence
@@ -183,9 +189,7 @@ check-scripts:
 	python3 scripts/check_vt.py --self-test
 	python3 scripts/check_utilization.py --self-test
 	python3 scripts/check_spares.py --self-test
-	python3 scripts/check_held_wires.py --self-test
 	python3 scripts/drc_windows.py --self-test
-	python3 scripts/layout_digest.py --self-test
 	python3 scripts/report_clock_trunk.py --self-test
 	python3 scripts/check_insertion.py --self-test
 	python3 scripts/worst_paths.py --self-test
@@ -208,11 +212,9 @@ model-tests:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-ci: model-tests check-scripts ci-bench ci-eco ci-flow
+ci: model-tests check-scripts ci-bench ci-flow
 
 # Whole sign-off from a clean build
-# Release 2.0 is rebuilt and signed off, then the change of release 2.1 runs on its database and is
-# signed off in turn.
 # The project's checks run even when the sign-off fails, and either failure fails the target.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off run.
 SIGNOFF_FLAGS ?=
@@ -221,23 +223,18 @@ signoff: clean-flow
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco2-final || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
 # Project checks of the routed block
 # Every check runs, and the target fails at the end if any of them failed.
-# A metal-only change names the spares that it used in USED_SPARES (--used and its list).
 OWN_CHECKS := scan-shift reset-check netlist-self-tests clock-stages footprint
 PLACED_DEF := $(FLOW)/place/$(DESIGN).def
-USED_SPARES :=
 own-checks: final
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def $(USED_SPARES) || status=1; \
+	python3 scripts/check_vt.py $(FINAL)/$(DESIGN).def || status=1; \
 	python3 scripts/check_utilization.py $(FINAL)/$(DESIGN).def || status=1; \
-	python3 scripts/check_spares.py $(PLACED_DEF) $(FINAL)/$(DESIGN).def $(USED_SPARES) || status=1; \
+	python3 scripts/check_spares.py $(PLACED_DEF) $(FINAL)/$(DESIGN).def || status=1; \
 	python3 scripts/report_clock_trunk.py $(FINAL)/$(DESIGN).def $(TRUNK_NETS) || status=1; \
 	exit $$status
 
@@ -324,7 +321,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .odb .lef .v .pg.v \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 VIEW_CHECKS := $(VIEWS)/abstract_check.txt $(VIEWS)/footprint_check.txt \
 	$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/view_check_$(corner).txt)
-.PHONY: views handoff layout-views layout-handoff views-2.0 handoff-2.0 footprint
+.PHONY: views handoff layout-views layout-handoff footprint
 
 # Set the view threads
 # THREADS is part of the stage stamps, so it changes for these targets alone and the routed
@@ -420,7 +417,7 @@ layout-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $
 # target fails at the end. Short excerpts go to runs/handoff/ for the record.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_RECORD := runs/handoff-2.0
+HANDOFF_RECORD := runs/handoff-3.0
 HANDOFF_BUILD ?= unnamed build
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(addprefix views/,$(notdir $(VIEW_FILES) $(VIEW_CHECKS))) \
@@ -467,11 +464,9 @@ layout-handoff: layout-views $(foreach run,$(HANDOFF_TIMING),$(HANDOFF_WORK)/$(r
 	python3 scripts/handoff.py excerpts $(HANDOFF) $(HANDOFF_RECORD) --build "$(HANDOFF_BUILD)" || status=1; \
 	exit $$status
 
-# Views and hand-off of each release
-# make views and make handoff build release 2.1; views-2.0 and handoff-2.0 build 2.0 from its own
-# database.
-views-2.0: layout-views
-handoff-2.0: layout-handoff
+# Views and hand-off of the release
+views: layout-views
+handoff: layout-handoff
 
 # Full boundary sweep
 # The bench's sweep (every width in both encodings and as six columns, with no nulls and at each
@@ -493,140 +488,8 @@ boundary-sweep:
 		--rtl release_1.0=$(BOUNDARY_SWEEP)/sources/rtl --plusarg release_1.0=+id_version=1 \
 		--work $(BOUNDARY_SWEEP) --seed $(BOUNDARY_SWEEP_SEED) --jobs 2
 
-# Release 2.1
-# The patches in eco/eco2 change copies of the 2.0 RTL and testbench, and the ECO script
-# re-wires spare cells in a copy of the routed 2.0 database. Its later stages reuse the rules
-# above in a second make call with its own folders, so 2.0 and 2.1 are built and checked alike.
-ECO := eco2
-ECO_DIR := build/$(ECO)
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
-.PHONY: eco2-sources eco2-synth ci-eco
-
-# Patch the sources
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call content_stamp,$(wildcard rtl/*.sv) $(wildcard tb/*) design.json $(ECO_PATCHES) scripts/eco_sources.py)
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
-	python3 scripts/eco_sources.py --patches $(ECO_PATCHES) --out $(ECO_DIR)
-eco2-sources: $(ECO_DIR)/design.json
-
-# Synthesize the patched RTL with the 2.0 script
-$(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/design.json FORCE
-	$(call content_stamp,$(ECO_DIR)/rtl/*.sv $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
-$(ECO_DIR)/synth/$(DESIGN).synth.v: $(ECO_DIR)/synth/inputs.sha256
-	rm -rf $(@D)/stages $(@D)/rtl
-	mkdir -p $(@D)/rtl
-	cp $(ECO_DIR)/rtl/*.sv $(@D)/rtl/
-	STAGE_DIR=$(@D) RTL_FILES="$$(ls $(@D)/rtl/*.sv)" BELFRY_CORNER=slow $(call RUN_SYNTH,$(@D))
-	@$(call SYNTH_SUMMARY,$(@D))
-eco2-synth: $(ECO_DIR)/synth/$(DESIGN).synth.v
-
-# Sign-off groups of the patched sources
-# The patched bench runs in CI beside 2.0's. Its mutants and coverage take about ten minutes more,
-# so they run in the whole sign-off of the release.
-ci-eco: eco2-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_$(ECO)_sources
-
-# Reference of the taped-out 2.0
-# The masks of 2.1 must fit the base layers that the chip took, so the rebuilt 2.0 is held to the
-# committed digest of its layers and placement before anything else, and the change stops on any
-# difference.
-LAYOUT_REFERENCE := runs/reference-2.0/layout.txt
-ECO_MASKS := V1,M2,V2,M3,V3,M4
-.PHONY: eco2-reference eco2-plan eco2 eco2-final eco2-own-checks eco2-masks
-$(ECO_DIR)/reference_check.txt: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(LAYOUT_REFERENCE) scripts/layout_digest.py
-	mkdir -p $(@D)
-	python3 scripts/layout_digest.py compare $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(LAYOUT_REFERENCE) \
-		-j $(THREADS) > $@.new || { cat $@.new; echo "eco2: the rebuilt 2.0 differs from its reference"; exit 1; }
-	mv $@.new $@
-	@tail -1 $@
-eco2-reference: $(ECO_DIR)/reference_check.txt
-
-ifndef ECO_LAYOUT
-# Find the change in the routed 2.0 database
-ECO_PLAN := $(ECO_DIR)/plan
-$(ECO_PLAN)/edits.tcl: $(ECO_DIR)/reference_check.txt $(ECO_DIR)/synth/$(DESIGN).synth.v $(ROUTED)/$(DESIGN).def \
-		scripts/eco2_plan.py
-	mkdir -p $(@D)
-	python3 scripts/eco2_plan.py --routed-netlist $(ROUTED_NETLIST) --routed-def $(ROUTED)/$(DESIGN).def \
-		--patched-netlist $(ECO_DIR)/synth/$(DESIGN).synth.v --liberty $(LIBERTY) --edits $@.new \
-		--report $(@D)/change.txt > $(@D)/log.txt || { cat $(@D)/log.txt; exit 1; }
-	@cat $(@D)/log.txt
-	mv $@.new $@
-eco2-plan: $(ECO_PLAN)/edits.tcl
-
-# Wire the spares and route the touched nets
-# The router works in a copy in which every other wire near the change is held; the routed nets
-# are spliced into the layout of the change, and the result is read back as the routed stage.
-$(ECO_FLOW)/eco/spliced.def: $(ECO_PLAN)/edits.tcl $(ROUTED_DB) flow/eco2.tcl scripts/eco2_splice.py \
-		$(CONSTRAINTS) $(FLOW_COMMON)
-	mkdir -p $(@D)
-	ECO_START=$(ROUTED_DB) ECO_EDITS=$< FLOW_DIR=$(ECO_FLOW) $(call RUN_PNR,$(@D),flow/eco2.tcl) || \
-		{ tail -20 $(@D)/log.txt; exit 1; }
-	python3 scripts/eco2_splice.py $(@D)/unrouted.def $(@D)/routed_nets.def $(@D)/eco_nets.txt --out $@
-$(ECO_FLOW)/slew/$(DESIGN).def: $(ECO_FLOW)/eco/spliced.def flow/eco2_finish.tcl scripts/check_held_wires.py
-	mkdir -p $(@D)
-	ECO_SPLICED=$< FLOW_DIR=$(ECO_FLOW) $(call RUN_PNR,$(@D),flow/eco2_finish.tcl) || { tail -20 $(@D)/log.txt; exit 1; }
-	@cat $(@D)/route_check.txt $(@D)/timing.txt
-	python3 scripts/check_held_wires.py $(FINAL)/$(DESIGN).def $@ --touched $(ECO_FLOW)/eco/eco_nets.txt
-eco2: $(ECO_FLOW)/slew/$(DESIGN).def
-endif
-
-# Final views and the project's checks of the 2.1 layout
-# The later stages run the rules above in a second make call with the change's folders; 2.0's
-# scan chains and clock trunk stand, since the change keeps every cell and the clock tree.
-ECO_VARS = ECO_LAYOUT=1 FLOW=$(ECO_FLOW) FLOW_DIR=$(ECO_FLOW) \
-	DFT=$(ECO_DIR)/dft SCAN_CHAINS=$(FLOW)/place/scan_chains.txt TRUNK_NETS=$(TRUNK_NETS) PLACED_DEF=$(FLOW)/place/$(DESIGN).def \
-	USED_SPARES="--used $(ECO_DIR)/plan/change.txt" CHECK_RTL_DIR=$(ECO_DIR)/rtl SIGNOFF_CONFIG=$(ECO_CONFIG) \
-	SIGNOFF_OUT=build/signoff/$(DESIGN)_$(ECO) VIEWS=$(ECO_DIR)/views HANDOFF=$(ECO_DIR)/handoff \
-	HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_RECORD=runs/handoff-2.1 EQUIV=$(ECO_DIR)/equivalence
-ifdef FLOW_DIR
-export FLOW_DIR
-endif
-eco2-final: eco2
-	$(MAKE) $(ECO_VARS) final
-	$(MAKE) eco2-masks
-
-# Masks of the change
-# A per-layer comparison of the 2.1 GDS with the 2.0 reference fails on any change outside V1 to M4
-# and on any moved cell, and lists the masks that change.
-$(ECO_DIR)/masks.txt: $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FLOW)/final/$(DESIGN).def $(ECO_DIR)/reference_check.txt
-	python3 scripts/layout_digest.py masks $(ECO_FLOW)/final/$(DESIGN).gds $(ECO_FLOW)/final/$(DESIGN).def \
-		$(LAYOUT_REFERENCE) --reference-gds $(FINAL)/$(DESIGN).gds --allow $(ECO_MASKS) --out $@.new -j $(THREADS) || \
-		{ rm -f $@.new; exit 1; }
-	mv $@.new $@
-	@cat $@
-eco2-masks: $(ECO_DIR)/masks.txt
-
-eco2-own-checks: eco2-final
-	status=0; \
-	$(MAKE) $(ECO_VARS) own-checks || status=1; \
-	python3 scripts/check_floorplan.py $(ECO_FLOW)/final/$(DESIGN).def $(FLOW)/place/scan_chains.txt || status=1; \
-	python3 scripts/check_held_wires.py $(FINAL)/$(DESIGN).def $(ECO_FLOW)/final/$(DESIGN).def \
-		--touched $(ECO_FLOW)/eco/eco_nets.txt || status=1; \
-	exit $$status
-
-# Views and hand-off of release 2.1
-# The chip keeps 2.0's abstract, since the change moved no pin and no cell. The abstract written
-# from the 2.1 database must hold the same statements (its supply pins come first), and 2.0's file
-# then stands in the 2.1 views, checked again for the footprint. The timing views take the 2.1
-# sign-off's own extraction, and the hand-off carries the list of masks that change.
-views: eco2-final $(VIEWS)/$(DESIGN).lef
-	$(MAKE) $(ECO_VARS) layout-views
-	sort $(VIEWS)/$(DESIGN).lef > $(ECO_DIR)/views/work/abstract_2.0.sorted
-	sort $(ECO_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/views/work/abstract_2.1.sorted
-	cmp $(ECO_DIR)/views/work/abstract_2.0.sorted $(ECO_DIR)/views/work/abstract_2.1.sorted || \
-		{ echo "views: the 2.1 abstract differs from 2.0's"; exit 1; }
-	cp $(VIEWS)/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef
-	$(MAKE) $(ECO_VARS) layout-views
-	cp $(ECO_DIR)/masks.txt $(ECO_DIR)/views/masks.txt
-handoff: views
-	$(MAKE) $(ECO_VARS) HANDOFF_EXTRA=$(ECO_DIR)/masks.txt layout-handoff
-
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/slew $(FINAL) $(EQUIV) \
-		$(ECO_DIR)
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/hold $(FLOW)/scan_hold $(FLOW)/route $(FLOW)/eco $(FLOW)/scan_eco $(FLOW)/slew $(FINAL) $(EQUIV)
 
 .DELETE_ON_ERROR:
 

@@ -14,8 +14,7 @@ estimate_parasitics -placement
 # Repair hold in shift and legalize
 # In shift both clocks come in phase from the tester, and the hclk tree is about 150 ps
 # shorter than the core tree, so paths from hclk registers into core registers need delay.
-# The wider margin covers what routing takes from these paths, which no later step repairs
-# in this mode.
+# The routed shift ECO mends what routing takes from these paths.
 repair_timing -hold -hold_margin $scan_hold_margin
 detailed_placement
 check_placement

@@ -79,10 +79,11 @@ set sync_first_stages {*_sync.first_stage*}
 set place_density 0.62
 set repair_slew_margin 10
 set repair_setup_margin 0
-# Hold is repaired past the specification's 10 ps at FF, because routing takes a few ps back
-# from the placement estimate; the routed ECO mends what it takes beyond that.
+# Hold is repaired past the specification's 10 ps at FF in both modes, because routing takes a
+# few ps back from the placement estimate; the routed ECOs of each mode mend what it takes beyond
+# that.
 set hold_margin 16
-set scan_hold_margin 25
+set scan_hold_margin 16
 
 # Spare cells
 # Spares make about 1 % of the logic instances, in groups of 20 gates and flops with a tie cell

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set stage_dir $build_dir/slew
-load_stage eco
+load_stage scan_eco
 set ::clock_tree_built 1
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
