@@ -197,11 +197,10 @@ Page ingress
 ------------
 
 A beat transfers at a rising edge of ``core_clk`` where ``pg_tvalid`` and
-``pg_tready`` are both high. ``pg_tready`` is a registered room flag of a
-two-entry slice and never depends on ``pg_tdest`` or on the other inputs in
-the same cycle. The sender must hold a beat, with its ``pg_tdest`` and
-``pg_tlast``, until it is accepted, and must follow the ordering rules of the
-specification.
+``pg_tready`` are both high. ``pg_tready`` is a registered room flag and
+never depends on ``pg_tdest`` or on the other inputs in the same cycle. The
+sender must hold a beat, with its ``pg_tdest`` and ``pg_tlast``, until it is
+accepted, and must follow the ordering rules of the specification.
 
 What happens to an accepted beat:
 
@@ -229,10 +228,14 @@ BEATS_DISCARDED. When several beats are discarded and one of them is a page's
 fault, the counts are those of the table applied beat by beat in arrival
 order.
 
-Two beats for one lane meet on its single SRAM port with the lane's decode
-reads. Decode reads always win, and the beat waits in the lane's holding
-register. The ingress serves beats strictly in arrival order, so a beat for
-a full lane holds back the beats behind it.
+A beat for a lane waits in the ingress until the lane's single SRAM port
+takes it, and decode reads always win that port. Beats of one column reach
+their lane in arrival order. A beat that waits for its own lane never holds
+back a beat for another lane, so an accepted beat reaches a free lane in 3
+cycles. While beats wait for busy lanes, ``pg_tready`` falls once the
+ingress holds four beats. A first beat for a lane that already holds two
+pages waits until the older page is decoded, which the ordering rules of the
+specification allow for.
 
 Row output
 ----------
@@ -255,7 +258,7 @@ reset. IDLE and BUSY transfers get OKAY with zero wait states. An
 ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp``
 high, then both high. A transfer that gets ERROR changes nothing.
 
-In release 2.1 a byte or halfword read (``ahb_hsize`` = 0 or 1) gets exactly
+From release 2.1 on, a byte or halfword read (``ahb_hsize`` = 0 or 1) gets exactly
 the response, wait states and data that a word read to the same address
 gets in the same state. The slave drives the whole register on
 ``ahb_hrdata``, and the master takes the byte lanes of its transfer from
@@ -287,8 +290,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x03 for
-       release 2.1, 0x02 for release 2.0, 0x01 for release 1.0
+     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x04 for
+       release 3.0, 0x03 for release 2.1, 0x02 for release 2.0, 0x01 for
+       release 1.0
    * - 0x004
      - APPLY
      - RW
@@ -371,7 +375,10 @@ every state.
      - The apply waits until the core is idle (no page in the ingress or any
        lane, and no row in the merge or output). It does not stop the
        ingress: you must stop the DMA engine for the apply to complete.
-       Rows already decoded keep the old schema.
+       Rows already decoded keep the old schema. From the core's load to
+       its commit (4 core cycles) ``pg_tready`` is low, and the beats that
+       the ingress holds then are judged under the new shadow, so you may
+       send pages while an apply is pending.
    * - apply
      - core reset
      - A pending apply completes after the reset ends (the core is then
@@ -437,7 +444,7 @@ their own clock.
      - a transfer whose address phase ends up to edge 3 after ``hresetn``
        rises waits with ``ahb_hreadyout`` low until edge 4. From there it is
        answered as a transfer whose address phase ends at edge 4, so OKAY
-       completes at edge 5 and ERROR at edge 6. In release 2.1 a byte or
+       completes at edge 5 and ERROR at edge 6. From release 2.1 on a byte or
        halfword read held this way is served as its word read would be, and
        a narrow write or a size above a word gets ERROR. In release 2.0
        every held transfer that is not a word gets ERROR.

@@ -136,8 +136,8 @@ Beats of pages of different columns may interleave. Pages must enter in order
 of their first row, and a column's page may start only after ``pg_tlast`` of
 every page, of any column, whose first row precedes the first row of that
 column's previous page. The second rule is needed because a lane holds two
-pages: a third page of one column waits at the head of the shared ingress
-until the lane's older page is decoded, and that decoding needs the rows of
+pages: a third page of one column waits in the ingress until the lane's
+older page is decoded, and that decoding needs the rows of
 every other column up to the first row of the lane's newer page. The rule
 guarantees that all those rows are already in the block. A sender that
 breaks it can stall the ingress until a core reset.
@@ -153,8 +153,8 @@ Units and data flow
      - function
    * - ``page_ingress``
      - 1
-     - two-entry input slice at the west edge, column lookup, page length
-       check and the shared, registered write bus to the lanes
+     - input register at the west edge, column lookup, page length check
+       and four beat entries that drive the lanes
    * - ``unpack_lane``
      - LANES
      - one column: ``lane_buffer``, ``hybrid_decoder`` and ``null_expander``
@@ -192,14 +192,30 @@ Units and data flow
 Ingress
 ~~~~~~~
 
-``pg_tready`` is the registered room flag of the two-entry input slice, so it
-never depends on ``pg_tdest``. The head beat is looked up in the schema
-shadow, checked against its column's page state (in a page or not, beat
-count, expected length from the header) and placed on the write bus to its
-lane. The bus carries one beat a cycle, with a lane strobe, and each lane
-returns a registered ready. A lane accepts at most one beat every two
-cycles, because a beat is two SRAM writes, so the ingress carries 256 bits a
-cycle only when beats rotate among lanes.
+``pg_tready`` is a registered room flag, so it never depends on
+``pg_tdest``. A beat goes from the input register to the page check, where
+it is looked up in the schema shadow and checked against its column's page
+state (in a page or not, beat count, expected length from the header). A
+beat for a lane then waits in one of four entries until its lane takes it.
+Each lane sees its own oldest entry and returns a registered ready, so the
+beats of one column reach their lane in order, and a beat that waits for its
+lane's SRAM port holds back no beat for another lane. A lane accepts at most
+one beat every two cycles, because a beat is two SRAM writes, so the ingress
+carries 256 bits a cycle only when beats rotate among lanes.
+
+The port takes a beat only while the input register, the page check and the
+entries hold at most three beats together. Every beat inside the ingress
+therefore finds a free entry, and the page check never waits for a lane.
+While beats wait for busy lanes, ``pg_tready`` falls and the DMA engine
+waits in turn. A first beat for a lane whose two page halves are both full
+waits in its entry until the lane's older page is decoded (see Ordering
+rules for the DMA engine).
+
+While the core takes an apply, from its load cycle to the commit three
+cycles later, the page check holds its beat and ``pg_tready`` is low. Beats
+accepted before the load wait, and their page headers are parsed again from
+the new shadow, so they are judged under the new schema once the apply
+commits, or discarded if it is abandoned.
 
 A beat for a disabled column, a beat that arrives while the schema shadow is
 invalid, and every beat while the ERROR state is set, are accepted,
@@ -433,9 +449,10 @@ nullable columns. The one cycle that a lane may lose is that of an RLE run
 of one value (see Decoder and null expander).
 
 The 32 rows cover the way of the page into the decoder and the way of its
-first value to the row port. The last beat passes the input slice, the parse
-stage and the write bus in 3 cycles, its two SRAM writes and the commit take
-at least 2 more, and the pager's header read at least 4. The decoder must see
+first value to the row port. The last beat passes the input register, the page
+check and its entry in 3 cycles, whatever beats of other columns wait in the
+ingress for their own lanes, its two SRAM writes and the commit take at
+least 2 more, and the pager's header read at least 4. The decoder must see
 the page by the cycle before the current page's last value, so that it can
 read the next page's first word ahead, and a value then takes 12 cycles from
 the decoder to the row port. A nullable column makes that read two cycles
@@ -486,6 +503,12 @@ are grouped in classes:
      - 29, 31 and 32
      - three one-column hybrid passes of the null classes, each on the
        five lanes that its class leaves out
+   * - staged pages behind a streamed column
+     - 25, 29 and 30, beside 32
+     - two columns: a plain nullable column in pages of 250 to 400 rows,
+       and a plain column of width 32 whose pages of 150 rows are padded to
+       36 to 40 beats and sent as fast as ``pg_tready`` allows, until 4 rows
+       before each staged last beat falls due
 
 No page of these passes holds an RLE run of one value, which is the only
 page content that may cost a cycle (see Decoder and null expander), so every
@@ -524,16 +547,16 @@ for its length, so it cannot raise ERROR.
 Register access
 ---------------
 
-The AHB-Lite slave answers word transfers. In release 2.1 it serves a byte
-or halfword read as a word read to the same address and gives ERROR to
+The AHB-Lite slave answers word transfers. From release 2.1 on it serves a
+byte or halfword read as a word read to the same address and gives ERROR to
 narrow writes and to sizes above a word, while release 2.0 gives ERROR to
 every transfer that is not a word. Bits 7:0 of the ID register give the
-release (0x03 for 2.1, 0x02 for 2.0). The rules and the register map are in
-:doc:`interface`, section AHB-Lite slave.
+release (0x04 for 3.0, 0x03 for 2.1, 0x02 for 2.0). The rules and the
+register map are in :doc:`interface`, section AHB-Lite slave.
 
 The AHB run of the testbench (``+test=ahb``) checks the reset values, IDLE
 and BUSY cycles, read-back in the next transfer, unmapped and read-only
-addresses, and the snapshot and apply rules. For release 2.1 it reads every
+addresses, and the snapshot and apply rules. From release 2.1 on it reads every
 register with bytes at offsets 0 to 3 and halfwords at offsets 0 and 2, and
 compares each read with a word read to the same address in the same state:
 in normal operation, in the cycle after a write, with the core in reset,
@@ -541,6 +564,12 @@ with a snapshot pending, with an apply pending, and held over a fabric
 reset. It also checks that narrow writes and transfers of sizes 3 to 7 get
 ERROR and change nothing. Every run of the testbench reads ID after
 power-on and checks its version against the release under test.
+
+The apply run (``+test=apply``) ends with pages that meet an apply's load.
+Two-row pages of columns 0 and 2 are offered 0 to 4 cycles after the core
+turns idle with an apply pending, and 0 to 4 core cycles after an APPLY
+write to an idle core. Each case must commit both pages, send their rows,
+leave PAGES_DROPPED and BEATS_DISCARDED unchanged and keep ERROR clear.
 
 The Python reference model covers only the data path (page format, ingress
 outcomes, decode, merge, ordering and throughput). It does not model the
@@ -589,7 +618,7 @@ schema table while the core keeps decoding with its shadow.
 After ``hresetn`` rises, a transfer whose address phase ends before the
 fabric reset has released is held in its data phase with ``ahb_hreadyout``
 low. It is then answered as a transfer whose address phase ends at the
-first edge after the release, so that it is never lost. In release 2.1 that
+first edge after the release, so that it is never lost. From release 2.1 on that
 makes a held byte or halfword read a word read, where 2.0 gives it ERROR.
 
 .. list-table:: Crossings

@@ -371,6 +371,28 @@ def test_round_robin_order_hangs_the_lanes():
     raise AssertionError("the cycle model did not hang on a broken order")
 
 
+def test_waiting_beat_lets_other_lanes_pass():
+    rng = random.Random(8)
+    a = ColumnConfig(True, 1, False, False, 0)
+    b = ColumnConfig(True, 32, False, False, 1)
+    schema = [a, b] + [ColumnConfig(False, 8, False, False, c) for c in range(2, 8)]
+    order = []
+    for k in range(3):
+        order += page_beats(encode_page(0, a, [k % 2] * 200, 200 * k, k == 2, rng))
+    for k in range(2):
+        order += page_beats(encode_page(1, b, [7] * 300, 300 * k, k == 1, rng))
+    assert throughput.simulate(schema, order, stall_limit=500).rows == 600
+    entries = throughput.INGRESS_ENTRIES
+    throughput.INGRESS_ENTRIES = 0
+    try:
+        throughput.simulate(schema, order, stall_limit=500)
+    except throughput.Stall:
+        return
+    finally:
+        throughput.INGRESS_ENTRIES = entries
+    raise AssertionError("an in-order ingress did not hang behind the third page")
+
+
 def test_scheduler_refuses_illegal_start():
     schema, order = limit_order()
     rng = random.Random(1)

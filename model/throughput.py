@@ -7,6 +7,7 @@ from page_codec import ceil_div, page_length, parse_header
 
 WINDOW_ROWS = 128
 STAGING_LEAD_ROWS = 32
+INGRESS_ENTRIES = 4
 
 
 class Stall(Exception):
@@ -34,10 +35,12 @@ def simulate(schema, beats, stall_limit=5000, beat_interval=2):
     """Run the beat order through a cycle model of the ingress and lanes.
 
     The model keeps the rules that bound throughput and can hang the block:
-    an in-order ingress of one beat a cycle, one beat every two cycles into
-    a lane, two page halves a lane, one decoded row a cycle within a window
-    of 128 rows past the release point, and one released row a cycle once
-    every enabled lane holds it. Pipeline latency is left out. A page turn
+    an ingress that takes one beat a cycle and passes one a cycle to the
+    lanes, where a beat whose lane cannot take it waits in one of four
+    entries while beats of other lanes go past it, one beat every two cycles
+    into a lane, two page halves a lane, one decoded row a cycle within a
+    window of 128 rows past the release point, and one released row a cycle
+    once every enabled lane holds it. Pipeline latency is left out. A page turn
     costs no cycle in either encoding, with or without nulls, as in the RTL,
     and the cycle that an RLE run of one value may cost is left out too.
     Raises Stall when no beat or row moves for stall_limit cycles.
@@ -64,6 +67,7 @@ def simulate(schema, beats, stall_limit=5000, beat_interval=2):
     lead = {c: 0 for c in enabled}
     released = 0
     head = 0
+    waiting = []
     cycle = 0
     idle = 0
     start_row = start_cycle = 0
@@ -92,36 +96,53 @@ def simulate(schema, beats, stall_limit=5000, beat_interval=2):
                for c in enabled):
             start_row, start_cycle = released, cycle + 1
 
-        # move the head beat into its lane
+        # pass one beat to its lane: the head beat first, then the oldest waiting beat
+        def lane_takes(beat):
+            c = beat.dest
+            if cycle - last_write[c] < beat_interval:
+                return False
+            page = filling[c]
+            if page is None:
+                if len(buffers[c]) >= 2:
+                    return False
+                page = LanePage(parse_header(beat.words[0])[0])
+                page.beats = ceil_div(page_length(beat.words[0], schema[c].nullable), 2)
+                page.written = 0
+                buffers[c].append(page)
+                filling[c] = page
+            page.written += 1
+            last_write[c] = cycle
+            if beat.last:
+                page.committed = True
+                filling[c] = None
+            return True
+
+        passed = taken = False
         if head < len(beats):
             beat = beats[head]
-            c = beat.dest
-            if c not in buffers:
-                head += 1
-                moved = True
-            elif cycle - last_write[c] >= beat_interval:
-                page = filling[c]
-                if page is None and len(buffers[c]) < 2:
-                    rows = parse_header(beat.words[0])[0]
-                    page = LanePage(rows)
-                    page.beats = ceil_div(page_length(beat.words[0], schema[c].nullable), 2)
-                    page.written = 0
-                    buffers[c].append(page)
-                    filling[c] = page
-                if page is not None:
-                    page.written += 1
-                    last_write[c] = cycle
-                    head += 1
-                    moved = True
-                    if beat.last:
-                        page.committed = True
-                        filling[c] = None
+            if beat.dest not in buffers:
+                taken = True
+            elif all(w.dest != beat.dest for w in waiting) and lane_takes(beat):
+                taken = passed = True
+        if not passed:
+            for k, beat in enumerate(waiting):
+                if all(w.dest != beat.dest for w in waiting[:k]) and lane_takes(beat):
+                    waiting.pop(k)
+                    passed = True
+                    break
+        if head < len(beats) and not taken and len(waiting) < INGRESS_ENTRIES:
+            waiting.append(beats[head])
+            taken = True
+        if taken:
+            head += 1
+        moved = moved or passed or taken
 
         cycle += 1
         idle = 0 if moved else idle + 1
         if idle > stall_limit:
             raise Stall(f"no progress after cycle {cycle - idle}, "
-                        f"beat {head} of {len(beats)}, row {released} of {total}")
+                        f"beat {head} of {len(beats)} with {len(waiting)} waiting, "
+                        f"row {released} of {total}")
     window = cycle - start_cycle
     rate = 1000.0 * (released - start_row) / window if window else 0.0
     return Estimate(cycle, released, start_row, start_cycle, rate, lead)
