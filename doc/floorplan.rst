@@ -124,7 +124,7 @@ next to the SRAM row (58.1 um), then the bank column (8.36 um), and a 9 um
 column of the row output slice at the east edge. The four row banks stand in
 one column centred on the core's height, 4 um apart, R0, so their pins face
 west toward the crossbar and the merge. The band south of the SRAM row is
-66.7 um tall and holds the ingress slice at the west edge, the write bus that
+66.7 um tall and holds the ingress at the west edge, the write bus that
 runs east under the lanes, and the AHB slave and the fabric domain at the
 south centre.
 
@@ -430,7 +430,9 @@ Making a metal-only change
 
 A change on the spares keeps every cell of the taped-out layout where it is,
 so only masks from V1 up can change. Release 2.1 changed V1 to M4 only, and
-its method is the one to reuse:
+its method is the one to reuse. Its scripts stay in the tree, and its make
+targets (``eco2-reference``, ``eco2``, ``eco2-final``, ``eco2-masks``) run
+at commit aad9f29:
 
 #. Rebuild the released layout from its commit and compare it with the
    committed digest of its layers and placement (``runs/reference-2.0``).

@@ -5,14 +5,78 @@ Belfry-CPD is delivered as a hard block for the query pipes of the NIC, and
 the chip carries four copies. This document gives what chip integration
 needs to rebuild the block's views, place and connect a copy, clock it, time
 it at the chip, test it and feed its supply. Every figure names the run that
-gave it. Release 2.1 is a metal-only change on release 2.0 (commit e57c7ff),
-which replaced release 1.0 (commit e182cb7) in every copy. The next section
-gives what 2.1 changes for the chip, from run r51 (``make signoff`` from a
-clean checkout, which signs off both releases) and the release run r52. The
-section after it gives what 2.0 changed against 1.0, with 2.0's figures from
-run r47 and the reports that ``make handoff`` gathered from that build. The
-later sections describe the block as the releases have it, and where a
-figure differs they give 1.0's from run r32 unless a row names r47.
+gave it. Release 3.0 (commit 18087aa) mends two faults of the page ingress
+and is laid out again inside the footprint of release 1.0 (commit e182cb7).
+It follows release 2.1, a metal-only change on release 2.0 (commit e57c7ff).
+The next section gives what 3.0 changes for the chip, from run r57 (``make
+signoff`` from a clean checkout) and the release run r58. The two sections
+after it give what 2.1 and 2.0 changed. The later sections describe the
+block as the releases have it, and where a figure differs they give 1.0's
+from run r32 unless a row names r47.
+
+Release 3.0 for the chip
+------------------------
+
+Release 3.0 keeps every page that the DMA engine sends while an apply is
+pending. While the core takes the apply's load, for 4 core cycles up to the
+commit, ``pg_tready`` is low and the beats that the ingress already holds
+wait, and they are judged under the new shadow. 2.1 could discard such
+beats, drop a page and set ERROR. A beat that waits for its lane's SRAM port
+no longer holds back beats for other lanes, so a page staged by the staging
+rule reaches its lane in time whatever other columns send, and
+``pg_tready`` falls once the ingress holds four beats. The staging rule, the
+ordering rules, the ports and the registers are 2.1's, and the ID register
+reads version 0x04. Software that reads the ID to tell the releases apart
+must take 0x04. The DMA engine needs no change.
+
+The block was laid out again, so every mask is new. The abstract keeps 1.0's
+outline and every signal pin's layer, shape, edge and order (``make
+footprint`` passes), and every placed copy takes 3.0 without a move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.1 (r51)
+     - 3.0 (r57)
+   * - outline, pins, abstract
+     - 231.120 x 156.060 um, 637 signal pins
+     - the same; ``make footprint`` passes
+   * - masks
+     - V1, M2, V2, M3, V3, M4 new against 2.0
+     - all new
+   * - ``core_clk`` mean insertion at SS / TT / FF
+     - 282.3 / 207.1 / 164.8 ps
+     - 291.5 / 214.8 / 171.8 ps
+   * - ``hclk`` mean insertion at SS / TT / FF
+     - 140.0 / 104.5 / 84.8 ps (r47)
+     - 151.6 / 110.8 / 87.9 ps
+   * - least macro clock lead at FF
+     - 45.3 ps
+     - 49.3 ps
+   * - worst setup slack at SS, hold slack at FF
+     - +36.4 ps, +18.7 ps
+     - +47.4 ps, +14.0 ps
+   * - ``hclk`` worst setup slack at SS, hold slack at FF
+     - +577.5 ps, +18.7 ps
+     - +509.8 ps, +14.7 ps
+   * - power at TT, workload activity
+     - 84.4 mW; 41.5 mW with the macros at the estimates (r47)
+     - 83.3 mW; 40.4 mW with the macros at the estimates
+   * - static IR drop, VDD / VSS
+     - 1.51 % / 1.60 %
+     - 1.83 % / 1.61 %
+
+The mean ``core_clk`` insertion lies 5.5 ps later than 1.0's at SS and 3.0
+ps at FF, within the 10 ps that the chip's balance of the DMA and filter
+engines allows, so the chip needs no new balance of ``core_clk``; against
+2.1 it moved 9.2 ps at SS and 7.0 ps at FF. The ``hclk`` tree arrives 11.6
+ps later than 2.0's at SS. Replace the Liberty, SPEF, SDC, netlist and GDS
+views of every copy with 3.0's, and time the chip again with them. The
+port budgets of ``pg_`` and ``row_`` count from 3.0's mean register arrival.
+The worst ``core_clk`` setup path runs from ``pg_tvalid`` to the ingress's
+input register, inside the specification's 360 ps input budget. Budget
+40.4 mW a copy at TT (record r57-macro-power).
 
 Release 2.1 for the chip
 ------------------------
@@ -125,10 +189,8 @@ Views
 Nothing that ``make`` builds is kept in the repository. The views rebuild
 from a clean checkout with the installed tools named in ``tools/README.rst``
 and the ``signoff`` command. ``make views`` and ``make handoff`` build
-release 2.1 into ``build/eco2/views/`` and ``build/eco2/handoff/``, with
-2.0's abstract and the list of masks that change. ``make views-2.0`` and
-``make handoff-2.0`` build 2.0 from its own database into the folders
-below:
+release 3.0 into the folders below. The views of 2.1 and 2.0 build from
+their own commits, aad9f29 and e57c7ff, with the same targets.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +204,7 @@ below:
        macro layouts
    * - routed database
      - ``belfry_cpd.odb``
-     - ``make final``: the database after the routed hold ECO stage
+     - ``make final``: the database after the routed repair stages
    * - LEF abstract
      - ``belfry_cpd.lef``
      - ``make views`` (``flow/write_abstract.tcl``): the die, every signal
@@ -177,7 +239,8 @@ sign-off timing reports of each mode and corner, the port budgets, the IR
 drop of each rail, the power by group and the clock trunk report into
 ``build/handoff/``, writes a manifest of the folder and checks the folder
 against it. Short excerpts of each report are kept in ``runs/handoff/``
-(1.0), ``runs/handoff-2.0/`` and ``runs/handoff-2.1/``.
+(1.0), ``runs/handoff-2.0/``, ``runs/handoff-2.1/`` and
+``runs/handoff-3.0/``.
 
 The timing views carry a setup and a hold arc at each input and a late and
 an early clock-to-output arc at each output, against ``core_clk`` or
@@ -205,7 +268,10 @@ check fails, as it must, on a copy of the view with one arc shifted (at
 The 2.1 views (r51) pass the same check at both corners with the same 618
 listed differences, up to 19.2 ps at FF and 47.8 ps at SS (``scan_out[0]``);
 their worst slack in each port class is 2.0's within 1 ps
-(``runs/handoff-2.1/view_check.txt``).
+(``runs/handoff-2.1/view_check.txt``). The 3.0 views (r57) pass it at both
+corners with 618 listed differences, up to 19.5 ps at FF and 35.2 ps at SS
+(``runs/handoff-3.0/view_check.txt``), and fail it on their shifted copies
+(at ``pg_tdata[228]`` at SS and ``pg_tdata[198]`` at FF).
 
 Outline and pins
 ----------------

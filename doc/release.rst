@@ -1,6 +1,126 @@
 Belfry-CPD release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 of Belfry-CPD is commit 18087aa. It mends two faults of the
+page ingress in the RTL and is laid out again inside 1.0's outline and pins.
+Run r57 built it from a clean checkout with ``make signoff
+SIGNOFF_FLAGS="--record -j 8"``, and run r58 ran ``signoff run
+signoff/belfry_cpd.toml --release`` on the same build from commit 7235a0d,
+which adds the recorded figures. Commits after 18087aa change only records,
+documents, the throughput model of the Python reference model with its test,
+and ``tools/README.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- A page offered while the core takes an apply's load is kept. The page
+  check holds its beat from the load to the commit, ``pg_tready`` is low for
+  those 4 core cycles, and the held beats are judged under the new shadow.
+  2.1 discarded such beats, dropped a page and set ERROR when a page came 0
+  to 3 cycles after the core turned idle with an apply pending, or 0 to 3
+  core cycles after an APPLY write to an idle core (record r53).
+- A beat that waits for its lane's SRAM port no longer holds back the beats
+  of other lanes. Such beats wait in four entries beside the write bus, and
+  a beat whose lane is ready goes past them, so a page staged by the staging
+  rule reaches its lane in 3 cycles whatever other columns send. 2.1 lost 1
+  to 2 cycles at such boundaries (999 in the boundary run with the new
+  class). ``pg_tready`` falls once the ingress holds four beats.
+- The ID register reads version 0x04. The ports, registers, staging rule
+  and lane interface are 2.1's, and so are the narrow reads of 2.1.
+- The apply run of the bench sweeps pages that meet an apply, and the
+  boundary run has the class "staged pages behind a streamed column".
+- The flow repairs hold in scan shift on the routed layout (stage
+  ``scan_eco``), so the scan hold stage takes the functional margin of 16
+  ps. The layout holds 99,948 logic instances, against 105,058 in 2.0.
+- The make targets of the 2.1 change left the build. Its patches, scripts
+  and configuration stay in the tree and run at commit aad9f29.
+
+Sign-off result
+~~~~~~~~~~~~~~~
+
+Run r57, ``make signoff`` from a clean checkout of 18087aa beside the
+project's lock, ended in **SIGNOFF PASS** with 28 groups passed (frozen,
+antenna, rebuilt, levels, faults and record not applicable), and every
+project check passed: scan shift through all eight chains, the four-state
+reset check with its self-tests, the clock stage check with the shift from
+1.0's insertion, the footprint check, Vt mix, utilization, spare cells and
+clock trunk layers. The target exited 0 after 55 min 29 s. The release run
+r58 on the same build ended in **SIGNOFF PASS**, with the record group
+comparing the run's figures with ``runs/signoff.csv``. ``make
+boundary-sweep`` on the same RTL gave 1000 rows per 1000 cycles over
+652,683 rows, none lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1, run r51
+     - 3.0, run r57
+   * - worst setup slack at SS, 1.1 GHz with the grade's derates
+     - +36.4 ps
+     - +47.4 ps (``pg_tvalid`` to the input register)
+   * - worst hold slack at FF, func / shift
+     - +18.7 ps / +22.1 ps
+     - +14.0 ps / +14.0 ps
+   * - ``hclk`` worst setup slack at SS
+     - +577.5 ps
+     - +509.8 ps
+   * - worst data slew at SS
+     - 62.3 ps
+     - 55.6 ps
+   * - static IR drop, VDD / VSS
+     - 1.51 % / 1.60 %
+     - 1.83 % / 1.61 %
+   * - power at TT, workload activity
+     - 84.4 mW; 41.5 mW with the macros at the estimates (r47)
+     - 83.3 mW; 40.4 mW with the macros at the estimates
+   * - ``core_clk`` mean insertion delay at SS / TT / FF
+     - 282.3 / 207.1 / 164.8 ps
+     - 291.5 / 214.8 / 171.8 ps
+   * - cells at synthesis, registers, logic instances placed
+     - 58,208, 13,585, 105,058 (2.0's layout, r47)
+     - 58,932, 14,404, 99,948
+   * - utilization of the core
+     - 68.2 %
+     - 68.0 %
+   * - rows per 1000 cycles, workload / boundary run / full sweep
+     - 1000 / 1000 / 1000 (r47)
+     - 1000 / 1000 / 1000
+   * - mutation score, all modules / control
+     - 90.0 % / 85.0 %
+     - 90.0 % / 80.0 %
+   * - line and branch coverage
+     - 99.0 % / 98.6 %
+     - 99.1 % / 98.7 %
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make views`` and ``make handoff`` build 3.0's views from its own routed
+database and the extraction of its sign-off (``runs/handoff-3.0/``). The
+abstract keeps 1.0's outline and every pin, and the footprint check passes,
+so every placed copy takes 3.0 without a move. Every mask, the netlists,
+SPEF, timing views and power are new.
+
+Known limits
+~~~~~~~~~~~~
+
+- The macros have typical-only timing views and placeholder power: timing
+  at their pins, power and IR drop are estimates. Budget 40.4 mW a copy at
+  TT.
+- The timing views' clock-to-output arcs carry no derate: derate the
+  block's cell at the chip as a kit cell of each corner.
+- Seven mutants survive the bench (three of 30 over all modules, four of 20
+  in control), none in the changed ingress or apply logic.
+- A first beat for a lane that already holds two pages still waits in the
+  ingress, and beats behind it stop once the four entries are full, so the
+  ordering rules of the specification stand.
+- Not computed: stuck-at coverage, LVS with device extraction, DRC beyond
+  the windows that each sign-off run draws, and glitch power.
+
 Release 2.1
 -----------
 

@@ -51,3 +51,8 @@ r49,2026-12-23,d80c315,bench,,,,,,,,release 2.1 bench (eco/eco2/tb.patch): the A
 r50,2026-12-23,d2435c8+,eco,36.4,0,18.7,,0,13760,,release 2.1 change on the 2.0 build (make eco2-final): rebuilt 2.0 equal to the layout reference; first layout with nine spares failed electrical (19 pins over 70 ps at SS, 82.1 ps worst, x1 sources 14 um from the group); ten spares of group 17 with strong sources: worst new-net slew 62.3 ps; 21 nets rerouted on M2 to M4 with 3187 neighbours held; router 0 violations and 0 wiring faults; masks V1 M2 V2 M3 V3 M4 change, M1 and base layers unchanged; DRC draws default and seeds 2 to 4 pass (seed 4 holds shapes of all 21 nets); whole sign-off of the configuration 29 groups passed with record not yet written
 r51,2026-12-23,efeb8de,signoff,36.4,0,18.7,,0,13760,105814,release 2.1 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: 2.0 SIGNOFF PASS with 28 groups and its project checks passing; rebuilt 2.0 equal to the layout reference (46 rows); the change on 10 spares with masks V1 M2 V2 M3 V3 M4 (6.4 um2 XOR); 2.1 SIGNOFF PASS with 29 groups (frozen 16 of 16; nets_rerouted 21) and its project checks passing (107135 nets held); exit 0 in 1 h 55 min; 2.0 setup +35.7 ps hold +18.4 ps; hclk setup +577.5 ps; power 84.4 mW; IR 1.51/1.60 %; views and hand-off of 2.1 pass (view check at SS and FF; 50 files)
 r52,2026-12-23,efeb8de,signoff,36.4,0,18.7,,0,13760,105814,release run of 2.1 on the r51 build beside the lock (signoff run signoff/belfry_cpd_eco2.toml --release -j 8): SIGNOFF PASS with 30 groups; record 17 of 17 against runs/signoff.csv; 47 min
+r53,2026-12-24,6ca9be7,bench,,,,,,,,ingress tests on 2.1's RTL: the apply sweep fails at offsets 0 to 3 of both methods (beats discarded; a page dropped and ERROR set at 1 and 3) and the boundary class of staged pages behind a streamed column loses 1/2/2 cycles (figure 999); on the RTL of 1baced1 both pass; 40 of 40 seeds and 8 lanes pass
+r54,2026-12-24,734b492+,final,63.5,0,15.7,,,,117001,first form of the ingress fix with a bus and multiplexer per lane (not committed): flow setup +63.5 ps at SS and hold +15.7 ps at FF; 30470 hold and 23207 repair buffers; utilization 72.1 % over the 70 % limit
+r55,2026-12-24,1baced1,final,25.0,0,17.5,,,,109751,shared bus with four waiting entries on 2.1's flow: utilization 70.3 %; flow shift hold -3.2 ps at FF on an hclk to core_clk path from the schema table that routing took 28 ps from
+r56,2026-12-24,18087aa,final,45.9,0,14.3,,,,99948,routed shift hold ECO added and scan hold margin 16 ps: flow setup +45.9 ps at SS; hold +14.3 ps at FF in func and shift; 18882 hold buffers; utilization 68.0 %
+r57,2026-12-24,18087aa,signoff,47.4,0,14.0,,0,13673,100704,release 3.0 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: SIGNOFF PASS with 28 groups and every project check passing; exit 0 in 55 min 29 s; hclk setup +509.8 ps; IR 1.83/1.61 %; 83.3 mW; mean insertion 291.5/214.8/171.8 ps; least macro lead 49.3 ps; views pass at SS and FF; boundary sweep 1000 over 652683 rows
