@@ -70,7 +70,7 @@ each release's abstract with it.
      - stretch
    * - west
      - ``pg_*`` (262 pins)
-     - the band south of the SRAM row, where the ingress slice sits
+     - the band south of the SRAM row, where the ingress sits
    * - east
      - ``row_*`` (267 pins)
      - the whole edge
