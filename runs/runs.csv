@@ -56,3 +56,4 @@ r54,2026-12-24,734b492+,final,63.5,0,15.7,,,,117001,first form of the ingress fi
 r55,2026-12-24,1baced1,final,25.0,0,17.5,,,,109751,shared bus with four waiting entries on 2.1's flow: utilization 70.3 %; flow shift hold -3.2 ps at FF on an hclk to core_clk path from the schema table that routing took 28 ps from
 r56,2026-12-24,18087aa,final,45.9,0,14.3,,,,99948,routed shift hold ECO added and scan hold margin 16 ps: flow setup +45.9 ps at SS; hold +14.3 ps at FF in func and shift; 18882 hold buffers; utilization 68.0 %
 r57,2026-12-24,18087aa,signoff,47.4,0,14.0,,0,13673,100704,release 3.0 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: SIGNOFF PASS with 28 groups and every project check passing; exit 0 in 55 min 29 s; hclk setup +509.8 ps; IR 1.83/1.61 %; 83.3 mW; mean insertion 291.5/214.8/171.8 ps; least macro lead 49.3 ps; views pass at SS and FF; boundary sweep 1000 over 652683 rows
+r58,2026-12-24,7235a0d,signoff,47.4,0,14.0,,0,13673,100704,release run of 3.0 on the r57 build beside the lock (signoff run signoff/belfry_cpd.toml --release -j 8): SIGNOFF PASS with 29 groups; record 17 of 17 against runs/signoff.csv; exit 0 in 51 min 41 s
