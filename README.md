@@ -134,7 +134,9 @@ bench test is open. These limits and weaknesses stay, each with its figure:
   384 windows that each sign-off run draws, and glitch power.
 - The gate-level runs of the last bench run take about ten minutes each on
   the routed netlist, because `long_count` sends 2^21 beats; they are the
-  longest runs of the sign-off.
+  longest runs of the sign-off. The twelve RTL runs took 34.1 s in r57 and
+  41 s in a CI run on a loaded machine, where the sign-off notes that runs
+  over 40 s slow its gate-level and mutant checks.
 
 ## Building and testing
 
