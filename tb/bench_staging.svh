@@ -45,6 +45,11 @@
   int encoded_byte [MOST_RUNS];
   bit encoded_repeats [MOST_RUNS];
 
+  // Stream byte that ends each dense value of the page being built, and the lane word that ends
+  // each row's value, or the value before a null row, from which the lane's reads are timed
+  int dense_end [512];
+  int row_word [MAX_ROWS];
+
   // Lanes by which a built pass is turned from its own, to repeat it on other lanes
   int lane_turn = 0;
 
@@ -71,7 +76,7 @@
   // partly filled group, but no run leaves a single value for the next. With aim set, each run
   // is chosen where one fits so that the next header starts in one of the last two bytes of a
   // lane word.
-  function automatic void encode_paired_runs(int width, int dense_count, ref bit [31:0] dense [256], input bit aim);
+  function automatic void encode_paired_runs(int width, int dense_count, ref bit [31:0] dense [512], input bit aim);
     int done;
     int value_size;
     value_size = (width + 7) / 8;
@@ -133,6 +138,7 @@
           stream_put_byte(stored[8 * i +: 8]);
         for (int i = 0; i < count; i++) begin
           dense[done] = value;
+          dense_end[done] = stream_length - 1;
           done++;
         end
         if (encoded_runs < MOST_RUNS)
@@ -148,6 +154,7 @@
           stream_put_bits(8 * stream_length + i * width, value, width);
           if (done < dense_count) begin
             dense[done] = value;
+            dense_end[done] = (8 * stream_length + (i + 1) * width - 1) / 8;
             done++;
           end
         end
@@ -166,8 +173,8 @@
     bit [31:0] config_word;
     int width;
     bit nullable;
-    bit present [256];
-    bit [31:0] dense [256];
+    bit present [512];
+    bit [31:0] dense [512];
     int dense_count;
     int lead;
     int trail;
@@ -211,6 +218,7 @@
     end else begin
       for (int i = 0; i < dense_count; i++) begin
         dense[i] = random_value(width);
+        dense_end[i] = ((i + 1) * width - 1) / 8;
         stream_put_bits(i * width, dense[i], width);
       end
       stream_length = (dense_count * width + 7) / 8;
@@ -247,6 +255,8 @@
     for (int r = 0; r < count; r++) begin
       case_rows[first + r][256 + c] = !present[r];
       case_rows[first + r][32 * c +: 32] = present[r] ? dense[next] : 32'd0;
+      row_word[first + r] = present[r] ? 1 + bitmap_words + dense_end[next] / 16 : r > 0 ? row_word[first + r - 1]
+                                                                                          : 1 + bitmap_words;
       for (int i = 0; i < run_count[c][page]; i++)
         if (present[r] && encoded_dense[i] == next) begin
           run_row[c][page][i] = first + r;
