@@ -39,6 +39,28 @@
   longint streamed_edge = -1;
   longint boundary_behind [8][BOUNDARY_MOST_PAGES];
 
+  // Columns whose pages after the second are sent whole as fast as pg_tready allows, from
+  // the row in rushed_from, so that the stream runs up to the page's latest edge
+  bit [7:0] boundary_rushed = '0;
+  int rushed_from [8][BOUNDARY_MOST_PAGES];
+  int rushed_aim [8][BOUNDARY_MOST_PAGES];
+
+  // Edges of each rushed page's first beat and last body beat, and the fewest of its body beats
+  // that can still have been in the ingress when its last beat was taken
+  longint rushed_start [8][BOUNDARY_MOST_PAGES];
+  longint rushed_body_end [8][BOUNDARY_MOST_PAGES];
+  int rushed_ahead [8][BOUNDARY_MOST_PAGES];
+
+  // Port view of the page in flight: its beats taken, the last edge after which the ingress
+  // held four beats, and the body beats taken since
+  int rushed_taken [8];
+  longint rushed_full [8];
+  int rushed_since [8];
+
+  // Set while a pass is streamed only to time its pages, so that a page that the bench sent
+  // too late is reported but not failed
+  bit staging_trial = 1'b0;
+
   // Window rows and cycles of the boundary passes of the run
   longint boundary_total_rows = 0;
   longint boundary_total_cycles = 0;
@@ -65,7 +87,42 @@
         if (page >= 1 && boundary_first[d][p] < boundary_first[c][page - 1] && !feed_ended[d][p])
           return 1'b0;
       end
+    if (boundary_rushed[c] && page >= 2 && rows_taken < rushed_from[c][page])
+      return 1'b0;
     return page < 2 || rows_taken >= boundary_first[c][page - 1];
+  endfunction
+
+  // Follow the ingress of a rushed column from the port. pg_tready is low only while the
+  // ingress holds four beats, and a lane takes at most one beat every two cycles, so the beats
+  // that were inside at the last full edge and the body beats taken since, less one every two
+  // cycles, are still inside when the page's last beat is taken. With one column in the pass,
+  // every beat inside is the page's own.
+  function automatic void note_rushed_port(int c, int page, bit taken, bit last, bit ready, longint cycle);
+    if (!taken) begin
+      if (!ready && rushed_taken[c] >= 4) begin
+        rushed_full[c] = cycle - 1;
+        rushed_since[c] = 0;
+      end
+      return;
+    end
+    if (rushed_taken[c] == 0)
+      rushed_start[c][page] = cycle;
+    if (!last) begin
+      rushed_taken[c]++;
+      rushed_since[c]++;
+      rushed_body_end[c][page] = cycle;
+      return;
+    end
+    rushed_ahead[c][page] = 0;
+    if (rushed_full[c] >= 0)
+      rushed_ahead[c][page] = 4 + rushed_since[c] - int'(cycle - rushed_full[c] + 1) / 2;
+    if (rushed_ahead[c][page] < 0)
+      rushed_ahead[c][page] = 0;
+    if (rushed_ahead[c][page] > rushed_taken[c])
+      rushed_ahead[c][page] = rushed_taken[c];
+    rushed_taken[c] = 0;
+    rushed_full[c] = -1;
+    rushed_since[c] = 0;
   endfunction
 
   // A column is fresh when two beats of other columns follow its last one
@@ -124,6 +181,9 @@
     end
     if (beat_take && boundary_streamed[pg_tdest])
       streamed_edge = core_cycle + 1;
+    for (int c = 0; c < 8; c++)
+      if (boundary_rushed[c] && (rushed_taken[c] > 0 || beat_take && pg_tdest == c))
+        note_rushed_port(c, beat_page[send_next], beat_take && pg_tdest == c, pg_tlast, pg_tready === 1'b1, core_cycle + 1);
 
     slot_free = send_end == send_next + int'(pg_tvalid) && (beat_take || !pg_tvalid);
     pick = -1;
@@ -379,7 +439,7 @@
 
     // Check the staging, then report the rate
     misses = boundary_staging_misses(what);
-    check(misses == 0, $sformatf("%s: %0d pages not staged at their latest edge", what, misses));
+    check(misses == 0 || staging_trial, $sformatf("%s: %0d pages not staged at their latest edge", what, misses));
     rate = window_rate();
     rows = window_rows;
     cycles = window_last - window_first + 1;

@@ -46,7 +46,8 @@
   bit encoded_repeats [MOST_RUNS];
 
   // Stream byte that ends each dense value of the page being built, and the lane word that ends
-  // each row's value, or the value before a null row, from which the lane's reads are timed
+  // each row's value, or the value before a null row. The rushed passes time their lane's
+  // reads from it.
   int dense_end [512];
   int row_word [MAX_ROWS];
 
@@ -702,6 +703,175 @@
     close_class(name);
   endtask
 
+  // Passes of one column whose pages after the second are each sent whole, as fast as
+  // pg_tready allows, so that the last beat arrives at its latest edge behind body beats
+  // that are still in the ingress: width, encoding, nullable flag, column, lane and seed. The
+  // seeds of widths 25, 26, 29, 30 and 32 lost cycles on release 3.0.
+  localparam int RUSHED_PASS_PAGES = 6;
+  localparam int RUSHED_PASSES = 9;
+  localparam int RUSHED_WIDTHS [RUSHED_PASSES] = '{24, 25, 26, 27, 28, 29, 30, 31, 32};
+  localparam bit RUSHED_HYBRID [RUSHED_PASSES] = '{1, 0, 1, 0, 1, 0, 1, 0, 1};
+  localparam bit RUSHED_NULLABLE [RUSHED_PASSES] = '{0, 1, 1, 0, 0, 1, 1, 0, 0};
+  localparam int RUSHED_COLUMNS [RUSHED_PASSES] = '{0, 3, 5, 6, 1, 2, 7, 4, 0};
+  localparam int RUSHED_LANES [RUSHED_PASSES] = '{0, 1, 2, 3, 4, 0, 5, 1, 2};
+  localparam int RUSHED_SEEDS [RUSHED_PASSES] = '{1, 401, 802, 4, 5, 105, 806, 8, 808};
+
+  // Beats that enter the ingress before the port waits for the lane, the rows by which the
+  // decoder runs ahead of the row port, the cycles between the last body beat and the latest
+  // edge that a page's start aims at, and the streams that a pass may take to meet its edges
+  localparam int RUSHED_AHEAD = 4;
+  localparam int RUSHED_LAG = 13;
+  localparam int RUSHED_TARGET = 2;
+  localparam int RUSHED_ATTEMPTS = 3;
+
+  // Cycles from a rushed page's first beat to its latest edge. While the page arrives, its lane
+  // decodes the page before it. Walking back from the latest edge, a row whose value ends in a
+  // new lane word, or that opens a bitmap chunk of a nullable page, takes a cycle of the SRAM
+  // port for a read, and the other cycles write the beats, two to a beat.
+  function automatic int rushed_lead(int c, int page);
+    int start;
+    int row;
+    int writes;
+    int lead;
+    start = boundary_first[c][page - 1];
+    row = boundary_first[c][page] - staging_lead - 1 - RUSHED_TARGET + RUSHED_LAG;
+    writes = 0;
+    lead = RUSHED_TARGET;
+    while (writes < 2 * (boundary_beats(c, page) - RUSHED_AHEAD)) begin
+      if (row <= start || row_word[row] == row_word[row - 1] && !(case_schema[c][7] && (row - start) % 16 == 0))
+        writes++;
+      row--;
+      lead++;
+    end
+    return lead;
+  endfunction
+
+  // Build a pass of one column in pages of 250 to 400 rows, and set the row at which each
+  // page after the second starts. A nullable column has 5 to 30 % of its rows null.
+  task automatic build_rushed_pass(string what, int c, int width, bit hybrid, bit nullable, int lane, int seed);
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 31);
+    case_name = what;
+    for (int i = 0; i < 8; i++) begin
+      case_schema[i] = 32'(i) << 8;
+      boundary_pages[i] = 0;
+    end
+    case_schema[c] = {21'd0, 3'(lane % lanes), nullable, hybrid, 5'(width - 1), 1'b1};
+
+    // Cut and build the pages
+    boundary_pages[c] = RUSHED_PASS_PAGES;
+    boundary_first[c][0] = 0;
+    for (int p = 0; p < RUSHED_PASS_PAGES; p++)
+      boundary_first[c][p + 1] = boundary_first[c][p] + random_range(250, 400);
+    build_staged_columns(nullable ? random_range(5, 30) : 0, SHAPE_SPREAD);
+
+    // Set the starts
+    for (int p = 0; p < RUSHED_PASS_PAGES; p++) begin
+      rushed_from[c][p] = p < 2 ? 0 : boundary_first[c][p] - staging_lead - rushed_lead(c, p);
+      rushed_aim[c][p] = RUSHED_TARGET;
+    end
+    boundary_rushed = 8'd1 << c;
+  endtask
+
+  // Forget the port view of the last stream
+  function automatic void reset_rushed_port(int c);
+    for (int p = 0; p < BOUNDARY_MOST_PAGES; p++) begin
+      rushed_start[c][p] = -1;
+      rushed_body_end[c][p] = -1;
+      rushed_ahead[c][p] = 0;
+    end
+    rushed_taken[c] = 0;
+    rushed_full[c] = -1;
+    rushed_since[c] = 0;
+  endfunction
+
+  // Judge the rushed pages of a streamed pass. A page meets its latest edge when its last
+  // beat is taken there behind two of its body beats still in the ingress. Gives the pages
+  // that met it and the pages of the pass that came late, and moves the start of every other
+  // page by the cycles that its body missed its aim by. A page whose last beat came late aims
+  // a cycle further ahead of its edge.
+  function automatic void judge_rushed_pages(int c, string what, output int met, output int late);
+    met = 0;
+    late = 0;
+    for (int p = 1; p < boundary_pages[c]; p++) begin
+      longint due;
+      int done;
+      due = boundary_row_cycle[boundary_first[c][p] - staging_lead - 1] + 1;
+      if (boundary_staged[c][p] != due)
+        late++;
+      if (p < 2)
+        continue;
+      done = int'(due - rushed_body_end[c][p]);
+      $display("[bench] %s: page %0d, %0d beats from %0d cycles before its latest edge, body taken %0d cycles before it, last beat %0d cycles after it behind at least %0d beats",
+               what, p, boundary_beats(c, p), due - rushed_start[c][p], done, boundary_staged[c][p] - due,
+               rushed_ahead[c][p]);
+      if (boundary_staged[c][p] == due && rushed_ahead[c][p] >= 2) begin
+        met++;
+        continue;
+      end
+      if (boundary_staged[c][p] != due)
+        rushed_aim[c][p] = (done > rushed_aim[c][p] ? done : rushed_aim[c][p]) + 1;
+      rushed_from[c][p] += done - rushed_aim[c][p];
+    end
+  endfunction
+
+  // Stream each rushed pass, hold it to one row a cycle, and show how each page met its latest
+  // edge. The start of a page is a guess, so a pass in which a page missed its edge is streamed
+  // again with the starts moved, up to RUSHED_ATTEMPTS times, and only the last stream counts.
+  // A stream with every page staged in time that loses a cycle is not repeated, since it
+  // already breaks the staging rule's promise. A pass in which no page met its edge did not
+  // test the ingress, and fails.
+  // +rushed_seed=N draws pass i from seed N + i instead of its own.
+  task automatic run_rushed_passes();
+    string name;
+    string invalid;
+    int seed;
+    name = "pages streamed whole into their latest edge";
+    invalid = "";
+    seed = -1;
+    void'($value$plusargs("rushed_seed=%d", seed));
+    for (int i = 0; i < RUSHED_PASSES; i++) begin
+      string what;
+      longint rows;
+      longint cycles;
+      longint rate;
+      int c;
+      int met;
+      int late;
+      c = RUSHED_COLUMNS[i];
+      what = $sformatf("boundary pass with column %0d streamed at width %0d on lane %0d, %s, %s", c, RUSHED_WIDTHS[i],
+                       RUSHED_LANES[i] % lanes, encoding_name(RUSHED_HYBRID[i]), RUSHED_NULLABLE[i] ? "nullable" : "no nulls");
+      build_rushed_pass(what, c, RUSHED_WIDTHS[i], RUSHED_HYBRID[i], RUSHED_NULLABLE[i], RUSHED_LANES[i],
+                        seed < 0 ? RUSHED_SEEDS[i] : seed + i);
+
+      // Stream until every page meets its edge
+      for (int attempt = 1; attempt <= RUSHED_ATTEMPTS; attempt++) begin
+        string tried;
+        tried = $sformatf("%s, attempt %0d", what, attempt);
+        max_cycles = core_cycle + 100000;
+        staging_trial = attempt < RUSHED_ATTEMPTS;
+        reset_rushed_port(c);
+        stream_boundary_pass(tried, rows, cycles, rate);
+        staging_trial = 1'b0;
+        if (finished)
+          return;
+        judge_rushed_pages(c, tried, met, late);
+        if (late == 0 && (met == RUSHED_PASS_PAGES - 2 || rate < 1000) || attempt == RUSHED_ATTEMPTS) begin
+          what = tried;
+          break;
+        end
+      end
+      boundary_rushed = '0;
+      forget_runs();
+      note_class_pass(name, what, rows, cycles, rate);
+      boundary_total_rows += rows;
+      boundary_total_cycles += cycles;
+      if (met == 0)
+        invalid = {invalid, $sformatf("\n[bench]   %s", what)};
+    end
+    close_class(name);
+    check(invalid == "", {"boundary: no page took its last beat at its latest edge behind two beats in the ingress in", invalid});
+  endtask
+
   // Every class of page boundary, each next page staged at its latest edge and held to one row
   // a cycle, then the stall passes, whose rows are checked but not their rate
   task automatic test_boundary_classes();
@@ -720,6 +890,12 @@
     boundary_total_cycles = 0;
     if ($test$plusargs("streamed_only")) begin
       run_streamed_passes();
+      if (!finished)
+        report_boundary_figure();
+      return;
+    end
+    if ($test$plusargs("rushed_only")) begin
+      run_rushed_passes();
       if (!finished)
         report_boundary_figure();
       return;
@@ -813,8 +989,11 @@
     if (finished)
       return;
 
-    // Stage pages behind another column's beats
+    // Stage pages behind another column's beats, then behind their own
     run_streamed_passes();
+    if (finished)
+      return;
+    run_rushed_passes();
     if (finished)
       return;
 
