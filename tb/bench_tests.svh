@@ -1034,8 +1034,143 @@
     apply_table(what);
   endtask
 
+  // Ingress rate over lanes in turn
+  // Columns of the two-column cases: their width, and the first column and lane of the pair.
+  // Each case's second column sits 3 columns and 3 lanes further on.
+  localparam int ROTATION_PAIRS = 4;
+  localparam int ROTATION_WIDTHS [ROTATION_PAIRS] = '{16, 23, 29, 32};
+  localparam int ROTATION_COLUMNS [ROTATION_PAIRS] = '{0, 2, 4, 6};
+  localparam int ROTATION_LANES [ROTATION_PAIRS] = '{0, 1, 2, 3};
+
+  // Send the first page of each listed column, beat k of every column before beat k + 1 of any,
+  // with row_tready held low so that nothing leaves. Each lane takes a beat every two cycles,
+  // so while the beats rotate over two lanes or more the port must take one a cycle. Then
+  // release the rows and check them. Returns the beats and the cycles from the first beat taken
+  // to the last, both counted.
+  task automatic stream_rotation(string what, int count, int columns [8], int widths [8], int lanes_used [8],
+                                 output int beats, output longint cycles);
+    int rows;
+    int page_beats;
+    longint first;
+    longint last;
+    int taken;
+    int idle;
+    case_name = what;
+    for (int i = 0; i < 8; i++)
+      case_schema[i] = 32'(i) << 8;
+    for (int k = 0; k < count; k++)
+      case_schema[columns[k]] = {21'd0, 3'(lanes_used[k]), chance(50), 1'b0, 5'(widths[k] - 1), 1'b1};
+
+    // Build pages of one length, their value streams padded to fill 52 to 64 beats
+    rows = random_range(200, 390);
+    page_beats = random_range(52, 64);
+    case_row_count = rows;
+    for (int r = 0; r < rows; r++)
+      case_rows[r] = {3'd0, r == rows - 1, 8'hFF, 256'd0};
+    for (int k = 0; k < count; k++) begin
+      int c;
+      int bitmap_words;
+      c = columns[k];
+      bitmap_words = case_schema[c][7] ? (rows + 127) / 128 : 0;
+      build_long_page(c, 0, 0, rows, 1'b1, 20, 16 * (2 * page_beats - 1 - bitmap_words));
+    end
+
+    // Order the beats
+    case_beat_count = 0;
+    for (int b = 0; b < page_beats; b++)
+      for (int k = 0; k < count; k++) begin
+        int c;
+        c = columns[k];
+        case_beats[case_beat_count] = {b == page_beats - 1, 3'(c), built_words[c][0][2 * b + 1], built_words[c][0][2 * b]};
+        case_beat_count++;
+      end
+    case_counts[0] = case_beat_count;
+    case_counts[1] = rows;
+    case_counts[2] = count;
+    for (int i = 3; i < 6; i++)
+      case_counts[i] = 0;
+
+    // Offer every beat with the rows held, and time the port
+    apply_case(what);
+    counters_as_base();
+    row_hold = 1'b1;
+    start_stream(0, READY_ALWAYS, 100);
+    first = -1;
+    last = -1;
+    taken = 0;
+    idle = 0;
+    while (taken < case_beat_count && idle < 2000) begin
+      #(core_period * 0.1);
+      idle = beat_take ? 0 : idle + 1;
+      if (beat_take) begin
+        if (first < 0)
+          first = core_cycle + 1;
+        last = core_cycle + 1;
+        taken++;
+      end
+      @(negedge core_clk);
+    end
+    beats = taken;
+    cycles = first < 0 ? 0 : last - first + 1;
+    check(taken == case_beat_count, $sformatf("%s: %0d of %0d beats taken with the rows held", what, taken, case_beat_count));
+
+    // Release the rows
+    row_hold = 1'b0;
+    finish_stream(50, what);
+    check_case_end(0, what);
+  endtask
+
+  // Two columns of one width alternating beat by beat at several widths, then a column on every
+  // lane in turn. Each case is drawn from the run's seed and its own number, so +rotation_only
+  // repeats the cases of the whole run.
+  task automatic test_beat_rotation();
+    int columns [8];
+    int widths [8];
+    int lanes_used [8];
+    int beats;
+    longint cycles;
+    string what;
+    string failing;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    failing = "";
+    for (int i = 0; i <= ROTATION_PAIRS; i++) begin
+      int count;
+      random_state = 32'h9E37_79B9 ^ ((16 * seed + i) * 32'h0101_0101 + 37);
+      count = i < ROTATION_PAIRS ? 2 : lanes;
+      for (int k = 0; k < count; k++)
+        if (i < ROTATION_PAIRS) begin
+          columns[k] = (ROTATION_COLUMNS[i] + 3 * k) % 8;
+          widths[k] = ROTATION_WIDTHS[i];
+          lanes_used[k] = (ROTATION_LANES[i] + 3 * k) % lanes;
+        end else begin
+          columns[k] = k;
+          widths[k] = random_range(16, 32);
+          lanes_used[k] = lanes - 1 - k;
+        end
+      if (i < ROTATION_PAIRS)
+        what = $sformatf("beat rotation, columns %0d and %0d at width %0d on lanes %0d and %0d", columns[0], columns[1],
+                         widths[0], lanes_used[0], lanes_used[1]);
+      else
+        what = $sformatf("beat rotation, %0d columns at widths 16 to 32 on every lane", count);
+      stream_rotation(what, count, columns, widths, lanes_used, beats, cycles);
+      if (finished)
+        return;
+      $display("[bench] %s: %0d beats in %0d cycles, %s", what, beats, cycles,
+               cycles <= beats + 2 ? "holds" : $sformatf("FAILS, at most %0d allowed", beats + 2));
+      if (cycles > beats + 2)
+        failing = {failing, $sformatf("\n[bench]   %s: %0d beats in %0d cycles", what, beats, cycles)};
+    end
+    check(failing == "", {"beat rotation: the port took fewer than one beat a cycle while the beats rotated over lanes", failing});
+  endtask
+
   task automatic test_workload();
     longint rate;
+    if ($test$plusargs("rotation_only")) begin
+      test_beat_rotation();
+      return;
+    end
     load_case("workload");
     apply_case("workload");
     start_stream(0, READY_ALWAYS, 100);
@@ -1071,6 +1206,7 @@
 
     test_page_ends();
     test_bank_order();
+    test_beat_rotation();
   endtask
 
   // Drive IDLE or BUSY cycles and check the zero-wait OKAY response
