@@ -59,7 +59,7 @@ module ahb_control #(
   localparam logic [6:0] ADDR_COLUMN_BLOCK    = 7'h08;
 
   localparam logic [3:0]  LANE_COUNT = 4'(LANES);
-  localparam logic [31:0] ID_VALUE = {16'hBCD0, 4'h0, LANE_COUNT, 8'h04};
+  localparam logic [31:0] ID_VALUE = {16'hBCD0, 4'h0, LANE_COUNT, 8'h05};
 
   // Crossing signals
   logic apply_request_q;

@@ -128,6 +128,7 @@ module belfry_cpd #(
   logic             wr_last;
   logic [LANES-1:0] wr_abort;
   logic [LANES-1:0] wr_ready;
+  logic [LANES-1:0] wr_soon;
 
   // Lane pairs
   logic [LANES-1:0]       pair_valid;
@@ -182,6 +183,7 @@ module belfry_cpd #(
     .wr_last         (wr_last),
     .wr_abort        (wr_abort),
     .wr_ready        (wr_ready),
+    .wr_soon         (wr_soon),
     .error_state     (error_state),
     .pages_accepted  (pages_accepted),
     .pages_dropped   (pages_dropped),
@@ -206,6 +208,7 @@ module belfry_cpd #(
       .wr_last      (wr_last),
       .wr_abort     (wr_abort[i]),
       .wr_ready     (wr_ready[i]),
+      .wr_soon      (wr_soon[i]),
       .pair_valid   (pair_valid[i]),
       .pair_ready   (pair_ready[i]),
       .pair_data    (pair_data[i]),

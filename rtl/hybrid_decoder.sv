@@ -38,7 +38,6 @@ module hybrid_decoder (
   output logic         out_valid,
   output logic [31:0]  out_value,
   input  logic         out_pop,
-  input  logic         header_return,
   input  logic         walk_valid,
   input  logic [2:0]   walk_bits,
   input  logic [1:0]   walk_next,
@@ -829,7 +828,7 @@ module hybrid_decoder (
       far_soon  <= 1'b0;
       far_take  <= 1'b0;
     end else begin
-      ahead_due <= cfg_nullable & ahead_wait & ~ahead_due & active & ~page_done & (next_ready | header_return) &
+      ahead_due <= cfg_nullable & ahead_wait & ~ahead_due & active & ~page_done & next_ready &
                    counted_next & last_soon;
       far_soon  <= active & ~page_done & ~fresh_take & ~far_flight & ~near_next &
                    ((far_soon & queue_count[1]) |

@@ -11,9 +11,12 @@ module lane_buffer (
   input  logic         wr_last,
   input  logic         wr_abort,
   output logic         wr_ready,
+  output logic         wr_soon,
 
   output logic [1:0]   committed,
   output logic [1:0]   epoch,
+  output logic         header_take,
+  output logic         header_half,
   input  logic         release_valid,
   input  logic         release_half,
   output logic         empty,
@@ -26,16 +29,11 @@ module lane_buffer (
   input  logic [7:0]   chunk_address,
   input  logic [7:0]   chunk_tag,
   output logic         chunk_grant,
-  input  logic         pager_request,
-  input  logic [7:0]   pager_address,
-  input  logic [7:0]   pager_tag,
-  output logic         pager_grant,
 
   output logic         value_issue,
   output logic [7:0]   issue_tag,
   output logic         value_return,
   output logic         chunk_return,
-  output logic         pager_return,
   output logic [7:0]   return_tag,
   output logic [127:0] read_data
 );
@@ -68,23 +66,17 @@ module lane_buffer (
 
   // arbitrate the reads
   assign chunk_grant = chunk_request & ~value_request;
-  assign pager_grant = pager_request & ~value_request & ~chunk_request;
-  assign read_now    = value_request | chunk_request | pager_request;
-
-  always_comb begin
-    if (value_request) begin
-      read_address = value_address;
-    end else if (chunk_request) begin
-      read_address = chunk_address;
-    end else begin
-      read_address = pager_address;
-    end
-  end
+  assign read_now    = value_request | chunk_request;
+  assign read_address = value_request ? value_address : chunk_address;
 
   // capture beats
   assign take         = wr_valid & ~wr_abort;
   assign beat_address = {write_half, (wr_first ? 6'd0 : beat_index), 1'b0};
   assign cancel       = wr_abort & writing;
+
+  // hand a page's header word to the pager as the first beat is taken
+  assign header_take  = take & wr_first;
+  assign header_half  = write_half;
 
   // load the half that is written next
   // The write data register follows the registered pending count alone, never the read
@@ -182,6 +174,10 @@ module lane_buffer (
     end
   end
 
+  // A lane that writes its last pending word now is ready in the next cycle unless a read
+  // takes its port
+  assign wr_soon = (pending == 2'd1) & (writing | ~busy[write_half]);
+
   // clock the holding register only while the lane can take a beat
   clock_gate u_hold_gate (
     .clk         (clk),
@@ -214,34 +210,33 @@ module lane_buffer (
   );
 
   // align the read tags with the macro output
-  logic [2:0] source_issue;
+  logic [1:0] source_issue;
   logic [7:0] tag_issue;
-  logic [2:0] source_out;
+  logic [1:0] source_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source_issue <= 3'b000;
-      source_out   <= 3'b000;
+      source_issue <= 2'b00;
+      source_out   <= 2'b00;
     end else begin
-      source_issue <= {pager_grant, chunk_grant, value_request};
+      source_issue <= {chunk_grant, value_request};
       source_out   <= source_issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_now) begin
-      tag_issue <= value_request ? value_tag : (chunk_request ? chunk_tag : pager_tag);
+      tag_issue <= value_request ? value_tag : chunk_tag;
     end
     return_tag <= tag_issue;
   end
 
   assign empty = (busy == 2'b00) & ~writing & (pending == 2'd0) & ~commit_pending &
-                 (source_issue == 3'b000) & (source_out == 3'b000);
+                 (source_issue == 2'b00) & (source_out == 2'b00);
 
   assign value_issue  = source_issue[0];
   assign issue_tag    = tag_issue;
   assign value_return = source_out[0];
   assign chunk_return = source_out[1];
-  assign pager_return = source_out[2];
 
 endmodule

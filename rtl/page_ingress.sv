@@ -29,6 +29,7 @@ module page_ingress #(
   output logic                    wr_last,
   output logic [LANES-1:0]        wr_abort,
   input  logic [LANES-1:0]        wr_ready,
+  input  logic [LANES-1:0]        wr_soon,
 
   // Status and counters
   output logic                    error_state,
@@ -254,32 +255,41 @@ module page_ingress #(
   end
 
   // Rank the waiting beats: a beat whose lane is sure to take it, then the beat on the bus that
-  // still waits, then a beat whose lane may be ready by then. A lane whose ready is high and
-  // which takes nothing in this cycle is still ready in the next, since only a beat lowers it.
+  // still waits, then one whose lane writes its last pending word now, then a beat whose lane
+  // may be ready by then. A lane whose ready is high and which takes nothing in this cycle is
+  // still ready in the next, since only a beat lowers it. A bus beat waits only when a read
+  // delayed its lane, and a lane seldom reads in two cycles running, so the bus beat goes
+  // before a beat whose lane may still meet a read.
   logic [ENTRIES-1:0] entry_sure;
+  logic [ENTRIES-1:0] entry_soon;
   logic [ENTRIES-1:0] entry_maybe;
   logic               bus_keep;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_sure[e] = entry_head[e] & ~(|(entry_lane_q[e] & bus_strobe_q)) &
-                      (entry_abort_q[e] | (|(entry_lane_q[e] & wr_ready)));
       entry_maybe[e] = entry_head[e] & ~(|(entry_lane_q[e] & bus_strobe_q));
+      entry_sure[e] = entry_maybe[e] & (entry_abort_q[e] | (|(entry_lane_q[e] & wr_ready)));
+      entry_soon[e] = entry_maybe[e] & (|(entry_lane_q[e] & wr_soon));
     end
   end
 
   assign bus_keep = bus_valid_q & ~bus_done;
 
   logic [ENTRIES-1:0] sure_pick;
+  logic [ENTRIES-1:0] soon_pick;
   logic [ENTRIES-1:0] maybe_pick;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       sure_pick[e] = entry_sure[e];
+      soon_pick[e] = entry_soon[e];
       maybe_pick[e] = entry_maybe[e];
       for (int o = 0; o < ENTRIES; o++) begin
         if (o != e && entry_older_q[o][e] && entry_sure[o]) begin
           sure_pick[e] = 1'b0;
+        end
+        if (o != e && entry_older_q[o][e] && entry_soon[o]) begin
+          soon_pick[e] = 1'b0;
         end
         if (o != e && entry_older_q[o][e] && entry_maybe[o]) begin
           maybe_pick[e] = 1'b0;
@@ -290,15 +300,21 @@ module page_ingress #(
 
   // Send the checked beat straight to the bus when its lane is sure to take it and no older beat
   // of that lane waits; otherwise it waits in the lowest free entry. It goes ahead of waiting
-  // beats of other lanes, because a page's last beat must reach its lane in 3 cycles.
+  // beats of other lanes, because a page's last beat must reach its lane in 3 cycles. A beat
+  // for a lane that writes its last pending word goes to the bus from its new entry in the same
+  // cycle, unless a sure beat or the bus beat goes first, so that the entry keeps it if a read
+  // delays the lane.
+  logic               open_lane;
   logic               direct;
+  logic               direct_soon;
   logic               wait_store;
   logic [ENTRIES-1:0] entry_load;
   logic [ENTRIES-1:0] bus_pick;
   logic               bus_load;
 
-  assign direct = store & ~(|(target & lane_waiting)) & ~(|(target & bus_strobe_q)) &
-                  (fault | (|(target & wr_ready)));
+  assign open_lane = store & ~(|(target & lane_waiting)) & ~(|(target & bus_strobe_q));
+  assign direct = open_lane & (fault | (|(target & wr_ready)));
+  assign direct_soon = open_lane & ~direct & (|(target & wr_soon)) & ~(|sure_pick) & ~bus_keep;
   assign wait_store = store & ~direct;
 
   always_comb begin
@@ -318,6 +334,10 @@ module page_ingress #(
       bus_pick = sure_pick;
     end else if (bus_keep) begin
       bus_pick = '0;
+    end else if (direct_soon) begin
+      bus_pick = entry_load;
+    end else if (|soon_pick) begin
+      bus_pick = soon_pick;
     end else begin
       bus_pick = maybe_pick;
     end
@@ -334,7 +354,7 @@ module page_ingress #(
     end else if (bus_load) begin
       bus_valid_q <= 1'b1;
       bus_entry_q <= bus_pick;
-      if (direct) begin
+      if (direct || direct_soon) begin
         bus_strobe_q <= target;
       end else begin
         bus_strobe_q <= '0;
@@ -366,7 +386,7 @@ module page_ingress #(
       bus_abort_q <= 1'b0;
       bus_first_q <= 1'b0;
       bus_last_q <= 1'b0;
-    end else if (direct) begin
+    end else if (direct || direct_soon) begin
       bus_abort_q <= fault;
       bus_first_q <= first;
       bus_last_q <= parse_last_q;
@@ -380,9 +400,9 @@ module page_ingress #(
   logic [255:0] bus_source;
 
   always_comb begin
-    bus_source = direct ? parse_data_q : '0;
+    bus_source = (direct | direct_soon) ? parse_data_q : '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      bus_source = bus_source | (entry_data_q[e] & {256{bus_pick[e]}});
+      bus_source = bus_source | (entry_data_q[e] & {256{bus_pick[e] & ~direct_soon}});
     end
   end
 

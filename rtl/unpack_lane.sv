@@ -18,6 +18,7 @@ module unpack_lane #(
   input  logic         wr_last,
   input  logic         wr_abort,
   output logic         wr_ready,
+  output logic         wr_soon,
 
   output logic         pair_valid,
   input  logic         pair_ready,
@@ -46,14 +47,12 @@ module unpack_lane #(
   logic [7:0]       chunk_address;
   logic [7:0]       chunk_tag;
   logic             chunk_grant;
-  logic             pager_request;
-  logic [7:0]       pager_address;
-  logic             pager_grant;
+  logic             header_take;
+  logic             header_half;
   logic             value_issue;
   logic [7:0]       issue_tag;
   logic             value_return;
   logic             chunk_return;
-  logic             pager_return;
   logic [7:0]       return_tag;
   logic [127:0]     read_data;
 
@@ -62,7 +61,6 @@ module unpack_lane #(
   logic [1:0][6:0]  value_base;
   logic [1:0][6:0]  value_words;
   logic [1:0]       group_last;
-  logic             pager_idle;
 
   logic [1:0]       decoder_page;
   logic             decoder_half;
@@ -97,8 +95,11 @@ module unpack_lane #(
     .wr_last       (wr_last),
     .wr_abort      (wr_abort),
     .wr_ready      (wr_ready),
+    .wr_soon       (wr_soon),
     .committed     (committed),
     .epoch         (epoch),
+    .header_take   (header_take),
+    .header_half   (header_half),
     .release_valid (release_valid),
     .release_half  (release_half),
     .empty         (buffer_empty),
@@ -110,15 +111,10 @@ module unpack_lane #(
     .chunk_address (chunk_address),
     .chunk_tag     (chunk_tag),
     .chunk_grant   (chunk_grant),
-    .pager_request (pager_request),
-    .pager_address (pager_address),
-    .pager_tag     (8'd0),
-    .pager_grant   (pager_grant),
     .value_issue   (value_issue),
     .issue_tag     (issue_tag),
     .value_return  (value_return),
     .chunk_return  (chunk_return),
-    .pager_return  (pager_return),
     .return_tag    (return_tag),
     .read_data     (read_data)
   );
@@ -127,21 +123,16 @@ module unpack_lane #(
     .clk           (clk),
     .rst_n         (rst_n),
     .cfg_nullable  (cfg_nullable),
-    .committed     (committed),
-    .epoch         (epoch),
+    .header_take   (header_take),
+    .header_half   (header_half),
+    .header_word   (wr_data[32:0]),
     .release_valid (release_valid),
     .release_half  (release_half),
-    .pager_request (pager_request),
-    .pager_address (pager_address),
-    .pager_grant   (pager_grant),
-    .pager_return  (pager_return),
-    .read_data     (read_data[32:0]),
     .info_valid    (info_valid),
     .rows          (rows),
     .value_base    (value_base),
     .value_words   (value_words),
-    .group_last    (group_last),
-    .idle          (pager_idle)
+    .group_last    (group_last)
   );
 
   // find the decoder's page and the next one
@@ -186,7 +177,6 @@ module unpack_lane #(
     .out_valid     (value_valid),
     .out_value     (value),
     .out_pop       (value_pop),
-    .header_return (pager_return),
     .walk_valid    (walk_valid),
     .walk_bits     (walk_bits),
     .walk_next     (walk_next),
@@ -245,7 +235,7 @@ module unpack_lane #(
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= buffer_empty & pager_idle & decoder_idle & expander_idle & ~wr_valid & ~wr_abort & ~pop;
+      idle <= buffer_empty & decoder_idle & expander_idle & ~wr_valid & ~wr_abort & ~pop;
     end
   end
 

@@ -111,7 +111,7 @@
     ahb_read_check(ADDR_STATUS, 32'hF, 32'h2, "STATUS after power-on");
     ahb_read(ADDR_ID, id);
     lanes = id[11:8];
-    version = 4;
+    version = 5;
     void'($value$plusargs("id_version=%d", version));
     check(id[31:16] == 16'hBCD0 && id[15:12] == 0 && id[7:0] == 8'(version) && lanes >= 6 && lanes <= 8,
           $sformatf("ID reads %08h", id));
