@@ -417,7 +417,7 @@ layout-views: $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEF)/$(corner).spef) $
 # target fails at the end. Short excerpts go to runs/handoff/ for the record.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_RECORD := runs/handoff-3.0
+HANDOFF_RECORD := runs/handoff-3.1
 HANDOFF_BUILD ?= unnamed build
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 HANDOFF_FILES := $(addprefix views/,$(notdir $(VIEW_FILES) $(VIEW_CHECKS))) \

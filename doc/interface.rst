@@ -232,8 +232,14 @@ A beat for a lane waits in the ingress until the lane's single SRAM port
 takes it, and decode reads always win that port. Beats of one column reach
 their lane in arrival order. A beat that waits for its own lane never holds
 back a beat for another lane, so an accepted beat reaches a free lane in 3
-cycles. While beats wait for busy lanes, ``pg_tready`` falls once the
-ingress holds four beats. A first beat for a lane that already holds two
+cycles. A lane takes at most one beat every two cycles, and beats that
+rotate among lanes, two lanes included, are taken at one a cycle while no
+decode read delays their lanes. While beats wait for busy lanes,
+``pg_tready`` falls once the ingress holds four beats. A page's ``pg_tlast``
+beat can therefore wait behind at most three earlier beats of its own page,
+and the staging rule of the specification allows for them, so you may send
+a page's beats as fast as ``pg_tready`` allows right up to its latest
+edge. A first beat for a lane that already holds two
 pages waits until the older page is decoded, which the ordering rules of the
 specification allow for.
 
@@ -290,9 +296,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x04 for
-       release 3.0, 0x03 for release 2.1, 0x02 for release 2.0, 0x01 for
-       release 1.0
+     - bits 31:16 0xBCD0, bits 11:8 LANES, bits 7:0 version: 0x05 for
+       release 3.1, 0x04 for release 3.0, 0x03 for release 2.1, 0x02 for
+       release 2.0, 0x01 for release 1.0
    * - 0x004
      - APPLY
      - RW

@@ -196,12 +196,40 @@ Ingress
 ``pg_tdest``. A beat goes from the input register to the page check, where
 it is looked up in the schema shadow and checked against its column's page
 state (in a page or not, beat count, expected length from the header). A
-beat for a lane then waits in one of four entries until its lane takes it.
-Each lane sees its own oldest entry and returns a registered ready, so the
-beats of one column reach their lane in order, and a beat that waits for its
-lane's SRAM port holds back no beat for another lane. A lane accepts at most
-one beat every two cycles, because a beat is two SRAM writes, so the ingress
-carries 256 bits a cycle only when beats rotate among lanes.
+beat for a lane then goes to the shared write bus, or waits in one of four
+entries until its lane takes it. The beats of one column reach their lane in
+order, and a beat that waits for its lane's SRAM port holds back no beat for
+another lane. A lane accepts at most one beat every two cycles, because a
+beat is two SRAM writes.
+
+Each lane returns a registered ready and a soon flag, which is high while
+the lane writes the last word of its beat. Such a lane is ready in the next
+cycle unless a read takes its port. The write bus takes its next beat in
+this order:
+
+.. list-table:: Write bus order
+   :header-rows: 1
+
+   * - rank
+     - beat
+   * - 1
+     - the checked beat, when its lane is ready and takes nothing in this
+       cycle, or when it aborts its lane's page
+   * - 2
+     - the oldest waiting beat of such a lane
+   * - 3
+     - the bus beat that its lane did not take
+   * - 4
+     - the checked beat, then the oldest waiting beat, whose lane raises
+       its soon flag
+   * - 5
+     - the oldest waiting beat of any other lane
+
+A beat that goes to the bus before its lane is ready keeps a copy in an
+entry until the lane takes it, so a higher rank can replace it on the bus.
+Beats that rotate among lanes, two lanes included, are therefore taken at
+one a cycle while no read delays their lanes, and the ingress then carries
+256 bits a cycle.
 
 The port takes a beat only while the input register, the page check and the
 entries hold at most three beats together. Every beat inside the ingress
@@ -226,8 +254,9 @@ Lane buffer
 
 The lane SRAM is single-ported, and reads have priority over writes. The
 decoder's value reads go first, then the null expander's bitmap chunk reads,
-then the pager's header read, and a beat write takes a cycle in which none of
-them asks for the port. The decoder needs at most 40 bits a cycle (an RLE run
+and a beat write takes a cycle in which neither asks for the port. The pager
+takes a page's header fields (rows, value bytes and the group-last flag)
+from the page's first beat as the lane takes it, so a header costs no read. The decoder needs at most 40 bits a cycle (an RLE run
 of one 32-bit value with a one-byte header), which is one value word every
 four rows at most. The null expander reads one 16-bit bitmap chunk every 16
 rows. Reads therefore take under 40 % of the port, and writes get at least
@@ -236,7 +265,7 @@ in which no beat write waits.
 
 Some value reads are decided by the decoder in the cycle before (see Decoder
 and null expander). They take the port in the same order as the other value
-reads, ahead of chunk reads, header reads and beat writes. Each replaces a
+reads, ahead of chunk reads and beat writes. Each replaces a
 read that the decoder makes anyway (the word after the window, or the next
 page's first word), so the budget above holds. A word that returns before
 the decoder can use it is dropped and read again, which costs a port cycle.
@@ -433,6 +462,14 @@ after the ``pg_tlast`` beat of every enabled column's first page, and ends at
 the last row. The figure is the rows times 1000 divided by the cycles from
 the window's first row to its last, both counted. The goal is 1000.
 
+The workload run ends with beat rotation cases, which hold the ingress to
+one beat a cycle. In four cases two columns of one width (16, 23, 29 and 32)
+on two lanes send their first pages of 52 to 64 beats alternately, beat by
+beat, and in the last case a column on every lane sends its first page in
+turn. ``row_tready`` is held low until every beat is in, so no decode read
+takes a lane's port, and N beats must be taken in at most N + 2 cycles.
+``+rotation_only`` runs these cases alone.
+
 Staging ahead of a page boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -449,16 +486,20 @@ nullable columns. The one cycle that a lane may lose is that of an RLE run
 of one value (see Decoder and null expander).
 
 The 32 rows cover the way of the page into the decoder and the way of its
-first value to the row port. The last beat passes the input register, the page
-check and its entry in 3 cycles, whatever beats of other columns wait in the
-ingress for their own lanes, its two SRAM writes and the commit take at
-least 2 more, and the pager's header read at least 4. The decoder must see
-the page by the cycle before the current page's last value, so that it can
-read the next page's first word ahead, and a value then takes 12 cycles from
-the decoder to the row port. A nullable column makes that read two cycles
-before the last value, a cycle earlier. That is about 24 cycles with an idle
-SRAM port. Beat writes and the header read give way to decode reads, which
-at wide columns delay them by several cycles, and the rule asks for 32.
+first value to the row port. The last beat passes the input register, the
+page check and the write bus in 3 cycles, whatever beats of other columns
+wait in the ingress for their own lanes. Earlier beats of its own page go
+first, and the port admits a beat only while at most three are inside, so
+up to three of them can wait ahead of it and add 2 cycles each. The last
+beat's two SRAM writes and the commit take at least 2 more cycles. The pager
+already holds the page's header from its first beat, so the decoder sees the
+page in the cycle after the commit. The decoder must see the page by the
+cycle before the current page's last value, so that it can read the next
+page's first word ahead, and a value then takes 12 cycles from the decoder
+to the row port. A nullable column makes that read two cycles before the
+last value, a cycle earlier. That is at most 26 cycles with an idle SRAM
+port. Beat writes give way to decode reads, which at wide columns delay them
+by several cycles, and the rule asks for 32.
 
 You meet the rule by keeping each column 32 rows and one page ahead of the
 row port. Note that a lane holds two pages, so the next page can only be
@@ -509,6 +550,20 @@ are grouped in classes:
        and a plain column of width 32 whose pages of 150 rows are padded to
        36 to 40 beats and sent as fast as ``pg_tready`` allows, until 4 rows
        before each staged last beat falls due
+   * - pages streamed whole into their latest edge
+     - 24 to 32, plain and hybrid, nullable and not
+     - one column in pages of 250 to 400 rows, each page after the second
+       sent whole as fast as ``pg_tready`` allows from a start timed so that
+       its last beat is taken at its latest edge while at least two earlier
+       beats of the page are still in the ingress
+
+The class of pages streamed whole times each page's start from the reads
+that its lane makes while the page before it decodes. A pass in which a
+page missed its edge is streamed again with the starts moved, at most three
+times, and only the last stream is measured. A pass fails when none of its
+pages met its edge with two earlier beats still inside, which the bench
+bounds from the port alone. ``+rushed_only`` runs the class alone and
+``+rushed_seed=N`` draws other passes.
 
 No page of these passes holds an RLE run of one value, which is the only
 page content that may cost a cycle (see Decoder and null expander), so every
@@ -551,7 +606,7 @@ The AHB-Lite slave answers word transfers. From release 2.1 on it serves a
 byte or halfword read as a word read to the same address and gives ERROR to
 narrow writes and to sizes above a word, while release 2.0 gives ERROR to
 every transfer that is not a word. Bits 7:0 of the ID register give the
-release (0x04 for 3.0, 0x03 for 2.1, 0x02 for 2.0). The rules and the
+release (0x05 for 3.1, 0x04 for 3.0, 0x03 for 2.1, 0x02 for 2.0). The rules and the
 register map are in :doc:`interface`, section AHB-Lite slave.
 
 The AHB run of the testbench (``+test=ahb``) checks the reset values, IDLE
