@@ -220,7 +220,12 @@ to M4. There is one level of clock gating, by the ``clock_gate`` wrappers.
 Port registers are not gated.
 
 The tree is built by the tree builder from a BUFx24 root at the port, with
-BUFx4 to BUFx12 buffers and a slew aim of 34 ps at the registers. The
+BUFx4 to BUFx16f buffers and a slew aim of 34 ps at the registers. BUFx16f
+joined the list in release 3.1. With BUFx12 the largest, the latest gated
+path of run r61 spent 154.3 ps in the four levels above its clock gate,
+over their 152.6 ps, because one BUFx12 level took 40 ps with its wire. A
+slew aim of 32 ps instead deepened the tree to ten levels and moved the mean
+insertion 16 ps (run r63). The
 budget follows from the structure that these settings give. Each leaf
 buffer drives up to 64 sinks, so the 13,394 register clock pins need about
 800 leaves. Above them each level fans out three to six ways at the slew
@@ -295,7 +300,15 @@ moves up its branch until it is within 10 ps of that aim. Tap buffers
 (BUFx24) stand every 60 um. A tap that climbs gains a buffer wherever a
 wire between two of its buffers would pass 75 um, because 1.0's taps drove
 up to 73 um within the 45 ps clock slew limit and a 100 um wire of the
-first 2.0 layout reached 100 ps. In run r32 the least lead was 50.4 ps at FF. Each bank's read
+first 2.0 layout reached 100 ps. A tap buffer between the ends of its chain
+that falls on a lane SRAM stands in the middle of the nearest channel, over
+the channel's VDD strap. The rows above the SRAMs lie inside their halo, so
+the chains that run along the north edge to lanes 0 and 1 left their
+buffers to the legalizer, which packed them into the corners of the channel
+between lanes 2 and 3 beside those lanes' final taps. The halo also clips
+that channel's outer VDD straps, and three BUFx24 there, 5 um from the one
+strap left, gave 2.19 % of VDD drop in run r61. In run r32 the least lead
+was 50.4 ps at FF. Each bank's read
 and write clock pins (``rclk`` and ``wclk``) sit on one net, and the
 insertion check traces the six lane pins and the four ``rclk`` pins, since
 the timer lists one clock pin of each bank. The ``wclk`` pins take their

@@ -84,6 +84,38 @@ proc ancestors {leaf} {
 # $macro_clock_lead ps before the mean register, so skew, not delay cells, meets its hold.
 set ungated_leaves [lmap leaf $leaves { expr {[ungated $leaf $root_net] ? $leaf : [continue]} }]
 set db [ord::get_db]
+
+# Find the channels between the lane SRAMs
+# A tap buffer between the ends of its chain that falls on an SRAM stands in the middle of the
+# nearest channel, where the channel's VDD strap runs. Left to the legalizer, the buffers of the
+# chains along the north edge packed the channel corners beside the final taps, 5 um from that
+# strap along the thin rails, and three BUFx24 there gave the block's worst IR drop.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set lane_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_ram_cell} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set channel_middles {}
+foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
+    if {[lindex $east 0] - [lindex $west 2] > 4 * $halo} {
+        lappend channel_middles [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
+    }
+}
+proc tap_spot {x y} {
+    foreach box $::lane_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x < $x_min - $::halo || $x > $x_max + $::halo || $y < $y_min - $::halo} continue
+        set best $x
+        foreach middle $::channel_middles {
+            if {$best == $x || abs($middle - $x) < abs($best - $x)} { set best $middle }
+        }
+        return [list $best $y]
+    }
+    return [list $x $y]
+}
+
 set tap_master [$db findMaster $macro_tap_buffer]
 set latest [expr {$mean - $macro_clock_lead - $macro_tap_delay}]
 set taps {}
@@ -116,7 +148,9 @@ foreach pins $macro_pins {
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $source_net
         [$tap findITerm Y] connect $tap_net
-        $tap setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+        set spot [list [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]]
+        if {$stage > 0 && $stage < $stages - 1} { set spot [tap_spot {*}$spot] }
+        $tap setLocation {*}$spot
         $tap setPlacementStatus PLACED
         lappend tap_chain $tap
         set source_net $tap_net
@@ -166,7 +200,9 @@ for {set round 0} {$round < $macro_tap_rounds} {incr round} {
             set last [expr {[llength $tap_chain] - 1}]
             foreach tap $tap_chain stage [lsearch -all $tap_chain *] {
                 set share [expr {double($stage) / $last}]
-                $tap setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+                set spot [list [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]]
+                if {$stage > 0 && $stage < $last} { set spot [tap_spot {*}$spot] }
+                $tap setLocation {*}$spot
             }
         }
         lappend trimmed [list $iterm $tap_chain $chain $level $index]

@@ -106,7 +106,9 @@ set routed_hold_margin 14
 
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# BUFx16f drives the heavily loaded upper nets within about 35 ps a level. With BUFx12 the
+# largest, the level above a lane's clock gate took 40 ps with its wire, over the stage budget.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_slew 34
 set macro_clock_lead 100
 set macro_tap_delay 40
