@@ -57,3 +57,10 @@ r55,2026-12-24,1baced1,final,25.0,0,17.5,,,,109751,shared bus with four waiting 
 r56,2026-12-24,18087aa,final,45.9,0,14.3,,,,99948,routed shift hold ECO added and scan hold margin 16 ps: flow setup +45.9 ps at SS; hold +14.3 ps at FF in func and shift; 18882 hold buffers; utilization 68.0 %
 r57,2026-12-24,18087aa,signoff,47.4,0,14.0,,0,13673,100704,release 3.0 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: SIGNOFF PASS with 28 groups and every project check passing; exit 0 in 55 min 29 s; hclk setup +509.8 ps; IR 1.83/1.61 %; 83.3 mW; mean insertion 291.5/214.8/171.8 ps; least macro lead 49.3 ps; views pass at SS and FF; boundary sweep 1000 over 652683 rows
 r58,2026-12-24,7235a0d,signoff,47.4,0,14.0,,0,13673,100704,release run of 3.0 on the r57 build beside the lock (signoff run signoff/belfry_cpd.toml --release -j 8): SIGNOFF PASS with 29 groups; record 17 of 17 against runs/signoff.csv; exit 0 in 51 min 41 s
+r59,2026-12-24,59f215e,bench,,,,,,,,new ingress tests on 3.0's RTL (signoff --only bench): 14 of 16; beat rotation of two alternating columns 106 beats in 131 cycles to 128 in 159 (at most N + 2 allowed); the class of pages streamed whole into their latest edge loses 2/3/5/5/1 cycles in 5 of 9 passes (figure 999)
+r60,2026-12-24,e2ecda5,final,35.5,0,15.0,,,,100901,RTL of release 3.1 (header from the first beat and the lanes' soon flag): twelve bench runs pass with both figures 1000 and the new tests hold at 6 and 8 lanes; make final THREADS=8 on the same RTL before a comment was reworded: hold +15.0 ps at FF in func and shift; utilization 68.2 %; synthesis 58692 cells and 22 ps to spare
+r61,2026-12-24,2e57da0,signoff,42.6,0,14.7,,0,13734,101657,release 3.1 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout: SIGNOFF FAIL with 27 groups passed and ir failed (VDD 2.19 % at macro_clock_tap_4_2 in the corner of the channel between lanes 2 and 3); make clock-stages failed the stage budget (four levels above the latest gated leaf's clock gate 154.3 of 152.6 ps); every other project check passed; mutants 27 of 30 and 15 of 20; coverage 99.3 / 98.9 %; 56 min
+r62,2026-12-24,2e57da0+,final,36.9,0,14.9,,,,,tap buffers that fall on a lane SRAM stand in the middle of the nearest channel: signoff --only ir gives VDD 1.89 % and VSS 1.61 %; stage budget still 154.2 of 152.6 ps
+r63,2026-12-24,2e57da0+,final,,,,,,,,r62 with a clock slew aim of 32 ps (not committed): ten levels below the root and mean insertion +16.0 ps from 1.0's at SS; rejected
+r64,2026-12-24,52fa3bd,final,24.2,0,14.2,,,,,r62 with BUFx16f in the tree builder's list: make clock-stages passes (root 39.4 of 40.3 ps; mean -4.8 ps at SS and +0.7 ps at FF from 1.0's; least macro lead 49.3 ps at FF)
+r65,2026-12-24,52fa3bd,signoff,28.6,0,14.1,,0,13860,102681,release 3.1 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: SIGNOFF PASS with 28 groups and every project check passing; exit 0 in 54 min 1 s; hclk setup +462.2 ps; IR 1.66/1.61 %; 83.4 mW; mean insertion 281.2/209.4/169.5 ps; least macro lead 49.3 ps; utilization 68.5 %; mutants 27 of 30 and 15 of 20; coverage 99.3/98.9 %; gatesim 24 of 24
