@@ -293,7 +293,7 @@ the row rate at page boundaries as a functional ECO on the 1.0 layout. The
 ECO was not made (records r34 to r37 and r40), and its scripts left the tree
 after commit e725ba9. E1, E2 and E3 went with the ECO, since release 2.0 is
 laid out anew and builds its clock tree, chains and netlist from the RTL.
-E4 and E5 still apply to 2.0 and 3.0, with the covering runs named below.
+E4 and E5 still apply to 2.0, 3.0 and 3.1, with the covering runs named below.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,10 @@ E4 and E5 still apply to 2.0 and 3.0, with the covering runs named below.
        1.0 with the longer run); applies to 3.0: its class of staged pages
        behind a streamed column holds the same rule with another column's
        beats waiting in the ingress (r53: 999 on 2.1's RTL, 1000 on 3.0's;
-       r57)
+       r57); applies to 3.1: its class of pages streamed whole into their
+       latest edge holds the rule with up to three earlier beats of the
+       page's own in the ingress (r59: 999 on 3.0's RTL; r60, r61 and r65: 1000
+       on 3.1's)
    * - E5
      - serious
      - Several hundred new passes at the end of the workload run would
@@ -359,7 +362,8 @@ E4 and E5 still apply to 2.0 and 3.0, with the covering runs named below.
        CI and sign-off.
      - applies to 2.0: bench run ``test=boundary`` beside a workload run
        that no longer holds the boundary passes (r44); the full sweep by
-       ``make boundary-sweep`` (r43, r44, r47; on 3.0's RTL in r57)
+       ``make boundary-sweep`` (r43, r44, r47; on 3.0's RTL in r57, on 3.1's
+       in r65)
 
 Release 2.0
 -----------

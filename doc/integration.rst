@@ -5,14 +5,73 @@ Belfry-CPD is delivered as a hard block for the query pipes of the NIC, and
 the chip carries four copies. This document gives what chip integration
 needs to rebuild the block's views, place and connect a copy, clock it, time
 it at the chip, test it and feed its supply. Every figure names the run that
-gave it. Release 3.0 (commit 18087aa) mends two faults of the page ingress
-and is laid out again inside the footprint of release 1.0 (commit e182cb7).
-It follows release 2.1, a metal-only change on release 2.0 (commit e57c7ff).
-The next section gives what 3.0 changes for the chip, from run r57 (``make
-signoff`` from a clean checkout) and the release run r58. The two sections
-after it give what 2.1 and 2.0 changed. The later sections describe the
+gave it. Release 3.1 (commit 52fa3bd) mends two more faults of the page
+ingress and is laid out again inside the footprint of release 1.0 (commit
+e182cb7), as release 3.0 (commit 18087aa) was. Release 2.1 was a metal-only
+change on release 2.0 (commit e57c7ff). The next section gives what 3.1
+changes for the chip, from run r65 (``make signoff`` from a clean checkout)
+and the release run r66. The three sections after it give what 3.0, 2.1 and
+2.0 changed. The later sections describe the
 block as the releases have it, and where a figure differs they give 1.0's
 from run r32 unless a row names r47.
+
+Release 3.1 for the chip
+------------------------
+
+Release 3.1 keeps every lane at one row a cycle when the DMA engine sends a
+page's beats as fast as ``pg_tready`` allows right up to the page's latest
+staging edge, and it takes beats that alternate between two lanes at one a
+cycle, where 3.0 took 4 in 5. The staging rule, the ordering rules, the
+ports and the registers are 3.0's, and the ID register reads version 0x05.
+Software that reads the ID to tell the releases apart must take 0x05. The
+DMA engine needs no change.
+
+The block was laid out again, so every mask is new. The abstract keeps 1.0's
+outline and every signal pin's layer, shape, edge and order (``make
+footprint`` passes), and every placed copy takes 3.1 without a move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 3.0 (r57)
+     - 3.1 (r65)
+   * - outline, pins, abstract
+     - 231.120 x 156.060 um, 637 signal pins
+     - the same; ``make footprint`` passes
+   * - masks
+     - all new against 2.1
+     - all new
+   * - ``core_clk`` mean insertion at SS / TT / FF
+     - 291.5 / 214.8 / 171.8 ps
+     - 281.2 / 209.4 / 169.5 ps
+   * - ``hclk`` mean insertion at SS / TT / FF
+     - 151.6 / 110.8 / 87.9 ps
+     - 160.5 / 120.5 / 98.1 ps
+   * - least macro clock lead at FF
+     - 49.3 ps
+     - 49.3 ps
+   * - worst setup slack at SS, hold slack at FF
+     - +47.4 ps, +14.0 ps
+     - +28.6 ps, +14.1 ps
+   * - ``hclk`` worst setup slack at SS, hold slack at FF
+     - +509.8 ps, +14.7 ps
+     - +462.2 ps, +15.6 ps
+   * - power at TT, workload activity
+     - 83.3 mW; 40.4 mW with the macros at the estimates
+     - 83.4 mW; 40.5 mW with the macros at the estimates
+   * - static IR drop, VDD / VSS
+     - 1.83 % / 1.61 %
+     - 1.66 % / 1.61 %
+
+The mean ``core_clk`` insertion lies 4.8 ps earlier than 1.0's at SS and
+0.7 ps later at FF, within the 10 ps that the chip's balance of the DMA and
+filter engines allows, so the chip needs no new balance of ``core_clk``;
+against 3.0 it moved 10.3 ps earlier at SS and 2.3 ps at FF. The ``hclk``
+tree arrives 8.9 ps later than 3.0's at SS. Replace the Liberty, SPEF, SDC,
+netlist and GDS views of every copy with 3.1's, and time the chip again with
+them. The port budgets of ``pg_`` and ``row_`` count from 3.1's mean
+register arrival. Budget 40.5 mW a copy at TT (record r65-macro-power).
 
 Release 3.0 for the chip
 ------------------------
@@ -189,8 +248,8 @@ Views
 Nothing that ``make`` builds is kept in the repository. The views rebuild
 from a clean checkout with the installed tools named in ``tools/README.rst``
 and the ``signoff`` command. ``make views`` and ``make handoff`` build
-release 3.0 into the folders below. The views of 2.1 and 2.0 build from
-their own commits, aad9f29 and e57c7ff, with the same targets.
+release 3.1 into the folders below. The views of 3.0, 2.1 and 2.0 build from
+their own commits, 7235a0d, aad9f29 and e57c7ff, with the same targets.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +298,8 @@ sign-off timing reports of each mode and corner, the port budgets, the IR
 drop of each rail, the power by group and the clock trunk report into
 ``build/handoff/``, writes a manifest of the folder and checks the folder
 against it. Short excerpts of each report are kept in ``runs/handoff/``
-(1.0), ``runs/handoff-2.0/``, ``runs/handoff-2.1/`` and
-``runs/handoff-3.0/``.
+(1.0), ``runs/handoff-2.0/``, ``runs/handoff-2.1/``, ``runs/handoff-3.0/``
+and ``runs/handoff-3.1/``.
 
 The timing views carry a setup and a hold arc at each input and a late and
 an early clock-to-output arc at each output, against ``core_clk`` or
@@ -271,7 +330,10 @@ their worst slack in each port class is 2.0's within 1 ps
 (``runs/handoff-2.1/view_check.txt``). The 3.0 views (r57) pass it at both
 corners with 618 listed differences, up to 19.5 ps at FF and 35.2 ps at SS
 (``runs/handoff-3.0/view_check.txt``), and fail it on their shifted copies
-(at ``pg_tdata[228]`` at SS and ``pg_tdata[198]`` at FF).
+(at ``pg_tdata[228]`` at SS and ``pg_tdata[198]`` at FF). The 3.1 views
+(r65) pass it at both corners with 618 listed differences, up to 17.2 ps at
+FF and 29.6 ps at SS (``runs/handoff-3.1/view_check.txt``), and fail it on
+their shifted copies (at ``pg_tdata[111]`` and ``pg_tdata[142]``).
 
 Outline and pins
 ----------------

@@ -1,6 +1,128 @@
 Belfry-CPD release notes
 ========================
 
+Release 3.1
+-----------
+
+Release 3.1 of Belfry-CPD is commit 52fa3bd. It mends two faults of the
+page ingress of 3.0 in the RTL and is laid out again inside 1.0's outline
+and pins. Run r65 built it from a clean checkout with ``make signoff
+SIGNOFF_FLAGS="--record -j 8"``, and run r66 ran ``signoff run
+signoff/belfry_cpd.toml --release`` on the same build from commit 2c1491d,
+which adds the recorded figures. Commits after 52fa3bd change only records
+and documents.
+
+What changed
+~~~~~~~~~~~~
+
+- A page staged at its latest edge keeps every lane at one row a cycle even
+  when earlier beats of its own page still wait in the ingress. The pager
+  takes the page's header fields from its first beat as the lane takes it,
+  so the decoder sees the page in the cycle after its commit, and up to
+  three beats of the page ahead of its ``pg_tlast`` beat fit the staging
+  rule. 3.0 lost 1 to 5 cycles at such boundaries (999 in the boundary run
+  with the new class, record r59). A header no longer costs a read of the
+  lane SRAM.
+- Beats that rotate among lanes, two lanes included, are taken at one a
+  cycle while no decode read delays their lanes. Each lane tells the
+  ingress when it writes the last word of its beat, and a beat for such a
+  lane goes to the write bus with a copy kept in an entry. 3.0 took the
+  beats of two alternating columns at 4 in 5 cycles.
+- The ID register reads version 0x05. The ports, registers, staging rule,
+  ordering rules and ``pg_tready`` behaviour at the port are 3.0's.
+- The boundary run of the bench has the class "pages streamed whole into
+  their latest edge", and the workload run ends with beat rotation cases.
+- The flow stands tap buffers that fall on a lane SRAM in the middle of the
+  nearest channel, over its VDD strap, and the tree builder may use BUFx16f
+  (record r61-layout-3.1).
+
+Sign-off result
+~~~~~~~~~~~~~~~
+
+Run r65, ``make signoff`` from a clean checkout of 52fa3bd beside the
+project's lock, ended in **SIGNOFF PASS** with 28 groups passed (frozen,
+antenna, rebuilt, levels, faults and record not applicable), and every
+project check passed: scan shift through all eight chains, the four-state
+reset check with its self-tests, the clock stage check with the shift from
+1.0's insertion, the footprint check, Vt mix, utilization, spare cells and
+clock trunk layers. The target exited 0 after 54 min 1 s. The release run
+r66 on the same build ended in **SIGNOFF PASS**, with the record group
+comparing the run's figures with ``runs/signoff.csv``. ``make
+boundary-sweep`` on the same RTL gave 1000 rows per 1000 cycles over
+652,683 rows, none lost. The first sign-off of the new RTL, r61 on commit
+2e57da0, failed the IR check at 2.19 % and the clock stage budget by 1.6
+ps, and the flow's clock tree step was changed for both (record
+r61-layout-3.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0, run r57
+     - 3.1, run r65
+   * - worst setup slack at SS, 1.1 GHz with the grade's derates
+     - +47.4 ps
+     - +28.6 ps (a lane decoder's page bit to its ``confined`` flag)
+   * - worst hold slack at FF, func / shift
+     - +14.0 ps / +14.0 ps
+     - +14.1 ps / +14.1 ps
+   * - ``hclk`` worst setup slack at SS
+     - +509.8 ps
+     - +462.2 ps
+   * - worst data slew at SS
+     - 55.6 ps
+     - 60.8 ps
+   * - static IR drop, VDD / VSS
+     - 1.83 % / 1.61 %
+     - 1.66 % / 1.61 %
+   * - power at TT, workload activity
+     - 83.3 mW; 40.4 mW with the macros at the estimates
+     - 83.4 mW; 40.5 mW with the macros at the estimates
+   * - ``core_clk`` mean insertion delay at SS / TT / FF
+     - 291.5 / 214.8 / 171.8 ps
+     - 281.2 / 209.4 / 169.5 ps
+   * - cells at synthesis, registers, logic instances placed
+     - 58,932, 14,404, 99,948
+     - 58,850, 14,368, 101,925
+   * - utilization of the core
+     - 68.0 %
+     - 68.5 %
+   * - rows per 1000 cycles, workload / boundary run / full sweep
+     - 1000 / 1000 / 1000
+     - 1000 / 1000 / 1000
+   * - mutation score, all modules / control
+     - 90.0 % / 80.0 %
+     - 90.0 % / 75.0 %
+   * - line and branch coverage
+     - 99.1 % / 98.7 %
+     - 99.3 % / 98.9 %
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make views`` and ``make handoff`` build 3.1's views from its own routed
+database and the extraction of its sign-off (``runs/handoff-3.1/``). The
+abstract keeps 1.0's outline and every pin, and the footprint check passes,
+so every placed copy takes 3.1 without a move. Every mask, the netlists,
+SPEF, timing views and power are new.
+
+Known limits
+~~~~~~~~~~~~
+
+- The macros have typical-only timing views and placeholder power: timing
+  at their pins, power and IR drop are estimates. Budget 40.5 mW a copy at
+  TT.
+- The timing views' clock-to-output arcs carry no derate: derate the
+  block's cell at the chip as a kit cell of each corner.
+- Eight mutants survive the bench (three of 30 over all modules, five of 20
+  in control), none in the ingress, lane buffer or pager logic that 3.1
+  changed.
+- A first beat for a lane that already holds two pages still waits in the
+  ingress, and beats behind it stop once the four entries are full, so the
+  ordering rules of the specification stand.
+- Not computed: stuck-at coverage, LVS with device extraction, DRC beyond
+  the windows that each sign-off run draws, and glitch power.
+
 Release 3.0
 -----------
 

@@ -200,3 +200,33 @@ not a proof, and the sign-off's own proof did not decide the mutant.
 With the change in every lane's decoder, the boundary run (before the
 repeated passes were added), the full sweeps of seeds 2 to 5 and the stall
 passes with ``+long_stalls`` lost no cycle and no row.
+
+Release 3.1
+-----------
+
+Release 3.1 changes the text of the ingress, the lane buffer, the pager and
+the decoder, so the draw differs from that of 3.0. The sign-off's mutants
+check on the RTL of release 3.1 caught 27 of 30 over all modules and 15 of
+20 in control logic (runs r61 and r65, and the same draw in a run of the sources
+alone on e2ecda5). The eight mutants drawn in the ingress, the lane
+buffer and the pager were all caught. Eight survived:
+
+.. code-block:: text
+
+   survivor 20 (all): rtl/hybrid_decoder.sv:61: g_lane[5].u_lane.u_decoder.cfg_width_m1[0] stuck at 1 in '5'(i) <= cfg_width_m1'
+   survivor 27 (all): rtl/hybrid_decoder.sv:329: '{14'd0, left[2:0]} <= run_left' stuck at 1, in the logic of ... promoted_move (lane 4)
+   survivor 28 (all): rtl/row_crossbar.sv:234: u_crossbar.bus_valid_q[5] stuck at 0 in '|bus_valid_q'
+   survivor 96 (control): rtl/hybrid_decoder.sv:532: the value after 'end else if (start) begin' inverted ... ahead_sent (lane 1)
+   survivor 101 (control): rtl/null_expander.sv:281: source_out[1] stuck at 1 as the condition of 'if (!chunk_valid)' ... bits_stay (lane 1)
+   survivor 102 (control): rtl/hybrid_decoder.sv:329: 'left <= 16'd4' inverted ... confined_move (lane 2)
+   survivor 104 (control): rtl/hybrid_decoder.sv:417: '~cur_has' stuck at 0 in '~cur_has & next_valid' ... moving (lane 4)
+   survivor 108 (control): rtl/ordered_merge.sv:161: u_merge.release_pair inverted ... released_end_q
+
+Six are survivors of 1.0 under new numbers, with the reasons given above: 20
+(mask bit 30, proved equal), 28 (crossbar idle term), 96 (``ahead_sent`` set
+at a page start, 1.0's 94), 101 (the expander's idle chunk register), 104
+(far word between runs) and 108 (the merge's flag reload). Survivors 27 and
+102 lie in the decoder's logic of the 2.0 boundary fix, its moves when a run
+ends near the page end, and stay listed misses as in 3.0 (102 is 3.0's 103).
+The control score is a mutant lower than 3.0's 16 of 20 because the draw
+changed, and it stays above its bar of 70 %.
