@@ -124,7 +124,23 @@ Views and hand-off
 The listed differences reach 29.6 ps at SS and 17.2 ps at FF, all on the
 view's side (``runs/handoff-3.1/view_check.txt``).
 
-@@RELEASE
+Release run, r66
+----------------
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3016 s
+   PASS  gatesim      24 of 24 items passed, 3020 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS belfry_cpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars leave nothing open. The lock group found the project's
+limits and locked bench files equal to the locked ones, the record group
+compared the run's figures with those that r65 wrote to
+``runs/signoff.csv`` and passed all 17 items, and every other group passed
+as in r65. The run exited 0 after 50 min 31 s.
 
 Not checked
 -----------

@@ -64,3 +64,4 @@ r62,2026-12-24,2e57da0+,final,36.9,0,14.9,,,,,tap buffers that fall on a lane SR
 r63,2026-12-24,2e57da0+,final,,,,,,,,r62 with a clock slew aim of 32 ps (not committed): ten levels below the root and mean insertion +16.0 ps from 1.0's at SS; rejected
 r64,2026-12-24,52fa3bd,final,24.2,0,14.2,,,,,r62 with BUFx16f in the tree builder's list: make clock-stages passes (root 39.4 of 40.3 ps; mean -4.8 ps at SS and +0.7 ps at FF from 1.0's; least macro lead 49.3 ps at FF)
 r65,2026-12-24,52fa3bd,signoff,28.6,0,14.1,,0,13860,102681,release 3.1 make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8" from a clean checkout beside the lock: SIGNOFF PASS with 28 groups and every project check passing; exit 0 in 54 min 1 s; hclk setup +462.2 ps; IR 1.66/1.61 %; 83.4 mW; mean insertion 281.2/209.4/169.5 ps; least macro lead 49.3 ps; utilization 68.5 %; mutants 27 of 30 and 15 of 20; coverage 99.3/98.9 %; gatesim 24 of 24
+r66,2026-12-24,2c1491d,signoff,28.6,0,14.1,,0,13860,102681,release run of 3.1 on the r65 build beside the lock (signoff run signoff/belfry_cpd.toml --release -j 8): SIGNOFF PASS with 29 groups; record 17 of 17 against runs/signoff.csv; exit 0 in 50 min 31 s
